@@ -11,6 +11,10 @@ export FLOW_HOME NUM_CORES
 BUILD_ROOT ?= build
 export BUILD_ROOT
 PARTITIONS := lpm_bank lpm_result
+
+# The top is built on the partitions' routed views. CI starts it early on
+# their placed abstracts (PARTITION_VIEWS=abstract), in a build root of its own.
+PARTITION_VIEWS ?= routed-views
 STAGE := flow/common/stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 

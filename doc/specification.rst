@@ -459,6 +459,13 @@ inputs within 200 ps of the pin, which leaves about 500 ps for a top-level
 wire of up to 400 um. At the top ports, 520 ps remain from an ``in_`` pin to
 its ingress register and 570 ps from the clock to an ``out_`` pin.
 
+The result partition's candidate and slot inputs are the exception: they get
+300 ps inside the partition. They enable the edge-8 clock gates, and a copy of
+such a gate at the leaves is clocked about 50 ps ahead of its registers and
+needs 41 ps of setup at the slow corner, which 200 ps could not carry after
+the clock tree. The longest of these wires at the top (bank 3 to the result's
+south edge) is about 250 um, so 500 ps is still far more than it needs.
+
 Port budgets count from the mean clock arrival at the port registers, and the
 port registers stay within 30 ps of that mean at every corner. The ingress and
 output registers get a balanced branch of their own, so that the ECO

@@ -19,7 +19,15 @@ name = "shift"
 sdc = ["constraints/lpm_result/shift.sdc"]
 
 # Partition port budgets: each side of a level boundary keeps 200 ps of the
-# 1.0 ns cycle, and the top-level wire takes the rest.
+# 1.0 ns cycle, and the top-level wire takes the rest. The candidate and slot
+# inputs keep 300 ps, for the edge-8 clock gates that they enable.
+[[timing.port]]
+name = ["cand*", "slot*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

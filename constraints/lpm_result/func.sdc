@@ -31,18 +31,20 @@ if {!([info exists ::timing_model] && $::timing_model)} {
 set_load 10 [all_outputs]
 
 # Port budgets
-# The partition captures its inputs within 200 ps of the pin and launches its
-# outputs within 200 ps of its clock, so 800 ps of every cycle lie outside.
+# The partition launches its outputs within 200 ps of its clock, so 800 ps of
+# every cycle lie outside. The candidate and slot inputs get 300 ps: they
+# enable the edge-8 clock gates, whose copies at the leaves are clocked about
+# 50 ps ahead of their registers and need 41 ps of setup at the slow corner.
 set outside [at_mean_arrival core_clk]
 
 # Candidates from the four banks
 set cand_ports [get_ports {cand0_* cand1_* cand2_* cand3_*}]
-set_input_delay {*}$outside -max 800 $cand_ports
+set_input_delay {*}$outside -max 700 $cand_ports
 set_input_delay {*}$outside -min 0 $cand_ports
 
 # Slot side band from the top's delay line
 set slot_ports [get_ports {slot_*}]
-set_input_delay {*}$outside -max 800 $slot_ports
+set_input_delay {*}$outside -max 700 $slot_ports
 set_input_delay {*}$outside -min 0 $slot_ports
 
 # Reset, from a top register and synchronous here

@@ -146,9 +146,12 @@ proc clock_arrival_at {pin corner} {
 
 # A macro's clock pin gets a buffer of its own beside it, driven from the
 # net of the ungated tree whose arrival lies nearest the target among those
-# within reach (or else the nearest net). The macro pin's 25 fF would
-# otherwise slow a leaf net past the slew limit.
-proc hang_macro_clock {iterm candidates target buffer_master reach} {
+# within reach. The macro pin's 25 fF would otherwise slow a leaf net past
+# the slew limit. A pin that no net reaches (the result partition's macros
+# are clocked at their north end, 90 um from the logic) is fed by a chain
+# of repeaters at most reach apart, from the net whose arrival plus the
+# chain's delay lies nearest the target.
+proc hang_macro_clock {iterm candidates target buffer_master reach {repeater_delay 25}} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
@@ -158,41 +161,57 @@ proc hang_macro_clock {iterm candidates target buffer_master reach} {
     lassign $entry net arrival
     lassign [[net_driver_iterm $net] getAvgXY] found dx dy
     set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
-    set cost [expr {$distance <= $reach ? abs($arrival - $target) : 1e6 + $distance}]
+    set repeaters [expr {$distance <= $reach ? 0 : int(ceil($distance / $reach)) - 1}]
+    set expected [expr {$arrival + $repeaters * $repeater_delay}]
+    set cost [expr {abs($expected - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
-      set best_arrival $arrival
+      set best_arrival $expected
       set best_distance $distance
+      set best_repeaters $repeaters
     }
   }
   set name [$inst getName]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_buffer]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   # Beside the pin, on the logic side of the macro and clear of its halo
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
   set offset [expr {$side * round(3.0 * [$block getDbUnitsPerMicron])}]
-  $buffer setLocation [expr {$x + $offset}] $y
+  set bx [expr {$x + $offset}]
+  $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
   [output_iterm $buffer] connect $net
   $iterm connect $net
-  # A driver out of reach gets a second buffer halfway along the wire.
-  if {$best_distance > $reach} {
-    lassign [[net_driver_iterm $best] getAvgXY] found dx dy
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_repeater]
-    set repeated [odb::dbNet_create $block ${name}_repeated]
+
+  # Repeaters from the driver up to the buffer, first along x, then up the
+  # logic side of the macro
+  lassign [[net_driver_iterm $best] getAvgXY] found dx dy
+  set feed $best
+  for {set index 1} {$index <= $best_repeaters} {incr index} {
+    set fraction [expr {double($index) / ($best_repeaters + 1)}]
+    set along [expr {$fraction * (abs($bx - $dx) + abs($y - $dy))}]
+    if {$along <= abs($bx - $dx)} {
+      set rx [expr {$dx + ($bx > $dx ? $along : -$along)}]
+      set ry $dy
+    } else {
+      set rx $bx
+      set ry [expr {$dy + ($y > $dy ? 1 : -1) * ($along - abs($bx - $dx))}]
+    }
+    set repeater [odb::dbInst_create $block $master ${name}_repeater$index]
+    set repeated [odb::dbNet_create $block ${name}_repeated$index]
     $repeated setSigType CLOCK
-    $repeater setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+    $repeater setLocation [expr {round($rx)}] [expr {round($ry)}]
     $repeater setPlacementStatus PLACED
-    [input_iterm $repeater] connect $best
+    [input_iterm $repeater] connect $feed
     [output_iterm $repeater] connect $repeated
-    [input_iterm $buffer] connect $repeated
-  } else {
-    [input_iterm $buffer] connect $best
+    set feed $repeated
   }
-  utl::report [format "macro clock: %s from %s, %.1f um away (arrival %.1f ps, target %.1f)" \
-    [$inst getName] [$best getName] $best_distance $best_arrival $target]
+  [input_iterm $buffer] connect $feed
+  utl::report [format "macro clock: %s from %s, %.1f um away, %d repeaters (expected arrival %.1f ps, target %.1f)" \
+    [$inst getName] [$best getName] $best_distance $best_repeaters $best_arrival $target]
 }
 
 # Sinks of a leaf net split by location into groups no wider than span and
@@ -393,3 +412,4 @@ proc settle_gates {} {
     $inst setLocation [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]
   }
 }
+

@@ -124,6 +124,25 @@ set strip_top [expr {$macro_y - $macro_halo}]
 set_io_pin_constraint -region right:[expr {$core_bottom + 1}]-[expr {$strip_top - 1}] -pin_names [port_names {res_*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# Input registers
+# The edge-8 registers take the south pins with 200 ps of the cycle. The
+# write data also fans out to every macro, and without a region the placer
+# drew those registers up the spines, 100 um from their pins. They are kept
+# in a band along the south edge.
+set input_band 10.0
+set region [odb::dbRegion_create $block inputs]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round(($core_bottom + $input_band) * $dbu)}]
+set group [odb::dbGroup_create $region inputs]
+set input_registers 0
+foreach inst [$block getInsts] {
+  if {[string match {stage8_*} [$inst getName]] || [string match {u_gate8*} [$inst getName]]} {
+    $group addInst $inst
+    incr input_registers
+  }
+}
+
 # Record
 set tap_count [llength [lmap inst [$block getInsts] {expr {[string match TAPCELL* [[$inst getMaster] getName]] ? 1 : [continue]}}]]
 set used [expr {$cell_area + $macro_area + $tap_count * $tap_area}]
@@ -135,6 +154,7 @@ puts $report [format "core             %9.3f x %.3f um = %.1f um2" $core_width $
 puts $report [format "die              %9.3f x %.3f um" $die_width $die_height]
 puts $report [format "spines           %9.3f um of rows between the macro halos" $spine_rows]
 puts $report [format "south strip      %9.3f um under the macro halos" [expr {$strip_top - $core_bottom}]]
+puts $report [format "input band       %9.3f um along the south edge, %d registers and gates" $input_band $input_registers]
 puts $report [format "utilization      %9.1f %%" [expr {100 * $used / ($core_width * $core_height)}]]
 close $report
 puts [exec cat $build_dir/floorplan.txt]

@@ -1,0 +1,135 @@
+# lpm_top clock helpers: partition insertion delays and feeds to block clock pins
+
+# Insertion delay of a partition at one corner, as its Liberty view gives it
+# (the rising max_clock_tree_path of its clock pin). A placed abstract has
+# no tree, so its arcs count from the pin and its insertion is taken as 0;
+# such a view gives a min_clock_tree_path of 0.
+proc view_insertion {partition corner pin} {
+  set lib [dict get $::partition_views $partition]/${partition}_$corner.lib
+  set text [exec cat $lib]
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "view_insertion: no pin $pin in $lib"
+  }
+  set insertion {}
+  foreach kind {min max} {
+    if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\[^)\]*\\)\\s*\\{\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
+        $text -> value]} {
+      error "view_insertion: no ${kind}_clock_tree_path on $partition/$pin in $lib"
+    }
+    dict set insertion $kind $value
+  }
+  if {[dict get $insertion min] == 0.0} {
+    return 0.0
+  }
+  return [dict get $insertion max]
+}
+
+# Mean clock arrival, at one corner, of the top's own registers that launch
+# into a block's pins or capture from them
+proc talking_register_arrival {inst corner} {
+  set name [$inst getName]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [sta_pin $iterm]
+    if {[$iterm isInputSignal]} {
+      lappend inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    }
+  }
+  set registers {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      lappend registers $pin
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      lappend registers $pin
+    }
+  }
+  set times {}
+  foreach pin $registers {
+    if {[$pin instance] eq "NULL"} continue
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$db_inst getMaster] isBlock]} continue
+    set clock_pin [sta::find_pin [$db_inst getName]/CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+    set arrival [clock_arrival_at $clock_pin $corner]
+    if {$arrival ne ""} {
+      dict set times [$db_inst getName] $arrival
+    }
+  }
+  if {![dict size $times]} {
+    return ""
+  }
+  set values [dict values $times]
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+}
+
+# A point just outside a block, next to one of its pins, on the side that
+# the pin faces
+proc beside_pin {iterm gap} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {round($gap * $dbu)}]
+  set sides [list \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]] \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]]
+  set best ""
+  foreach {distance point} $sides {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $point
+    }
+  }
+  return $chosen
+}
+
+# A block's clock pin gets a chain of buffers from the ungated tree net
+# whose arrival, plus the chain's estimated delay, lies nearest the target.
+# The chain has one buffer for every spacing um of the way, the last beside
+# the pin, so that no tree net drives a long wire.
+proc hang_block_clock {iterm candidates target buffer_master spacing stage_delay} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  lassign [beside_pin $iterm 2.0] x y
+  set best ""
+  foreach entry $candidates {
+    lassign $entry net arrival
+    lassign [[net_driver_iterm $net] getAvgXY] found dx dy
+    set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
+    set stages [expr {max(1, int(ceil($distance / $spacing)))}]
+    set estimate [expr {$arrival + $stages * $stage_delay}]
+    set cost [expr {abs($estimate - $target) + 0.01 * $distance}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set chosen [list $net $dx $dy $stages $estimate $distance]
+    }
+  }
+  lassign $chosen net dx dy stages estimate distance
+  set master [[ord::get_db] findMaster $buffer_master]
+  set upstream $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set name [$inst getName]_clock_$stage
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    set fraction [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {round($dx + $fraction * ($x - $dx))}] [expr {round($dy + $fraction * ($y - $dy))}]
+    $buffer setPlacementStatus PLACED
+    [input_iterm $buffer] connect $upstream
+    [output_iterm $buffer] connect $output
+    set upstream $output
+  }
+  $iterm connect $upstream
+  utl::report [format "block clock: %s from %s, %.1f um in %d stages (estimate %.1f ps, target %.1f)" \
+    [$inst getName] [$net getName] $distance $stages $estimate $target]
+}
