@@ -110,6 +110,18 @@ signoff-%: gds-% routed-views-% FORCE
 signoff: signoff-lpm_bank signoff-lpm_result
 	tests/fourstate/run.sh
 
+# Scan shift simulation through every chain of the final netlist, then its
+# failure on a broken copy (run.sh --bad exits 0 only when the check fails)
+scan-%: routed-views-% FORCE
+	tests/scan/run.sh $*
+	tests/scan/run.sh $* --bad
+
+# The same on the placed netlist, before routing
+scan-placed-%: place-% FORCE
+	env LEVEL=$* $(OPENROAD) flow/common/placed_netlist.tcl
+	tests/scan/run.sh $* --views $(BUILD_ROOT)/$*/placed_netlist
+	tests/scan/run.sh $* --bad --views $(BUILD_ROOT)/$*/placed_netlist
+
 # Floorplan and scan targets, on the placed database
 check-%: place-% FORCE
 	env LEVEL=$* $(OPENROAD) flow/check/check.tcl

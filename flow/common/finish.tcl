@@ -10,10 +10,12 @@ file mkdir $reports
 # Repair on extracted parasitics
 # The estimates before routing put the ungated branch of the tree about
 # 10 ps early against extraction, so the port paths into it miss hold by a
-# few ps at the fast corner. Those are mended here on the router's own
-# wires and routed again. The margin is small because the same paths have
-# only a few ps of setup slack, and buffers added here are timed without
-# their own wires.
+# few ps at the fast corner, and a few port paths that carry hold buffers
+# miss setup by a ps or two at the slow one. Those are mended here on the
+# router's own wires and routed again. Setup repair only resizes and never
+# removes buffers, so that the hold buffers stay. The hold margin is small
+# because the same paths have only a few ps of setup slack, and buffers
+# added here are timed without their own wires.
 set ::clock_tree_built 1
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route.spef
@@ -22,18 +24,26 @@ read_sdc constraints/$level/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_report finish_extracted
 set hold_margin 2
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+set setup_margin 3
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
+if {$setup_miss || $hold_miss} {
   set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
   global_route -start_incremental
-  set_dont_use $slower_buffers
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  unset_dont_use $slower_buffers
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    set_dont_use $slower_buffers
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    unset_dont_use $slower_buffers
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $reports/finish_route_drc.rpt -drc_report_iter_step 5 -verbose 1
   set summary [open $reports/finish_summary.txt w]
-  puts $summary "router violations after the hold repair: [drt::detailed_route_num_drvs]"
+  puts $summary "router violations after the repair: [drt::detailed_route_num_drvs]"
   close $summary
   stage_report finish_repaired
 }
