@@ -103,12 +103,29 @@ routed-views-%: finish-% FORCE
 signoff-%: gds-% routed-views-% FORCE
 	signoff run signoff/$*.toml
 
-# Every level that has its back end, then the project's own checks. The
-# top's clock tree and routing stages are not written yet, so the top is
-# not part of this target.
-.PHONY: signoff
-signoff: signoff-lpm_bank signoff-lpm_result
-	tests/fourstate/run.sh
+# Every level to GDS and its whole sign-off run, then the project's own
+# checks. Each part runs even when an earlier one fails, and the target
+# fails at the end if any did, naming them.
+OWN_CHECKS := flat_timing slvt_share utilization clock_tree eco_whatif
+.PHONY: signoff checks checks-fail
+signoff:
+	@failed=""; \
+	for target in signoff-lpm_bank signoff-lpm_result signoff-lpm_top \
+	    scan-lpm_bank scan-lpm_result scan-lpm_top checks checks-fail; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	tests/fourstate/run.sh || failed="$$failed four-state"; \
+	tests/fourstate/run.sh --bad || failed="$$failed four-state-bad"; \
+	tests/coverage/run.sh || failed="$$failed coverage"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
+# The project's own checks on the final databases and views, and each
+# check's failure on a broken input
+checks:
+	checks/run.sh $(OWN_CHECKS)
+checks-fail:
+	checks/run.sh --bad $(OWN_CHECKS)
 
 # Scan shift simulation through every chain of the final netlist, then its
 # failure on a broken copy (run.sh --bad exits 0 only when the check fails)

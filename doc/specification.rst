@@ -471,3 +471,10 @@ port registers stay within 30 ps of that mean at every corner. The ingress and
 output registers get a balanced branch of their own, so that the ECO
 revision's 550 ps input and 500 ps output delays can be met without touching
 the frozen tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2233859. The first routed runs of the
+partitions called for no RTL change. After the freeze an RTL change needs
+a reason from a report, a review or a failing test, and its commit names it.

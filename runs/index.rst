@@ -91,7 +91,43 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 1,251
      - lpm_bank_signoff.txt
 
+   * - bank rebuilt by make
+     - lpm_bank
+     - GDS, whole sign-off
+     - +1.2
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - not taken
+     - lpm_bank_route.txt
+   * - result second pass
+     - lpm_result
+     - GDS, whole sign-off (FAIL)
+     - +0.2
+     - 0
+     - -11.9
+     - 0
+     - 0
+     - not taken
+     - lpm_result_route.rst
+   * - top clock tree
+     - lpm_top
+     - clock tree (route stage stopped in legalization)
+     - +12.6
+     - 0
+     - +4.7
+     - 0 (at global route)
+     - 
+     - 
+     - pending row lpm_top
+
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The
 DRC figure of the routed bank is the sign-off deck's, which judged no rule
 beyond the 14 that stock blocks also break (9,303 markers, not judged).
+
+The bank rebuilt by make and the result's second pass come from commit
+74a6f90 with the finish stage of the commit that follows it; their slack is
+from the final views, one corner a session (setup at SS, hold at FF for the
+bank, hold at SS for the result, its worst corner).

@@ -1,32 +1,43 @@
-Result partition back end (failed)
-==================================
+Result partition back end
+=========================
 
-The placed result partition was taken through the same clock-tree and
-route stages as the bank. It did not reach detailed routing.
+The first pass did not reach detailed routing. The edge-8 input registers
+had been drawn up the spines between the macros, up to 108 um from their
+south pins, and each macro clock pin (at the macro's north end, about 90 um
+from the logic) was hung on the nearest leaf net whatever its arrival, so
+u_member1 was clocked 422 ps late at the slow corner. Hold repair then
+crashed at global route.
 
-=========================  ==========  ==========  ==========================
-Stage                      Setup WNS   Hold WNS    Other
-=========================  ==========  ==========  ==========================
-placement (ideal clocks)   +7.8 ps     not timed   no overflow estimated
-after the clock tree       -66 ps      -5 ps       port registers 30.8 ps from
-                                                   the mean at SS (limit 30),
-                                                   clock slew 83.5 ps
-global route               -181 ps     -188 ps     overflow 0, 21% usage,
-                                                   clock slew 431 ps
-=========================  ==========  ==========  ==========================
+Three changes went into the second pass. A placement region keeps every
+edge-8 register and its clock gates within 10 um of the south edge. A macro
+clock pin beyond reach of the tree is now fed by a chain of repeaters from
+the tree net whose arrival plus the chain's delay fits the target. The
+candidate and slot inputs get 300 ps inside the partition instead of 200,
+because the copies of the edge-8 clock gates at the leaves need 41 ps of
+setup and are clocked about 50 ps ahead of their registers (the
+specification's timing budgets give the reasoning).
 
-openroad then exited without a message during hold repair, so there is no
-routed database.
+==========================  ===============  ===============
+Stage (setup / hold, ps)    first pass       second pass
+==========================  ===============  ===============
+clock tree                  -66 / -5         +7.0 / +4.3
+global route, repaired      -181 / -188      +0.7 / +1.5
+extracted, before repair    not reached      -37.1 / -25.2
+extracted, after repair     not reached      +7.6 / -12.1
+final views, slow corner    not reached      +0.2 / -11.9
+final views, fast corner    not reached      +59.6 / -6.5
+==========================  ===============  ===============
 
-The cause is in the placement. The edge-8 input registers, which must
-capture the partition's inputs within 200 ps of the pins, were placed in the
-channels between the macros: ``slot_data[90]`` enters at (59, 0) and its
-register ``stage8_data[90]`` stands at (77, 91), about 108 um away. The clock
-gates of that stage are enabled straight from the ``slot_valid`` and
-``slot_write`` ports, and the tree builder put leaf buffers inside the macro
-outlines, which legalization then moved far from their registers.
+The global route had no overflow and detailed routing ended with no
+violation. The worst setup path after extraction ran from ``stage10_select``
+through a 128-load select buffer and a BUFx2 driving 33 fF across the macro
+row; setup repair on the extracted wiring mended it (+7.6 ps).
 
-The fix for the next run is in the floorplan: keep the edge-8 registers in
-the logic strip beside the south-edge pins (a region for them) and keep
-registers out of the macro channels, and copy each port-enabled clock gate
-onto its leaves as the bank's stage does.
+Hold is still open. The misses are the ``scan_in`` ports to the scan inputs
+of edge-8 registers in the functional mode (``scan_in[3]`` to
+``stage8_offset[14]``, -11.9 ps at the slow corner). The pins stand beside
+those registers, and repair could not add delay without breaking the same
+paths' 200 ps setup budget. The next pass should give ``scan_in`` the
+candidates' budget or place the chain heads away from the scan pins.
+
+Excerpts: lpm_result_route.txt. Picture: lpm_result_route.png.

@@ -11,7 +11,8 @@ file mkdir $reports
 # The estimates before routing put the ungated branch of the tree about
 # 10 ps early against extraction, so the port paths into it miss hold by a
 # few ps at the fast corner, and a few port paths that carry hold buffers
-# miss setup by a ps or two at the slow one. Those are mended here on the
+# miss setup by a ps or two at the slow one once the hold buffers are
+# routed, so setup is repaired to a 5 ps margin. Both are mended here on the
 # router's own wires and routed again. Setup repair only resizes and never
 # removes buffers, so that the hold buffers stay. The hold margin is small
 # because the same paths have only a few ps of setup slack, and buffers
@@ -24,8 +25,8 @@ read_sdc constraints/$level/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_report finish_extracted
 set hold_margin 2
-set setup_margin 3
-set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+set setup_margin 5
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 if {$setup_miss || $hold_miss} {
   set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]

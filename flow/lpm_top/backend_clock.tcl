@@ -13,8 +13,8 @@ proc view_insertion {partition corner pin} {
   }
   set insertion {}
   foreach kind {min max} {
-    if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\[^)\]*\\)\\s*\\{\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-        $text -> value]} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp -start $start $pattern $text -> value]} {
       error "view_insertion: no ${kind}_clock_tree_path on $partition/$pin in $lib"
     }
     dict set insertion $kind $value
@@ -56,7 +56,7 @@ proc talking_register_arrival {inst corner} {
   foreach pin $registers {
     if {[$pin instance] eq "NULL"} continue
     set db_inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$db_inst getMaster] isBlock]} continue
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
     set clock_pin [sta::find_pin [$db_inst getName]/CLK]
     if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
     set arrival [clock_arrival_at $clock_pin $corner]
@@ -95,9 +95,10 @@ proc beside_pin {iterm gap} {
 
 # A block's clock pin gets a chain of buffers from the ungated tree net
 # whose arrival, plus the chain's estimated delay, lies nearest the target.
-# The chain has one buffer for every spacing um of the way, the last beside
-# the pin, so that no tree net drives a long wire.
-proc hang_block_clock {iterm candidates target buffer_master spacing stage_delay} {
+# The chain's first buffer stands beside the tree net's driver and its last
+# beside the pin, with one more for every spacing um between them, so that
+# no tree net drives a long wire.
+proc hang_block_clock {iterm candidates target buffer_master last_master spacing stage_delay} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   lassign [beside_pin $iterm 2.0] x y
@@ -106,7 +107,7 @@ proc hang_block_clock {iterm candidates target buffer_master spacing stage_delay
     lassign $entry net arrival
     lassign [[net_driver_iterm $net] getAvgXY] found dx dy
     set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
-    set stages [expr {max(1, int(ceil($distance / $spacing)))}]
+    set stages [expr {$distance > 10.0 ? 1 + int(ceil($distance / $spacing)) : 1}]
     set estimate [expr {$arrival + $stages * $stage_delay}]
     set cost [expr {abs($estimate - $target) + 0.01 * $distance}]
     if {$best eq "" || $cost < $best} {
@@ -115,14 +116,14 @@ proc hang_block_clock {iterm candidates target buffer_master spacing stage_delay
     }
   }
   lassign $chosen net dx dy stages estimate distance
-  set master [[ord::get_db] findMaster $buffer_master]
   set upstream $net
   for {set stage 1} {$stage <= $stages} {incr stage} {
+    set master [[ord::get_db] findMaster [expr {$stage == $stages ? $last_master : $buffer_master}]]
     set name [$inst getName]_clock_$stage
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
-    set fraction [expr {double($stage) / $stages}]
+    set fraction [expr {$stages > 1 ? double($stage - 1) / ($stages - 1) : 1.0}]
     $buffer setLocation [expr {round($dx + $fraction * ($x - $dx))}] [expr {round($dy + $fraction * ($y - $dy))}]
     $buffer setPlacementStatus PLACED
     [input_iterm $buffer] connect $upstream
@@ -132,4 +133,16 @@ proc hang_block_clock {iterm candidates target buffer_master spacing stage_delay
   $iterm connect $upstream
   utl::report [format "block clock: %s from %s, %.1f um in %d stages (estimate %.1f ps, target %.1f)" \
     [$inst getName] [$net getName] $distance $stages $estimate $target]
+}
+
+# Takes a block clock pin's chain out again, to be hung once more with a
+# corrected target
+proc unhang_block_clock {iterm} {
+  set block [ord::get_db_block]
+  set name [[$iterm getInst] getName]
+  $iterm disconnect
+  for {set stage 1} {[set buffer [$block findInst ${name}_clock_${stage}_buffer]] ne "NULL"} {incr stage} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy [$block findNet ${name}_clock_$stage]
+  }
 }

@@ -4,6 +4,7 @@ source flow/common/platform.tcl
 source flow/common/backend_clock.tcl
 source flow/common/backend_reports.tcl
 source flow/lpm_top/backend_clock.tcl
+source flow/lpm_top/backend_legalize.tcl
 open_stage place
 read_sdc constraints/$level/func.sdc
 derate_single_view_partitions
@@ -37,8 +38,18 @@ foreach inst [$block getInsts] {
 # root.
 buffer_clock_port core_clk BUFx16f_ASAP7_75t_L
 buffer_clock_port ring_clk BUFx16f_ASAP7_75t_L
-join_regions
-detailed_placement
+legalize
+
+# Clock gates
+# The wrapper's ICGx1 drives the root wire of its gated tree with a slew of
+# 150 ps, and that tree came out 100 ps slower than the rest. The gates are
+# sized up to ICGx5 in LVT before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
 
 # Trees
 # BUFx4 to BUFx12, all LVT like the flops
@@ -54,8 +65,13 @@ set_propagated_clock [all_clocks]
 # stands between its registers and its driver.
 split_leaves 25 14
 settle_gates
-join_regions
-detailed_placement
+legalize
+estimate_parasitics -placement
+
+# Balance
+# Leaves more than 10 ps ahead of the mean get a buffer in front.
+delay_early_leaves slow 10 BUFx2_ASAP7_75t_L
+legalize
 estimate_parasitics -placement
 
 # Block clocks
@@ -66,8 +82,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 derate_single_view_partitions
+sta::worst_slack_cmd max
 set sram_clock_lead 70
-set stage_delay 25
+set stage_delay 40
 set candidates {}
 foreach entry [tree_nets [[$block findBTerm core_clk] getNet]] {
   set net [lindex $entry 0]
@@ -93,13 +110,43 @@ foreach iterm $block_clock_pins {
   dict set block_targets [$inst getName] [list $target $arrival $insertion $count]
   utl::report [format "block clock: %s talks to %d registers at %.1f ps, insertion %.1f ps, pin target %.1f ps" \
     [$inst getName] $count $arrival $insertion $target]
-  hang_block_clock $iterm $candidates $target BUFx12_ASAP7_75t_L 60.0 $stage_delay
 }
-join_regions
-detailed_placement
-estimate_parasitics -placement
 
+# Each chain ends in a buffer sized for its pin: a placed abstract has its
+# whole clock net on the pin (185 fF for lpm_result), a routed one a few fF.
+# A chain that lands more than 10 ps off its target is built once more
+# with the error taken off the target.
+proc hang_all {iterms targets candidates stage_delay} {
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set target [dict get $targets [$inst getName]]
+    set lib_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    set last [expr {[get_property $lib_pin capacitance] > 30.0 ? "BUFx24_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+    hang_block_clock $iterm $candidates $target BUFx16f_ASAP7_75t_L $last 90.0 $stage_delay
+  }
+  legalize
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+set hang_targets [dict map {name entry} $block_targets {lindex $entry 0}]
+hang_all $block_clock_pins $hang_targets $candidates $stage_delay
+set corrected {}
+foreach iterm $block_clock_pins {
+  set name [[$iterm getInst] getName]
+  set target [lindex [dict get $block_targets $name] 0]
+  set error [expr {[clock_arrival_at [sta_pin $iterm] slow] - $target}]
+  if {abs($error) > 10.0} {
+    unhang_block_clock $iterm
+    dict set hang_targets $name [expr {$target - $error}]
+    lappend corrected $iterm
+  }
+}
+if {[llength $corrected]} {
+  hang_all $corrected $hang_targets $candidates $stage_delay
+}
 # Where each block clock pin landed against its target
+file mkdir $build_dir/reports
+sta::worst_slack_cmd max
 set record [open $build_dir/reports/cts_blocks.txt w]
 foreach iterm $block_clock_pins {
   set name [[$iterm getInst] getName]
@@ -125,8 +172,7 @@ set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
 set_dont_use $slower_buffers
 repair_timing -hold -hold_margin 6 -max_buffer_percent 40 -verbose
 unset_dont_use $slower_buffers
-join_regions
-detailed_placement
+legalize
 
 # Both checks once more on the legal placement
 estimate_parasitics -placement
@@ -134,8 +180,7 @@ repair_timing -setup -setup_margin 5 -verbose
 set_dont_use $slower_buffers
 repair_timing -hold -hold_margin 4 -max_buffer_percent 40 -verbose
 unset_dont_use $slower_buffers
-join_regions
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 stage_report cts

@@ -9,3 +9,15 @@ lpm_top_floorplan_DEPENDS = $(PARTITION_VIEWS)-lpm_bank $(PARTITION_VIEWS)-lpm_r
 lpm_top_gplace_INPUTS = $(lpm_top_libs)
 lpm_top_place_INPUTS = $(lpm_top_libs)
 lpm_top_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(abspath $(lpm_top_lefs))
+
+# lpm_top back end: the partitions' views time every stage. The partitions
+# and the default table stay empty cells in the top's stream.
+lpm_top_cts_INPUTS = $(lpm_top_lefs) $(lpm_top_libs)
+lpm_top_route_INPUTS = $(lpm_top_libs)
+lpm_top_finish_INPUTS = $(lpm_top_libs)
+lpm_top_block_lefs = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(lpm_top_lefs)
+gds-lpm_top: finish-lpm_top FORCE
+	@LOG=$(BUILD_ROOT)/lpm_top/logs/gds.log $(STAGE) $(BUILD_ROOT)/lpm_top/6_final.gds \
+	  "flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/6_final.def $(lpm_top_block_lefs)" \
+	  $${PYTHON_EXE:-python3} flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/6_final.def \
+	  $(BUILD_ROOT)/lpm_top/6_final.gds lpm_top $(lpm_top_block_lefs)

@@ -1,0 +1,57 @@
+# lpm_top legalization after the back end adds cells: off the blocks and the
+# notch, into the region each cell stands in, then onto the rows
+
+# Cells off the rows
+# The global placer and repair leave the odd cell over a block or in the
+# notch, where no row is. Each moves out over the nearest edge of that area
+# that stays in the core, so that the legalizer finds a row close by.
+proc clear_rowless_areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set halo [expr {round($::block_halo * $dbu)}]
+  set areas {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  lassign $::notch_corner notch_west notch_south
+  lappend areas [list [expr {round($notch_west * $dbu)}] [expr {round($notch_south * $dbu)}] \
+    [$core xMax] [$core yMax]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      set box [$inst getBBox]
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best {}
+      foreach {nx ny} [list [expr {$x1 - [$box getDX]}] $y $x2 $y $x [expr {$y1 - [$box getDY]}] $x $y2] {
+        if {$nx < [$core xMin] || $ny < [$core yMin] || $nx + [$box getDX] > [$core xMax] || $ny + [$box getDY] > [$core yMax]} {
+          continue
+        }
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $nx $ny]
+        }
+      }
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  utl::report "placement: $moved cells moved off blocks and out of the notch"
+}
+
+proc legalize {} {
+  clear_rowless_areas
+  join_regions
+  detailed_placement -max_displacement {70 70}
+}

@@ -1,0 +1,91 @@
+# lpm_top hold repair on extracted parasitics, fill, supplies and the final
+# database, DEF and synthesized netlist
+source flow/common/platform.tcl
+source flow/common/backend_reports.tcl
+source flow/lpm_top/backend_legalize.tcl
+open_stage route
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Repair on extracted parasitics
+# The estimates before routing put the ungated branch of the tree about
+# 10 ps early against extraction, so the port paths into it miss hold by a
+# few ps at the fast corner, and a few port paths that carry hold buffers
+# miss setup by a ps or two at the slow one once the hold buffers are
+# routed, so setup is repaired to a 5 ps margin. Both are mended here on the
+# router's own wires and routed again. Setup repair only resizes and never
+# removes buffers, so that the hold buffers stay. The hold margin is small
+# because the same paths have only a few ps of setup slack, and buffers
+# added here are timed without their own wires.
+set ::clock_tree_built 1
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
+read_sdc constraints/$level/func.sdc
+derate_single_view_partitions
+set_routing_layers -signal $signal_layers -clock $clock_layers
+stage_report finish_extracted
+set hold_margin 2
+set setup_margin 5
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
+set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
+if {$setup_miss || $hold_miss} {
+  set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    set_dont_use $slower_buffers
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    unset_dont_use $slower_buffers
+  }
+  legalize
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports/finish_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set summary [open $reports/finish_summary.txt w]
+  puts $summary "router violations after the repair: [drt::detailed_route_num_drvs]"
+  close $summary
+  stage_report finish_repaired
+}
+
+# Fill
+# Plain fillers only, in every Vt, since the filler beside a cell takes its
+# implant. The decap cells draw M1 inside their outline, which can break
+# spacing to the wires routed beside them.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+
+# Every site of every row is taken
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set empty [expr {($row_area - $cell_area) / ($dbu * $dbu)}]
+utl::report [format "fill: %.3f um2 of row left empty" $empty]
+if {$empty > 0.001} {
+  error "fill: rows are not filled, $empty um2 left"
+}
+
+# Supplies of every cell, fill and repair buffers included
+global_connect
+
+save_stage 6_final
+write_def $build_dir/6_final.def
+
+# Sign-off and the top read the synthesized netlist by this name.
+file copy -force $build_dir/synth.v $build_dir/1_synth.v

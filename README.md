@@ -13,37 +13,49 @@ result partition and an L-shaped top.
 ## Status
 
 The figures below come from the runs named in runs/index.rst, made on the
-commit that added this table. The design is **not signed off**: the bank
-partition has `SIGNOFF PASS`, the result partition and the top have not been
-routed. What is closed and what is open:
+commits named there. The design is **not signed off**: the bank partition has
+`SIGNOFF PASS`, the result partition is routed to GDS but fails sign-off on
+hold and slew, and the top is not routed. RTL freeze is declared (below).
+What is closed and what is open:
 
 | Item | State |
 |---|---|
-| lpm_bank | **SIGNOFF PASS** from a whole `signoff run` (runs/lpm_bank_signoff.txt); the database came from the committed stage scripts run one by one, not yet from one clean `make signoff` |
+| lpm_bank | **SIGNOFF PASS** from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages (runs/lpm_bank_route.txt, runs/signoff.csv) |
+| lpm_result | routed to GDS, whole sign-off **FAIL**: hold -11.9 ps on four `scan_in` paths, 19 read-data pins over the 320 ps slew limit (runs/lpm_result_route.rst) |
+| lpm_top | open: the clock tree stage runs (setup +12.6 ps, hold +4.7 ps after repair, port registers 33.4 ps from their mean against 30); the route stage stops in legalization after hold repair; no GDS, no sign-off run |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench` |
+| Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
+| Scan shift simulation | every chain passes on the routed bank and result netlists and on the placed top (35 chains); in CI on the placed bank with its failure on a broken copy |
+| Project checks (checks/run.sh) | written, each seen to fail on a broken input; flat timing, ECO what-if and the chip's SLVT share wait for the routed top; `clock_tree` fails at lpm_bank (33.0 ps against 30) and `utilization` at the placed top (strips of 16.7 and 30.0 um); all listed in signoff/pending |
 | Mutants | pass the bars at every level; the listed survivors are in runs/mutants.rst |
-| Placement of every level on its floorplan | done, no negative setup slack at the slow corner |
-| lpm_result to GDS | open: the clock tree misses by 66 ps and hold repair crashes at global route, because the input-capture registers sit between the macros, up to 108 um from their pins (runs/lpm_result_route.rst) |
-| lpm_top clock tree, routing, GDS and sign-off | open: the scripts are not written yet, so `make signoff` covers only the partitions |
-| Coverage, gate-level simulation, equivalence, crossings | pass at lpm_bank; not yet run at the other levels |
 | ECO revision | not started |
+
+## RTL freeze
+
+The RTL is frozen at commit 2233859, the last commit that changed rtl/. The
+back-end runs above called for no RTL change: the result partition's misses
+were met with its floorplan, clock stage and port budget. From here on, an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit message.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off +1.8 ps; result placed +7.8 ps; top placed +20.8 ps (ideal clocks) | bank sign-off, place runs |
-| Hold at SS and FF | 0 ps | bank signed off +2.3 ps; others not yet timed with a tree | bank sign-off |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off (+1.2 ps in the final views); result +0.2 ps routed; top +12.6 ps after the clock tree | bank rebuilt by make, result second pass, top clock tree |
+| Hold at SS and FF | 0 ps | bank +2.4 ps; result -11.9 ps (open); top +4.7 ps after the clock tree | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
-| Scan chains | at most 250 flip-flops | 35 chains, longest 248 | place runs |
-| SLVT share | at most 32% | bank 12.7% (signed off), result 0.2% and top 17.5% (placed) | place runs |
+| Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation | place runs, tests/scan |
+| SLVT share | at most 32% | bank 13.2%, result 25.2% (routed), top 17.4% (placed) | checks/run.sh slvt_share |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
-| Channels between partitions | at most 12 um | 10.0 um | top floorplan |
+| Channels between partitions | at most 12 um | 10.0 um between partitions; two strips beside the notch are wider (open) | top floorplan, checks/run.sh utilization |
+| Port registers about their mean | 30 ps | bank 33.0 ps (open), result 18.8 ps | checks/run.sh clock_tree |
 | Static IR drop, partitions | 0.8% | bank passes sign-off's ir check; result 0.41% (flow estimate at placement) | bank sign-off, result place |
 | Static IR drop, top | 1.2% | 0.93% (flow estimate at placement, vectorless activity) | top place |
 | Input / output delay | 450 / 400 ps | met at placement, ideal clocks | top place |
+| Line and branch coverage | 90% | 100% / 100% | tests/coverage |
 | Cells | plan 48,000 unique | 19,700 unique after synthesis (plan corrected, nothing padded) | first_synthesis |
 
 ## Layout of the repository
@@ -54,7 +66,8 @@ routed. What is closed and what is open:
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | reference model used by the testbench |
 | tb/ | top-level testbench, simulation models of the macros and the clock gate |
-| tests/ | the project's own checks (four-state run) |
+| tests/ | the project's own tests: four-state run, scan shift simulation, coverage, bank-level bench |
+| checks/ | the project's own checks after sign-off: flat timing, SLVT share, utilization and channels, clock tree, ECO what-if |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis settings and the Tcl stages of each level, floorplan check |
 | signoff/ | sign-off configuration and limits of each level |
@@ -71,7 +84,10 @@ machine's `signoff` command, which is the project's sign-off. Only
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources and bench, the bank through placement, the floorplan check and early sign-off of every level |
+| `bash .ci/run` | the test command: sign-off of the sources and bench, coverage, the four-state run, the bank through placement with the floorplan check and the scan shift simulation, and early sign-off of every level |
 | `make place-lpm_bank` | one level to a stage (synth, floorplan, pdn, gplace, place) |
 | `make signoff` | every level from a clean checkout, then the sign-off command and the project's own checks |
 | `tests/fourstate/run.sh` | the four-state Icarus run |
+| `tests/scan/run.sh LEVEL` | scan shift simulation through every chain of a level's final netlist |
+| `tests/coverage/run.sh` | line and branch coverage of the RTL from the bench |
+| `checks/run.sh NAME...` | the project's own checks (`--bad` runs each on a broken input) |
