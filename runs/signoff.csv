@@ -4,15 +4,15 @@ lpm_bank,bench_glookups_per_s,1
 lpm_bank,bench_latency_cycles,18
 lpm_bank,bench_workload_end_ns,18517
 lpm_bank,bench_workload_start_ns,14517
-lpm_bank,cell_area_um2,1251.02
+lpm_bank,cell_area_um2,1254.49
 lpm_bank,core_area_um2,12981.2
 lpm_bank,die_area_um2,13518.4
 lpm_bank,excepted_endpoints,0
 lpm_bank,exceptions,2
-lpm_bank,hold_slack_ns,0.002281
+lpm_bank,hold_slack_ns,0.002417
 lpm_bank,period_ns,1
-lpm_bank,power_mw,18.7796
-lpm_bank,setup_slack_ns,0.001787
+lpm_bank,power_mw,18.8067
+lpm_bank,setup_slack_ns,0.001158
 lpm_bank,synth_cells,7044
 lpm_bank,timed_endpoints,5558
-lpm_bank,wire_length_um,78906.8
+lpm_bank,wire_length_um,79863.9
