@@ -84,8 +84,14 @@ abstract-%: place-% $$($$*_abstract_DEPENDS) FORCE
 # routed views for the top, each corner in a session of its own
 $(foreach entry,cts:place route:cts,$(eval $(call openroad_stage,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
 
+# The finish stage runs in two sessions: the repair, reroute and fill, then
+# the SLVT mend of setup on the extracted final database (finish_vt.tcl),
+# which a level's finish_settings.tcl asks for or not.
 finish-%: route-% $$($$*_finish_DEPENDS) FORCE
-	$(call run_stage,finish,$(BUILD_ROOT)/$*/route.odb $(BUILD_ROOT)/$*/route.spef $(BUILD_ROOT)/$*/synth.v,6_final.odb)
+	@LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/finish.log $(STAGE) $(BUILD_ROOT)/$*/6_final.odb \
+	  "$(call stage_inputs,finish,$(BUILD_ROOT)/$*/route.odb $(BUILD_ROOT)/$*/route.spef $(BUILD_ROOT)/$*/synth.v) $(shell flow/common/sources.sh $* flow/common/finish_vt.tcl)" \
+	  sh -c 'env LEVEL=$* $(OPENROAD) $(call stage_script,finish) && env LEVEL=$* $(OPENROAD) flow/common/finish_vt.tcl'
+
 
 gds-%: finish-% FORCE
 	@LOG=$(BUILD_ROOT)/$*/logs/gds.log $(STAGE) $(BUILD_ROOT)/$*/6_final.gds \

@@ -2,6 +2,7 @@
 # database, DEF and synthesized netlist
 source flow/common/platform.tcl
 source flow/common/backend_reports.tcl
+source flow/common/backend_mend.tcl
 open_stage route
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -12,11 +13,16 @@ file mkdir $reports
 # 10 ps early against extraction, so the port paths into it miss hold by a
 # few ps at the fast corner, and a few port paths that carry hold buffers
 # miss setup by a ps or two at the slow one once the hold buffers are
-# routed, so setup is repaired to a 5 ps margin. Both are mended here on the
+# routed, so setup is repaired to a margin (5 ps, more where the reroute
+# after the repair costs more; finish_settings.tcl). Both are mended here on the
 # router's own wires and routed again. Setup repair only resizes and never
 # removes buffers, so that the hold buffers stay. The hold margin is small
 # because the same paths have only a few ps of setup slack, and buffers
-# added here are timed without their own wires.
+# added here are timed without their own wires. Drivers of pins over the
+# slew limit on the extracted wiring are sized up, and hold endpoints that
+# repair_timing leaves (RSZ-0064: on the result partition, scan inputs
+# whose long wire leaves no setup room for a buffer at its driver) get a
+# buffer beside the register.
 set ::clock_tree_built 1
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route.spef
@@ -24,21 +30,29 @@ foreach corner $corners {
 read_sdc constraints/$level/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_report finish_extracted
-set hold_margin 2
-set setup_margin 5
+source flow/$level/finish_settings.tcl
+set hold_margin $finish_hold_margin
+set setup_margin $finish_setup_margin
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
-if {$setup_miss || $hold_miss} {
+set slew_miss [expr {[sta::max_slew_violation_count] > 0}]
+if {$setup_miss || $hold_miss || $slew_miss} {
   set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
   global_route -start_incremental
   if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
+  if {$slew_miss} {
+    mend_slew 4
+  }
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
     set_dont_use $slower_buffers
     repair_timing -hold -hold_margin $hold_margin -verbose
     unset_dont_use $slower_buffers
+    mend_hold 3 BUFx2_ASAP7_75t_SL 6
   }
+  utl::report [format "repaired on extracted wiring: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -48,6 +62,7 @@ if {$setup_miss || $hold_miss} {
   close $summary
   stage_report finish_repaired
 }
+
 
 # Fill
 # Plain fillers only, in every Vt, since the filler beside a cell takes its
