@@ -41,3 +41,35 @@ paths' 200 ps setup budget. The next pass should give ``scan_in`` the
 candidates' budget or place the chain heads away from the scan pins.
 
 Excerpts: lpm_result_route.txt. Picture: lpm_result_route.png.
+
+Third pass (finish stage only)
+------------------------------
+
+Made by ``make gds-lpm_result routed-views-lpm_result`` on commit 3ae15c0
+with the finish settings of the commit that records this pass; the route
+database is the second pass's. The finish stage now mends what repair left
+on the extracted wiring: drivers of pins over the slew limit are sized up
+(bound 290 ps in this stage), each hold endpoint that ``repair_timing``
+leaves gets a buffer at the cheapest input pin of its path, and after the
+reroute a second session moves the cells of setup paths under 2 ps to their
+SLVT twins, which needs no new wire.
+
+==========================  ===============
+Stage (setup / hold, ps)    third pass
+==========================  ===============
+extracted, after repair     +7.6 / +0.6
+rerouted, extracted         -3.7 / +1.4
+after the SLVT swaps (84)   +7.9 / +1.4
+final views, slow corner    +7.9 / +4.3
+final views, fast corner    +60.0 / +1.9
+==========================  ===============
+
+A whole ``signoff run --record`` on it fails on one check only,
+``electrical``: 18 pins over the 320 ps slew limit at the fast corner, in
+both modes, worst ``_5239_/B1`` at 325 ps. They are loads of the 128-load
+select net of stage 10; its driver is at the largest drive the mend may
+take, and the slews grew past the limit in the reroute after the mend,
+although the stage's own bound was 290 ps. Setup, hold, IR drop, DRC, LVS
+and the 23 other checks pass. The remedy is to split that net's loads
+between two drivers in the finish stage; it was not made, since the top was
+already being built on these views.

@@ -33,7 +33,7 @@ path_lines() {
   echo "$level after routing (written by flow/common/backend_record.sh from the stage reports)"
   echo
   printf "%-22s %9s %9s %9s %9s\n" "stage (ps)" "setup wns" "setup tns" "hold wns" "hold tns"
-  for stage in cts route_global route_repaired finish_extracted finish_repaired \
+  for stage in cts route_global route_repaired finish_extracted finish_repaired finish_vt \
                final_slow final_fast final_typical; do
     [ -f $reports/$stage.txt ] && figures $stage $reports/$stage.txt
   done

@@ -33,6 +33,11 @@ stage_report finish_extracted
 source flow/$level/finish_settings.tcl
 set hold_margin $finish_hold_margin
 set setup_margin $finish_setup_margin
+# A level may ask for a tighter slew bound than Liberty's in this stage, so
+# that the reroute after the mend cannot push a pin back over the limit.
+if {[info exists finish_slew_bound]} {
+  set_max_transition $finish_slew_bound [current_design]
+}
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 set slew_miss [expr {[sta::max_slew_violation_count] > 0}]

@@ -7,3 +7,7 @@
 set finish_setup_margin 5
 set finish_hold_margin 2
 set finish_vt_mend 1
+# The loads of that net ended 4 ps over the 320 ps slew limit at the fast
+# corner after the reroute, with no pin over it before, so its slews are
+# mended to 290 ps here.
+set finish_slew_bound 290
