@@ -396,8 +396,15 @@ edge. The result partition sits in the west arm above banks 0 and 1, with its
 candidate pins on its south edge and its ``res_`` pins on its east edge.
 Region T0 holds the ingress registers and the default table beside the key
 pins, T1 the ring node under the ring and scan pins on the north edge of the
-west arm, and T2 the output registers and the core side of the update engine
-at the inner corner of the L.
+west arm, and T2 the output registers at the inner corner of the L, within
+200 um of the south edge and of the outline's east-facing inner edge (x =
+200 um), where the ECO revision moves the result bus. T3, the rest of the
+strip between the result partition and that edge, holds the core side of the
+update engine, under T1.
+
+The banks stand a channel below the notch, so that the strip under the notch,
+where the candidates of banks 2 and 3 run west, is 10 um wide like the other
+channels, and a 7.5 um strip lies between the banks and the south edge.
 
 Inside a bank the four macros stand in two columns that face a central logic
 spine, the left column mirrored so that its pins face east, so the 480-bit
@@ -432,8 +439,8 @@ banks and three 10 um channels take 343 um of the south arm, which leaves
 56 um at the west end for T0, the ingress registers and the default table.
 The result partition's six macros stand in one row of three facing pairs,
 each pair around its own 16.2 um spine, over a 24.5 um logic strip that
-carries its pins. It sits 10 um above the banks, and T1 takes the 84 um
-between it and the north edge.
+carries its pins. It sits 10 um above the banks, level with the notch's
+south edge, and T1 takes the 76 um between it and the north edge.
 
 Power
 ~~~~~
@@ -471,6 +478,30 @@ port registers stay within 30 ps of that mean at every corner. The ingress and
 output registers get a balanced branch of their own, so that the ECO
 revision's 550 ps input and 500 ps output delays can be met without touching
 the frozen tree.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+A partition's registers are clocked its view's insertion delay after its
+clock pin: about 243 ps for a bank and 319 ps for the result partition at
+SS. The top's registers must therefore be clocked at least that much later
+than the partitions' pins, and the pin of bank 3, at the far end of the south
+arm, cannot be reached from the root in much under 250 ps. The top's tree
+(flow/lpm_top/cts.tcl) is built as follows:
+
+- The tree builder builds the register trees of core_clk and ring_clk with
+  the partitions and the default table taken off the clock net.
+- Buffers after the clock port's buffer delay the whole register tree until
+  its mean arrival is 470 ps at SS. The net ahead of them stays early.
+- Each partition's clock pin and the default table's are then fed by a chain
+  of repeaters from the tree net whose arrival fits, so that the partition's
+  registers line up with the top registers that talk to them (the default
+  table is clocked 70 ps ahead of its registers, for its 50 ps input hold).
+- Leaf buffers of port registers that come out more than 15 ps late are fed
+  afresh the same way, and leaves more than 10 ps early get a delay buffer,
+  which holds the port registers within 30 ps of the mean. The ingress and
+  output registers share the tree's branches with the rest; no separate
+  branch is built for them, so what holds them to 30 ps is this balancing.
 
 RTL freeze
 ----------

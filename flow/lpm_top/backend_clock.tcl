@@ -146,3 +146,122 @@ proc unhang_block_clock {iterm} {
     odb::dbNet_destroy [$block findNet ${name}_clock_$stage]
   }
 }
+
+# Delay at the root of the top's register tree
+# A partition's registers are clocked its insertion delay after its pin, so
+# the top's registers must be clocked at least that late after the root for
+# each partition to be lined up with them. Buffers go in one at a time after
+# the clock port's buffer, ahead of everything that it drives, until the
+# registers' mean arrival at the corner reaches target. The net between the
+# port buffer and the first of them stays early, for the block clock chains.
+proc delay_register_tree {port corner target master limit} {
+  set block [ord::get_db_block]
+  set root_buffer [$block findInst ${port}_root_buffer]
+  set early_net [[output_iterm $root_buffer] getNet]
+  lassign [$root_buffer getLocation] x y
+  set added 0
+  while {[set mean [mean_clock_arrival $port $corner]] < $target - 10.0 && $added < $limit} {
+    incr added
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_root_delay_$added]
+    set net [odb::dbNet_create $block ${port}_root_delay_net_$added]
+    $net setSigType CLOCK
+    foreach iterm [$early_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [input_iterm $delay] connect $early_net
+    [output_iterm $delay] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  utl::report [format "register tree: %d delay buffers after the port buffer, mean arrival %.1f ps at %s (target %.1f)" \
+    $added [mean_clock_arrival $port $corner] $corner $target]
+  return $early_net
+}
+
+# Registers on port paths, as sign-off counts them: fanout of the inputs
+# that no case analysis holds, fanin of the outputs
+proc port_register_names {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ni {0 1}} { lappend inputs $port }
+  }
+  set names {}
+  foreach pin [concat \
+      [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+    if {[$pin instance] eq "NULL"} continue
+    dict set names [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+  return $names
+}
+
+# Late leaves that clock port registers
+# A leaf buffer whose registers are clocked more than tolerance after the
+# mean, and that clocks a port register, is fed afresh by a chain from the
+# ungated tree net whose arrival fits (hang_block_clock), so that its
+# registers arrive at the mean. The tree builder balances the few ungated
+# port registers (in_ready, the valid flags, the reset synchronizer) apart
+# from the gated ingress and output registers, and leaves them 35 to 40 ps
+# late. The move stays only if the registers then arrive nearer the mean.
+proc rehang_late_port_leaves {corner tolerance} {
+  set block [ord::get_db_block]
+  set ports [port_register_names]
+  # Arrivals are read off the timing graph, so it is brought up to date
+  # before every reading.
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach entry [tree_nets [[$block findBTerm core_clk] getNet]] {
+    set net [lindex $entry 0]
+    set driver [net_driver_iterm $net]
+    if {$driver eq "NULL" || [drives_gate $net]} continue
+    set arrival [clock_arrival_at [sta_pin $driver] $corner]
+    if {$arrival eq ""} continue
+    lappend candidates [list $net $arrival]
+  }
+  set moved 0
+  foreach entry [leaf_offsets $corner] {
+    lassign $entry name offset
+    if {$offset <= $tolerance} continue
+    set leaf [$block findInst $name]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set sink ""
+    set drives_port 0
+    foreach iterm [[[output_iterm $leaf] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {$sink eq ""} { set sink $iterm }
+      if {[dict exists $ports [[$iterm getInst] getName]]} { set drives_port 1 }
+    }
+    if {!$drives_port || $sink eq ""} continue
+    set input [input_iterm $leaf]
+    set net [$input getNet]
+    set before [clock_arrival_at [sta_pin $sink] $corner]
+    set input_arrival [clock_arrival_at [sta_pin $input] $corner]
+    if {$before eq "" || $input_arrival eq ""} continue
+    set own {}
+    foreach candidate $candidates {
+      if {[lindex $candidate 0] ne $net} { lappend own $candidate }
+    }
+    if {![llength $own]} {
+      error "rehang_late_port_leaves: no tree net to feed $name from ([llength $candidates] candidates)"
+    }
+    $input disconnect
+    hang_block_clock $input $own [expr {$input_arrival - $offset}] BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 90.0 25.0
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set after [clock_arrival_at [sta_pin $sink] $corner]
+    set mean [mean_clock_arrival core_clk $corner]
+    if {$after ne "" && abs($after - $mean) < abs($before - $mean)} {
+      incr moved
+    } else {
+      unhang_block_clock $input
+      $input connect $net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+  }
+  utl::report "rehang_late_port_leaves: $moved leaves fed afresh"
+}

@@ -50,8 +50,42 @@ proc clear_rowless_areas {} {
   utl::report "placement: $moved cells moved off blocks and out of the notch"
 }
 
+# A region can run out of room for the buffers that repair added inside it
+# (DPL-0036 on three hold buffers at the route stage). The legalizer is then
+# run once more with every buffer out of the regions: a buffer outside a
+# group is kept out of the regions and finds a row beside them.
 proc legalize {} {
   clear_rowless_areas
   join_regions
+  if {![catch {detailed_placement -max_displacement {70 70}} message]} {
+    return
+  }
+  utl::warn FLW 1 "legalization failed ($message); buffers leave the regions and it runs once more"
+  set freed 0
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      if {[string match {BUF*} [[$inst getMaster] getName]]} {
+        $group removeInst $inst
+        incr freed
+      }
+    }
+  }
+  utl::report "placement: $freed buffers left their regions"
+  clear_rowless_areas
   detailed_placement -max_displacement {70 70}
+}
+
+# repair_timing legalizes the buffers that it adds with the detailed
+# placer's default reach (500 sites, 100 rows) and stops on DPL-0036 when a
+# buffer stands where no row is within that reach: beside a partition's pin,
+# say, or in a full region. The buffers stay in the database, so the repair
+# goes on here, and legalize, which clears the rowless areas first and has a
+# fallback of its own, places them afterwards.
+proc repair_hold_buffers {args} {
+  if {[catch {repair_timing -hold {*}$args} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    utl::warn FLW 2 "hold repair: its own legalization failed ($message); legalize places the buffers"
+  }
 }

@@ -68,8 +68,29 @@ settle_gates
 legalize
 estimate_parasitics -placement
 
+# Register tree delay
+# The partitions' views put their registers 243 ps (banks) and 319 ps
+# (result) after their clock pins at the slow corner, and a chain to the far
+# bank's pin takes about 280 ps from the root. The top's registers are
+# clocked 470 ps after the root, so that every partition's registers can be
+# lined up with them, bank 3's within 50 ps.
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+derate_single_view_partitions
+estimate_parasitics -placement
+set register_tree_target 470.0
+delay_register_tree core_clk slow $register_tree_target BUFx12_ASAP7_75t_L 12
+legalize
+estimate_parasitics -placement
+
 # Balance
-# Leaves more than 10 ps ahead of the mean get a buffer in front.
+# Late leaves that clock port registers are fed afresh from an earlier tree
+# net, then leaves more than 10 ps ahead of the mean get a buffer in front,
+# so that the port registers stand within the specification's 30 ps of the
+# mean.
+rehang_late_port_leaves slow 15
+legalize
+estimate_parasitics -placement
 delay_early_leaves slow 10 BUFx2_ASAP7_75t_L
 legalize
 estimate_parasitics -placement
@@ -79,9 +100,6 @@ estimate_parasitics -placement
 # pin, so its pin is fed that much ahead of the top registers that talk to
 # it. The default table is clocked 70 ps ahead of its registers, which holds
 # its inputs (50 ps hold) and gives its read path the time.
-set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
-derate_single_view_partitions
 sta::worst_slack_cmd max
 set sram_clock_lead 70
 set stage_delay 40
@@ -170,7 +188,7 @@ repair_timing -setup -setup_margin 10 -verbose
 # Hold buffers are SLVT only, for their small ratio of slow to fast delay.
 set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
 set_dont_use $slower_buffers
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40 -verbose
+repair_hold_buffers -hold_margin 6 -max_buffer_percent 40 -verbose
 unset_dont_use $slower_buffers
 legalize
 
@@ -178,7 +196,7 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -verbose
 set_dont_use $slower_buffers
-repair_timing -hold -hold_margin 4 -max_buffer_percent 40 -verbose
+repair_hold_buffers -hold_margin 4 -max_buffer_percent 40 -verbose
 unset_dont_use $slower_buffers
 legalize
 check_placement -verbose

@@ -2,6 +2,7 @@
 # database, DEF and synthesized netlist
 source flow/common/platform.tcl
 source flow/common/backend_reports.tcl
+source flow/common/backend_mend.tcl
 source flow/lpm_top/backend_legalize.tcl
 open_stage route
 set block [ord::get_db_block]
@@ -17,7 +18,9 @@ file mkdir $reports
 # router's own wires and routed again. Setup repair only resizes and never
 # removes buffers, so that the hold buffers stay. The hold margin is small
 # because the same paths have only a few ps of setup slack, and buffers
-# added here are timed without their own wires.
+# added here are timed without their own wires. Drivers of pins over the
+# slew limit are sized up and hold endpoints that repair_timing leaves get
+# a buffer, as in the partitions' finish stage.
 set ::clock_tree_built 1
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route.spef
@@ -30,17 +33,24 @@ set hold_margin 2
 set setup_margin 5
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
-if {$setup_miss || $hold_miss} {
+set slew_miss [expr {[sta::max_slew_violation_count] > 0}]
+if {$setup_miss || $hold_miss || $slew_miss} {
   set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
   global_route -start_incremental
   if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
+  if {$slew_miss} {
+    mend_slew 4
+  }
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
     set_dont_use $slower_buffers
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_hold_buffers -hold_margin $hold_margin -verbose
     unset_dont_use $slower_buffers
+    mend_hold 3 BUFx2_ASAP7_75t_SL 6
   }
+  utl::report [format "repaired on extracted wiring: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
   legalize
   check_placement -verbose
   global_route -end_incremental

@@ -56,10 +56,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # Partitions
-# The banks stand in a row along the south arm, flush with its south and
-# east edges, with bank_channel between them. The result partition stands in
-# the west arm above banks 0 and 1, result_channel above the banks, and
-# leaves room at the inner corner for region T2.
+# The banks stand in a row along the south arm, flush with its east edge,
+# with bank_channel between them and between their north edges and the
+# notch, so that the strip under the notch, where the candidates of banks 2
+# and 3 run west, is a channel of that width too. The result partition
+# stands in the west arm above banks 0 and 1, result_channel above the
+# banks, and leaves room at the inner corner for regions T2 and T3.
 set bank_channel 10.0
 set result_channel 10.0
 set t2_width 30.0
@@ -70,9 +72,11 @@ set core_east [microns [[$block getCoreArea] xMax]]
 # Placement snaps each block onto the pin tracks, so bank 3 keeps 0.1 um
 # from the core's east edge.
 set bank_x0 [expr {$core_east - 4 * $bank_width - 3 * $bank_channel - 0.1}]
+set bank_height [microns [[[$block findInst u_bank0] getMaster] getHeight]]
+set bank_y0 [expr {$notch_y - $bank_channel - $bank_height}]
 for {set bank 0} {$bank < 4} {incr bank} {
   place_macro -macro_name u_bank$bank -orientation R0 \
-    -location [list [expr {$bank_x0 + $bank * ($bank_width + $bank_channel)}] $core_bottom]
+    -location [list [expr {$bank_x0 + $bank * ($bank_width + $bank_channel)}] $bank_y0]
 }
 set bank_top [microns [[[$block findInst u_bank0] getBBox] yMax]]
 set result_x [expr {min($bank_x0, $notch_x - $t2_width - $result_width)}]
@@ -100,22 +104,27 @@ cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
 # Regions
 # T0: ingress register, default-table address and the correction of its
-# read word, within t0_width of the key pins. T1: ring node under the ring pins. T2: output register and the core
-# side of the update engine at the inner corner, within 200 um of the south
-# edge and of the notch's west edge.
+# read word, within t0_width of the key pins. T1: ring node under the ring
+# pins. T2: output register at the inner corner, within 200 um of the south
+# edge and of the outline's east-facing inner edge, where the ECO revision
+# moves the result bus. T3: the core side of the update engine, in the rest
+# of the strip between the result partition and that edge, under T1. T2
+# and T3 fill the strip, so that no part of it is a plain channel.
 set result_box [[$block findInst u_result] getBBox]
 set result_east [microns [$result_box xMax]]
 set result_top [microns [$result_box yMax]]
 set regions [dict create \
   T0 [list [list 0 0 $t0_width $notch_y]] \
   T1 [list [list 0 [expr {$result_top + $block_halo}] $notch_x $die_height]] \
-  T2 [list [list [expr {$result_east + $block_halo}] [expr {$bank_top + $block_halo}] $notch_x [expr {min(200.0, $result_top)}]] \
-           [list $notch_x [expr {$bank_top + $block_halo}] [expr {$notch_x + 40.0}] $notch_y]]]
+  T2 [list [list [expr {$result_east + $block_halo}] [expr {$bank_top + $block_halo}] $notch_x 200.0] \
+           [list $notch_x [expr {$bank_top + $block_halo}] [expr {$notch_x + 40.0}] $notch_y]] \
+  T3 [list [list [expr {$result_east + $block_halo}] 200.0 $notch_x [expr {$result_top + $block_halo}]]]]
 set members [dict create \
   T0 {u_ingress/ingress_* u_ingress/in_ready* u_ingress/u_ingress_gate/* u_ingress/default_* u_ingress/u_address_gate/*
       u_ingress/u_default_decode/* u_ingress/delay_start_q*} \
   T1 {u_ring/* u_ring_reset/*} \
-  T2 {u_output/* u_update/*}]
+  T2 {u_output/*} \
+  T3 {u_update/*}]
 dict for {name boxes} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

@@ -38,10 +38,21 @@ legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -verbose
-set_dont_use $slower_buffers
-repair_timing -hold -hold_margin 10 -verbose
-unset_dont_use $slower_buffers
+
+# Hold is repaired on the global-route parasitics written out and read back
+# as fixed ones, with new nets estimated from placement. With the global
+# router as the source, each round of the repair rerouted its nets, and the
+# first try spent over 20 minutes in it after 800 buffers.
+# The incremental router is started first, so that it routes the new nets.
+estimate_parasitics -global_routing -spef_file $build_dir/route_global.spef
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route_global_$corner.spef
+}
+set_dont_use $slower_buffers
+repair_hold_buffers -hold_margin 10 -verbose
+unset_dont_use $slower_buffers
 legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 check_placement -verbose
