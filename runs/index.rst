@@ -121,6 +121,26 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 
      - 
      - pending row lpm_top
+   * - top first route
+     - lpm_top
+     - detailed route (running at the landing, 55 violations)
+     - -23.8 (global route, repaired)
+     - -23.8
+     - +10.0
+     - 0
+     - 55 (router, iteration 10)
+     - not taken
+     - lpm_top_route.rst
+   * - result third pass
+     - lpm_result
+     - GDS, whole sign-off (FAIL on electrical only)
+     - +7.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - not taken
+     - lpm_result_route.rst
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The
@@ -131,3 +151,12 @@ The bank rebuilt by make and the result's second pass come from commit
 74a6f90 with the finish stage of the commit that follows it; their slack is
 from the final views, one corner a session (setup at SS, hold at FF for the
 bank, hold at SS for the result, its worst corner).
+
+The result's third pass is the finish stage of commit bbc9a8f on the second
+pass's route database; its slack is from the final views (setup at SS,
+hold at FF, its worst corner now).
+
+The top's placement record (lpm_top_place.txt and .png) was written again
+by ``make runs-lpm_top`` for the floorplan of commit 1327cc0 (banks a
+channel below the notch, regions T2 and T3); the "top placed" row above is
+the earlier floorplan's.

@@ -75,17 +75,22 @@ proc legalize {} {
   detailed_placement -max_displacement {70 70}
 }
 
-# repair_timing legalizes the buffers that it adds with the detailed
-# placer's default reach (500 sites, 100 rows) and stops on DPL-0036 when a
-# buffer stands where no row is within that reach: beside a partition's pin,
-# say, or in a full region. The buffers stay in the database, so the repair
-# goes on here, and legalize, which clears the rowless areas first and has a
-# fallback of its own, places them afterwards.
-proc repair_hold_buffers {args} {
-  if {[catch {repair_timing -hold {*}$args} message]} {
+# The repair commands legalize the buffers that they add with the detailed
+# placer's default reach (500 sites, 100 rows) and stop on DPL-0036 when a
+# buffer stands where no row is within that reach: over a partition beside
+# its pin, say, or in a full region (hold buffers at the route stage, four
+# repair_design buffers after global routing). The buffers stay in the
+# database, so the flow goes on, and legalize, which clears the rowless
+# areas first and has a fallback of its own, places them afterwards.
+proc past_dpl_stop {args} {
+  if {[catch {uplevel 1 $args} message]} {
     if {![string match *DPL-0036* $message]} {
       error $message
     }
-    utl::warn FLW 2 "hold repair: its own legalization failed ($message); legalize places the buffers"
+    utl::warn FLW 2 "[lindex $args 0]: its own legalization failed ($message); legalize places the cells"
   }
+}
+
+proc repair_hold_buffers {args} {
+  past_dpl_stop repair_timing -hold {*}$args
 }

@@ -28,28 +28,25 @@ puts $summary "global route overflow: [report_markers $reports/route_congestion.
 close $summary
 
 # Repair on global-route parasitics
-# Hold buffers are SLVT only, as at the tree. The fast corner's hold reads
-# up to 6 ps worse once extracted than on these parasitics, and the top
-# reads a block's hold a few ps worse again, hence the 10 ps margin.
+# The global route's parasitics are written out and read back as fixed
+# ones, with new nets estimated from placement, and every repair runs on
+# them inside one incremental route. With the global router as the source,
+# each repair rerouted its own nets: the hold repair spent over 20 minutes
+# in it after 800 buffers, and repair_design stopped when the rerouting met
+# a buffer that the detailed placer could not place (DPL-0036 on four
+# buffers over a partition). Hold buffers are SLVT only, as at the tree.
+# The fast corner's hold reads up to 6 ps worse once extracted than on
+# these parasitics, and the top reads a block's hold a few ps worse again,
+# hence the 10 ps margin.
 set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
-repair_design
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
-
-# Hold is repaired on the global-route parasitics written out and read back
-# as fixed ones, with new nets estimated from placement. With the global
-# router as the source, each round of the repair rerouted its nets, and the
-# first try spent over 20 minutes in it after 800 buffers.
-# The incremental router is started first, so that it routes the new nets.
 estimate_parasitics -global_routing -spef_file $build_dir/route_global.spef
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route_global_$corner.spef
 }
+past_dpl_stop repair_design
+past_dpl_stop repair_timing -setup -setup_margin 5 -verbose
 set_dont_use $slower_buffers
 repair_hold_buffers -hold_margin 10 -verbose
 unset_dont_use $slower_buffers
