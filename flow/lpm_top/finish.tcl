@@ -38,7 +38,7 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
   global_route -start_incremental
   if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    past_dpl_stop repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
   if {$slew_miss} {
     mend_slew 4
