@@ -123,12 +123,12 @@ rest on the SRAMs' typical-only timing views are estimates.
      - pending row lpm_top
    * - top first route
      - lpm_top
-     - detailed route (running at the landing, 55 violations)
-     - -23.8 (global route, repaired)
-     - -23.8
-     - +10.0
+     - detailed route, extracted (finish running at the landing)
+     - +7.8
      - 0
-     - 55 (router, iteration 10)
+     - -13.8
+     - 0
+     - 0 (router)
      - not taken
      - lpm_top_route.rst
    * - result third pass

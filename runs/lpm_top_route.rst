@@ -2,7 +2,7 @@ lpm_top: first route on the partitions' routed views
 =====================================================
 
 Made by ``make gds-lpm_top routed-views-lpm_top`` (8 threads) on commit
-1327cc0 with the route stage of the commit that records this run, on the
+1327cc0 with the route stage of commit c898999, on the
 routed views of lpm_bank (commit 83ecd78's database, unchanged since) and
 lpm_result (third pass). The figures are the stage reports in
 build/lpm_top/reports; no picture is taken, since the run has no final DEF
@@ -50,8 +50,11 @@ after repair on the global-   setup -23.8 ps (one endpoint), hold
 route parasitics              +10.0 ps; 948 hold buffers
 port registers (global route) 28.5 ps at SS, 22.1 ps at FF
 clock slew (global route)     235.7 ps worst
-detailed route                still running at the landing: 55
-                              violations after 10 iterations
+detailed route                0 violations, after 1 h 29 min
+                              (8 threads, 26 GB peak)
+extracted, before the finish  setup +7.8 ps, hold -13.8 ps
+repair                        (TNS -29.3 ps)
+port registers (extracted)    30.9 ps at SS, 24.7 ps at FF
 ============================  ==================================
 
 The one setup miss after repair is ``scan_in[12]`` to bank 2's scan input
@@ -66,10 +69,8 @@ of parasitics, and the hold repair spent over 20 minutes rerouting its own
 nets. The route stage now writes the global route's parasitics out, reads
 them back as fixed ones and runs every repair inside one incremental route.
 
-Detailed routing is the open cost: with 8 threads its first iteration took
+Detailed routing is the main cost: with 8 threads its first iteration took
 12 minutes, it fell to 95 violations after 5 iterations and to 55 after 10,
-with about 24 GB of memory, and each stubborn-tiles iteration took about 15
-minutes. The next run should end detailed routing earlier
-(``-droute_end_iter``) and clean the rest in the finish stage's reroute, or
-widen the layer adjustment from 0.10 so that global routing leaves the
-detailed router more room.
+and each stubborn-tiles iteration took about 15 minutes, before it ended
+clean. A wider layer adjustment than 0.10 would leave the detailed router
+more room.
