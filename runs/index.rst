@@ -123,10 +123,10 @@ rest on the SRAMs' typical-only timing views are estimates.
      - pending row lpm_top
    * - top first route
      - lpm_top
-     - detailed route, extracted (finish running at the landing)
-     - +7.8
+     - GDS and views; no sign-off run
+     - +1.8
      - 0
-     - -13.8
+     - +0.9
      - 0
      - 0 (router)
      - not taken

@@ -5,8 +5,7 @@ Made by ``make gds-lpm_top routed-views-lpm_top`` (8 threads) on commit
 1327cc0 with the route stage of commit c898999, on the
 routed views of lpm_bank (commit 83ecd78's database, unchanged since) and
 lpm_result (third pass). The figures are the stage reports in
-build/lpm_top/reports; no picture is taken, since the run has no final DEF
-yet.
+build/lpm_top/reports.
 
 Floorplan
 ---------
@@ -55,6 +54,14 @@ detailed route                0 violations, after 1 h 29 min
 extracted, before the finish  setup +7.8 ps, hold -13.8 ps
 repair                        (TNS -29.3 ps)
 port registers (extracted)    30.9 ps at SS, 24.7 ps at FF
+finish repair, reroute        setup +1.4 ps, hold +2.1 ps, 0 router
+                              violations; 180 pins over the slew limit
+SLVT mend after the reroute   setup -42.1 to +2.1 ps, 3 cells
+final views, slow corner      setup +1.8 ps, hold +0.9 ps, port
+                              registers 30.3 ps from their mean
+final views, fast corner      setup +152.3 ps, hold +1.2 ps, port
+                              registers 24.2 ps
+final views, typical corner   setup +92.8 ps, hold +3.6 ps
 ============================  ==================================
 
 The one setup miss after repair is ``scan_in[12]`` to bank 2's scan input
@@ -74,3 +81,4 @@ Detailed routing is the main cost: with 8 threads its first iteration took
 and each stubborn-tiles iteration took about 15 minutes, before it ended
 clean. A wider layer adjustment than 0.10 would leave the detailed router
 more room.
+Picture: lpm_top_route.png (the final DEF, partitions as their abstracts).

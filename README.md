@@ -16,9 +16,9 @@ The figures below come from the runs named in runs/index.rst, made on the
 commits named there. The design is **not signed off**: the bank partition has
 `SIGNOFF PASS`; the result partition is routed to GDS and its whole sign-off
 run fails on one check (18 pins 5 ps over the slew limit at the fast corner),
-with setup and hold met; the top is routed on the partitions' routed views with no router violation,
-and was in its finish stage when this revision landed, so it has no GDS and
-no sign-off run.
+with setup and hold met; the top is routed to GDS and views on the partitions' routed views, with
+no router violation and setup +1.8 ps, hold +0.9 ps in its final views, but
+its whole sign-off run was not made before this revision landed.
 RTL freeze is declared (below).
 What is closed and what is open:
 
@@ -26,7 +26,7 @@ What is closed and what is open:
 |---|---|
 | lpm_bank | **SIGNOFF PASS** from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages (runs/lpm_bank_route.txt, runs/signoff.csv) |
 | lpm_result | routed to GDS, whole `signoff run --record` **FAIL** on `electrical` only: 18 pins up to 325 ps against the 320 ps slew limit at FF; setup +7.9 ps, hold +1.9 ps, 26 checks pass (runs/lpm_result_route.rst, third pass) |
-| lpm_top | open: clock tree on the routed views (port registers 14.2 ps from their mean, partition pins within 21 ps of their targets); global route without overflow; detailed route with 0 violations; on the extracted wiring setup +7.8 ps, hold -13.8 ps, port registers 30.9 ps from their mean; finish stage not completed, no GDS, no sign-off run (runs/lpm_top_route.rst) |
+| lpm_top | open: clock tree on the routed views (port registers 14.2 ps from their mean, partition pins within 21 ps of their targets); global route without overflow; detailed route with 0 violations; GDS and views; final views setup +1.8 ps, hold +0.9 ps; port registers 30.3 ps from their mean (over by 0.3) and 180 pins over the slew limit by the flow's figures; no sign-off run yet (runs/lpm_top_route.rst) |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench` |
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
@@ -47,15 +47,15 @@ in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off (+1.2 ps in the final views); result +7.9 ps (sign-off's slack check passes); top +7.8 ps routed and extracted, before the finish repair | bank rebuilt by make, result third pass, top first route |
-| Hold at SS and FF | 0 ps | bank +2.4 ps; result +1.9 ps; top -13.8 ps routed and extracted, before the finish repair (open) | as above |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off (+1.2 ps in the final views); result +7.9 ps (sign-off's slack check passes); top +1.8 ps in its final views (no sign-off run) | bank rebuilt by make, result third pass, top first route |
+| Hold at SS and FF | 0 ps | bank +2.4 ps; result +1.9 ps; top +0.9 ps in its final views (no sign-off run) | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
 | Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation | place runs, tests/scan |
 | SLVT share | at most 32% | bank 13.2%, result 25.2% before its third pass (84 more cells since, not remeasured), top 17.4% (placed, earlier floorplan) | checks/run.sh slvt_share |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
 | Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 (placed top) | top first route, checks/run.sh --placed utilization |
-| Port registers about their mean | 30 ps | bank 33.0 ps (open), result 22.0 ps (final report), top 14.2 ps after the tree, 30.9 ps routed and extracted (open) | checks/run.sh clock_tree, stage reports |
+| Port registers about their mean | 30 ps | bank 33.0 ps (open), result 22.0 ps (final report), top 14.2 ps after the tree, 30.3 ps in the final views (open) | checks/run.sh clock_tree, stage reports |
 | Static IR drop, partitions | 0.8% | bank passes sign-off's ir check; result 0.41% (flow estimate at placement) | bank sign-off, result place |
 | Static IR drop, top | 1.2% | 0.93% (flow estimate at placement, vectorless activity) | top place |
 | Input / output delay | 450 / 400 ps | met at placement, ideal clocks | top place |
