@@ -47,3 +47,21 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized by two flip-flops in its own domain"
+
+# Ring command handshake between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_update.acknowledge"]
+reason = "four-phase request and acknowledge of a ring command, each taken into the other clock by two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stage*_q", "u_ring.command"]
+to = ["u_update.data_q", "u_update.check_flip_q", "u_update.flip_bit_q", "u_update.flip_q", "u_update.write_index", "u_update.write_target"]
+reason = "staged words and command, held by the ring node while its request is high and taken by the update engine on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update.data_q"]
+to = ["u_ring.counts0_q", "u_ring.counts1_q"]
+reason = "counter snapshot, held by the update engine while its acknowledge is high and taken by the ring node on the synchronized acknowledge"

@@ -4,6 +4,7 @@ source flow/common/platform.tcl
 source flow/common/backend_reports.tcl
 source flow/common/backend_mend.tcl
 source flow/lpm_top/backend_legalize.tcl
+source flow/lpm_top/finish_mend.tcl
 open_stage route
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -18,10 +19,25 @@ file mkdir $reports
 # router's own wires and routed again. Setup repair only resizes and never
 # removes buffers, so that the hold buffers stay. The hold margin is small
 # because the same paths have only a few ps of setup slack, and buffers
-# added here are timed without their own wires. Drivers of pins over the
-# slew limit are sized up and hold endpoints that repair_timing leaves get
-# a buffer, as in the partitions' finish stage.
+# added here are timed without their own wires. Hold endpoints that
+# repair_timing leaves get a buffer, as in the partitions' finish stage,
+# and pins over the slew limit get repair_design's buffers, then larger
+# drivers.
 set ::clock_tree_built 1
+
+# New cells' wires are estimated with the RC that the extraction gives a
+# long top net per um of its Steiner length: out_adjacency[22] reads
+# 8.1 kohm and 56 fF over 181 um, since it bends down a channel on M3. The
+# platform's M5 figures, which placement used, read a third of that, so
+# the result bus was left unbuffered and reached the south edge at 1 ns.
+# As at the route stage, the incremental route starts ahead of the
+# estimate, and the chain ends, which are mended on the database itself,
+# come before it too, or the resizer finds the parasitics inconsistent
+# (EST-0104).
+global_route -start_incremental
+mend_chain_ends $build_dir/scan_chains.txt $build_dir/scan_chains_final.txt
+set_wire_rc -signal -resistance 0.045 -capacitance 0.30
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route.spef
 }
@@ -31,35 +47,57 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_report finish_extracted
 set hold_margin 2
 set setup_margin 5
-set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
-set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
-set slew_miss [expr {[sta::max_slew_violation_count] > 0}]
-if {$setup_miss || $hold_miss || $slew_miss} {
-  set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
-  global_route -start_incremental
-  if {$setup_miss} {
-    past_dpl_stop repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-  }
-  if {$slew_miss} {
-    mend_slew 4
-  }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-    set_dont_use $slower_buffers
-    repair_hold_buffers -hold_margin $hold_margin -verbose
-    unset_dont_use $slower_buffers
-    mend_hold 3 BUFx2_ASAP7_75t_SL 6
-  }
-  utl::report [format "repaired on extracted wiring: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
-  legalize
-  check_placement -verbose
-  global_route -end_incremental
-  detailed_route -output_drc $reports/finish_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-  set summary [open $reports/finish_summary.txt w]
-  puts $summary "router violations after the repair: [drt::detailed_route_num_drvs]"
-  close $summary
-  stage_report finish_repaired
+set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
+
+# Reset inputs
+delay_reset_input core_rst_n BUFx2_ASAP7_75t_L 6
+delay_reset_input ring_rst_n BUFx2_ASAP7_75t_L 6
+
+# Setup and hold
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  past_dpl_stop repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 }
+
+# Flat timing of the routed top reads the result partition's outputs into
+# the output register up to 12 ps worse for hold at the fast corner than
+# the partition's timing view does, so hold at that register is repaired
+# with 15 ps more uncertainty. The margin is taken off before the reports.
+set output_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_output/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend output_clock_pins [sta::find_pin "[$inst getName]/CLK"]
+  }
+}
+set_clock_uncertainty -hold [expr {8 + 15}] $output_clock_pins
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  set_dont_use $slower_buffers
+  repair_hold_buffers -hold_margin $hold_margin -verbose
+  unset_dont_use $slower_buffers
+  mend_hold 3 BUFx2_ASAP7_75t_SL 6
+}
+unset_clock_uncertainty -hold $output_clock_pins
+
+# Slew
+# repair_design comes last, because a net that it buffers keeps its
+# extracted parasitics, now too long, until the router has run, so no
+# repair of timing can follow it in this session.
+if {[sta::max_slew_violation_count] > 0} {
+  past_dpl_stop repair_design
+  mend_slew 4
+}
+utl::report [format "repaired on extracted wiring: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
+legalize
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/finish_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set summary [open $reports/finish_summary.txt w]
+puts $summary "router violations after the repair: [drt::detailed_route_num_drvs]"
+close $summary
+stage_report finish_repaired
+
+# SLVT share, a point under the limit for the SLVT mend that follows
+recover_slvt 0.31 60 $setup_margin
 
 # Fill
 # Plain fillers only, in every Vt, since the filler beside a cell takes its

@@ -15,13 +15,16 @@ lpm_top_place_INPUTS = $(lpm_top_libs)
 lpm_top_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(abspath $(lpm_top_lefs))
 
 # lpm_top back end: the partitions' views time every stage. The partitions
-# and the default table stay empty cells in the top's stream.
+# are merged into the top's stream from their own GDS, and the default
+# table stays an empty cell.
 lpm_top_cts_INPUTS = $(lpm_top_lefs) $(lpm_top_libs)
 lpm_top_route_INPUTS = $(lpm_top_libs)
 lpm_top_finish_INPUTS = $(lpm_top_libs)
 lpm_top_block_lefs = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(lpm_top_lefs)
+lpm_top_block_gds = $(BUILD_ROOT)/lpm_bank/6_final.gds $(BUILD_ROOT)/lpm_result/6_final.gds
 gds-lpm_top: finish-lpm_top FORCE
+	@$(MAKE) --no-print-directory gds-lpm_bank gds-lpm_result
 	@LOG=$(BUILD_ROOT)/lpm_top/logs/gds.log $(STAGE) $(BUILD_ROOT)/lpm_top/6_final.gds \
-	  "flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/6_final.def $(lpm_top_block_lefs)" \
+	  "flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/6_final.def $(lpm_top_block_gds) $(lpm_top_block_lefs)" \
 	  $${PYTHON_EXE:-python3} flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/6_final.def \
-	  $(BUILD_ROOT)/lpm_top/6_final.gds lpm_top $(lpm_top_block_lefs)
+	  $(BUILD_ROOT)/lpm_top/6_final.gds lpm_top $(addprefix --merge ,$(lpm_top_block_gds)) $(lpm_top_block_lefs)

@@ -30,6 +30,14 @@ def read(path):
 
 # Inputs
 
+def report_path(build, level):
+    """The chains as the final database has them, else as the stitch built them."""
+    final = os.path.join(build, level, "scan_chains_final.txt")
+    if os.path.isfile(final):
+        return final
+    return os.path.join(build, level, "scan_chains.txt")
+
+
 def read_report(path):
     """Chains of one scan_chains.txt: index, clock, length and the flop names in shift order."""
     chains = []
@@ -123,7 +131,7 @@ def prepare(arguments):
 
     # Expected chains, each with the module path of its flops
     chains = []
-    for chain in read_report(os.path.join(build, level, "scan_chains.txt")):
+    for chain in read_report(report_path(build, level)):
         chain["scope"] = ""
         chain["module"] = level
         chains.append(chain)
@@ -134,7 +142,7 @@ def prepare(arguments):
         for instance, (partition, offset) in sorted(offsets.items()):
             if top["instances"].get(instance) != partition:
                 fail("%s is not an instance of %s in %s" % (instance, partition, netlist_paths[level]))
-            for chain in read_report(os.path.join(build, partition, "scan_chains.txt")):
+            for chain in read_report(report_path(build, partition)):
                 chain["index"] += offset
                 chain["scope"] = instance + "."
                 chain["module"] = partition
