@@ -59,12 +59,18 @@ dict for {clock pins} $latencies {
   puts $report [format "%s %s: %d registers, insertion delay %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
     $corner $clock [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]]
 
+  # Port budgets count from the mean arrival at the port registers
+  # themselves, so each port register is held to that mean.
   set offset 0.0
-  foreach time $port_times {
-    set offset [expr {max($offset, abs($time - $mean))}]
+  set port_mean 0.0
+  if {[llength $port_times]} {
+    set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
   }
-  judge [expr {$offset <= $port_limit}] [format "%s %s %s port registers (%d) within %.1f ps of the mean, limit %.1f" \
-    $level $corner $clock [llength $port_times] $offset $port_limit]
+  foreach time $port_times {
+    set offset [expr {max($offset, abs($time - $port_mean))}]
+  }
+  judge [expr {[llength $port_times] && $offset <= $port_limit}] [format "%s %s %s port registers (%d) within %.1f ps of their mean %.1f, limit %.1f" \
+    $level $corner $clock [llength $port_times] $offset $port_mean $port_limit]
 
   # Levels against the top's own registers
   if {[llength $copies] && [dict exists $groups $level]} {
