@@ -49,7 +49,8 @@ set hold_margin 2
 set setup_margin 5
 set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
 
-# Reset inputs
+# Scan chain ends and reset inputs
+buffer_moved_scan_inputs BUFx2_ASAP7_75t_SL 2
 delay_reset_input core_rst_n BUFx2_ASAP7_75t_L 6
 delay_reset_input ring_rst_n BUFx2_ASAP7_75t_L 6
 
@@ -77,7 +78,14 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
 }
 unset_clock_uncertainty -hold $output_clock_pins
 
+# SLVT share, two points under the limit, ahead of repair_design's buffers
+# and of the SLVT mend that follows the reroute. It has to come before
+# repair_design: after it, the buffered nets' stale parasitics read setup
+# 80 ps short, and every swap was undone.
+recover_slvt 0.30 60 $setup_margin
+
 # Slew
+repeat_result_ports BUFx4_ASAP7_75t_L
 # repair_design comes last, because a net that it buffers keeps its
 # extracted parasitics, now too long, until the router has run, so no
 # repair of timing can follow it in this session.
@@ -95,9 +103,6 @@ set summary [open $reports/finish_summary.txt w]
 puts $summary "router violations after the repair: [drt::detailed_route_num_drvs]"
 close $summary
 stage_report finish_repaired
-
-# SLVT share, a point under the limit for the SLVT mend that follows
-recover_slvt 0.31 60 $setup_margin
 
 # Fill
 # Plain fillers only, in every Vt, since the filler beside a cell takes its

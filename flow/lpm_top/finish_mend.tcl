@@ -33,6 +33,7 @@ proc remove_dead_buffers {net} {
 
 proc mend_chain_ends {record_in record_out} {
   set block [ord::get_db_block]
+  set ::moved_scan_inputs {}
   set chains {}
   set handle [open $record_in]
   foreach line [split [read $handle] \n] {
@@ -88,6 +89,7 @@ proc mend_chain_ends {record_in record_out} {
       set flops [concat [lrange $flops 0 end-2] [list $last [lindex $flops end-1]]]
       set header "[string range $header 0 [expr {[string first " last " $header] - 1}]] last [lindex $flops end]"
       utl::report "scan chain ends: chain $index, $last moved ahead of [lindex $flops end], $removed buffers without a load removed"
+      lappend ::moved_scan_inputs "[$stage getName]/SI" "[$before getName]/SI"
       incr mended
     }
     puts $out $header
@@ -97,6 +99,26 @@ proc mend_chain_ends {record_in record_out} {
   }
   close $out
   utl::report "scan chain ends: $mended chains mended"
+}
+
+# The two flops of a mended chain end now shift straight into each other,
+# with none of the hold buffers that the stitch's order had earned, and the
+# extracted parasitics of the nets don't hold the new pins, so the hold
+# repair before the reroute can't see them (the first pass missed hold by
+# 4.4 ps at FF on one). Each moved SI pin gets two SLVT buffers beside it.
+proc buffer_moved_scan_inputs {cell count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $::moved_scan_inputs {
+    set inst [$block findInst [file dirname $name]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $name]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_hold -net_name scan_hold_net
+    }
+  }
+  utl::report "scan chain ends: $count $cell before each of [llength $::moved_scan_inputs] moved SI pins"
 }
 
 # Reset inputs in the shift mode
@@ -203,4 +225,61 @@ proc recover_slvt {target_share slack_floor setup_margin} {
   lassign [logic_cell_counts] cells slvt
   utl::report [format "SLVT share: %d cells to LVT (%d candidates over %.0f ps, %d undone), %d of %d cells SLVT, %.1f%%" \
     [llength $swapped] [llength $candidates] $slack_floor $undone $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# Result bus repeaters
+# The output registers and their port buffers stand in T2 at the inner
+# corner, 181 um above the result pins on the south edge, and the router
+# takes the bus down the channels beside the banks on M3: a bit reaches its
+# pin at up to 1 ns of slew. repair_design leaves nets that end on a port,
+# so each output port over the slew limit gets two repeaters in the
+# channel nearest to its pin, a third and two thirds of the way down the
+# banks, which cuts the wire into three legs of under 100 um. The ECO
+# revision, which moves the bus to the notch, takes them out again.
+proc bank_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_bank* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set channels {}
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    set west [lindex $boxes [expr {$index - 1}] 1]
+    set east [lindex $boxes $index 0]
+    lappend channels [expr {($west + $east) / 2}]
+  }
+  return [list $channels [lindex $boxes 0 2] [lindex $boxes 0 3]]
+}
+
+proc repeat_result_ports {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [bank_channels] channels bank_bottom bank_top
+  set repeated 0
+  set violators [slew_violator_pins]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match out_* $name] || [$bterm getIoType] ne "OUTPUT" || $name ni $violators} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set channel_x [lindex $channels 0]
+    foreach x $channels {
+      if {abs($x - $port_x) < abs($channel_x - $port_x)} { set channel_x $x }
+    }
+    set net [[$bterm getNet] getName]
+    # Each buffer goes in just ahead of the port, so the upper one first
+    foreach fraction {0.67 0.33} {
+      set y [expr {$bank_bottom + $fraction * ($bank_top - $bank_bottom)}]
+      insert_buffer -buffer_cell $cell -net [get_nets $net] \
+        -location [list [expr {double($channel_x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name result_repeater -net_name result_repeater_net
+    }
+    incr repeated
+  }
+  utl::report "result bus: $repeated output ports over the slew limit, two $cell repeaters each"
 }
