@@ -8,30 +8,31 @@ a default flag and the tag. Tables are written over a 250 MHz register ring.
 It is built in ASAP7 at 1.0 GHz as a bank partition placed four times, a
 result partition and an L-shaped top.
 
-![placed top, with the notch at the northeast](runs/lpm_top_place.png)
+![routed top, with the notch at the northeast](runs/lpm_top_route.png)
 
 ## Status
 
 The figures below come from the runs named in runs/index.rst, made on the
-commits named there. The design is **not signed off**: the bank partition has
-`SIGNOFF PASS`; the result partition is routed to GDS and its whole sign-off
-run fails on one check (18 pins 5 ps over the slew limit at the fast corner),
-with setup and hold met; the top is routed to GDS and views on the partitions' routed views, with
-no router violation and setup +1.8 ps, hold +0.9 ps in its final views, but
-its whole sign-off run was not made before this revision landed.
-RTL freeze is declared (below).
+commits named there. The design is **not signed off**. The bank partition
+has `SIGNOFF PASS`. The result partition's whole sign-off run stays open on
+one check (18 pins 5 ps over the slew limit at the fast corner), with setup
+and hold met. The top's whole sign-off run (runs/lpm_top_signoff.rst, third
+finish pass on commit 6e4debb) passes gatesim, crossings, lvs, routing,
+power, ir and the clock checks, and fails on one hold endpoint (-3.2 ps at
+FF), on 5 pins over the slew limit at SS (17 at FF) and on `levels`, since
+lpm_result is not signed off. RTL freeze is declared (below).
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| lpm_bank | **SIGNOFF PASS** from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages (runs/lpm_bank_route.txt, runs/signoff.csv) |
-| lpm_result | routed to GDS, whole `signoff run --record` **FAIL** on `electrical` only: 18 pins up to 325 ps against the 320 ps slew limit at FF; setup +7.9 ps, hold +1.9 ps, 26 checks pass (runs/lpm_result_route.rst, third pass) |
-| lpm_top | open: clock tree on the routed views (port registers 14.2 ps from their mean, partition pins within 21 ps of their targets); global route without overflow; detailed route with 0 violations; GDS and views; final views setup +1.8 ps, hold +0.9 ps; port registers 30.3 ps from their mean (over by 0.3) and 180 pins over the slew limit by the flow's figures; no sign-off run yet (runs/lpm_top_route.rst) |
+| lpm_bank | **SIGNOFF PASS** from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages, rerun with the current bench (runs/lpm_bank_route.txt, runs/signoff.csv) |
+| lpm_result | routed to GDS, whole `signoff run --record` **OPEN** on `electrical` only: 18 pins up to 325 ps against the 320 ps slew limit at FF; setup +7.9 ps, hold +1.9 ps, 26 checks pass, rerun with the current bench (runs/lpm_result_route.rst, third pass) |
+| lpm_top | routed to GDS (partitions merged) and views; whole `signoff run --record` **FAIL** on `slack` (hold -3.2 ps at FF, one scan endpoint), `electrical` (5 pins at SS, 17 at FF, worst `out_tag[15]` 560 ps) and `levels`; setup +9.8 ps; 0 router violations (runs/lpm_top_signoff.rst) |
 | Specification, interface, integration notes, review table | written (doc/) |
-| RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench` |
+| RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the top's synthesized and final netlists (gatesim) |
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
-| Scan shift simulation | every chain passes on the routed bank and result netlists and on the placed top (35 chains); in CI on the placed bank with its failure on a broken copy |
-| Project checks (checks/run.sh) | written, each seen to fail on a broken input; flat timing, ECO what-if, the chip's SLVT share and the final channel check wait for the finished top; `clock_tree` fails at lpm_bank (33.0 ps against 30); `utilization` passes on the placed top of the new floorplan; all listed in signoff/pending |
+| Scan shift simulation | every chain passes on the routed bank, result and top netlists (35 chains at the top); in CI on the placed bank with its failure on a broken copy |
+| Project checks (checks/run.sh) | each seen to fail on a broken input; on the final databases `slvt_share` and `utilization` pass, `flat_timing`, `clock_tree` and `eco_whatif` fail (listed in signoff/pending) |
 | Mutants | pass the bars at every level; the listed survivors are in runs/mutants.rst |
 | ECO revision | not started |
 
@@ -47,18 +48,19 @@ in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off (+1.2 ps in the final views); result +7.9 ps (sign-off's slack check passes); top +1.8 ps in its final views (no sign-off run) | bank rebuilt by make, result third pass, top first route |
-| Hold at SS and FF | 0 ps | bank +2.4 ps; result +1.9 ps; top +0.9 ps in its final views (no sign-off run) | as above |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off (+1.2 ps); result +7.9 ps; top +9.8 ps (sign-off's slack check, setup items pass) | bank rebuilt by make, result third pass, top third finish pass |
+| Hold at SS and FF | 0 ps | bank +2.4 ps; result +1.9 ps; top -3.2 ps at FF on one endpoint (open) | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
-| Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation | place runs, tests/scan |
-| SLVT share | at most 32% | bank 13.2%, result 25.2% before its third pass (84 more cells since, not remeasured), top 17.4% (placed, earlier floorplan) | checks/run.sh slvt_share |
+| Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation on the routed top | place runs, tests/scan |
+| SLVT share | at most 32% | bank 13.2%, result 26.1%, top 29.1%, chip 18.5% | checks/run.sh slvt_share, top third finish pass |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
-| Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 (placed top) | top first route, checks/run.sh --placed utilization |
-| Port registers about their mean | 30 ps | bank 33.0 ps (open), result 22.0 ps (final report), top 14.2 ps after the tree, 30.3 ps in the final views (open) | checks/run.sh clock_tree, stage reports |
-| Static IR drop, partitions | 0.8% | bank passes sign-off's ir check; result 0.41% (flow estimate at placement) | bank sign-off, result place |
-| Static IR drop, top | 1.2% | 0.93% (flow estimate at placement, vectorless activity) | top place |
-| Input / output delay | 450 / 400 ps | met at placement, ideal clocks | top place |
+| Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 | checks/run.sh utilization, top third finish pass |
+| Port registers about their mean | 30 ps | bank 36.1 ps (open), result 21.8 ps, top 29.9 ps by the flow's report and 75.0 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports |
+| Static IR drop, partitions | 0.8% | bank and result pass sign-off's ir check | bank and result sign-off |
+| Static IR drop, top | 1.2% | passes sign-off's ir check | top third finish pass |
+| Input / output delay | 450 / 400 ps | setup met at every port in sign-off's slack check | top third finish pass |
+| ECO port delays on the routed base (R5) | 550 / 500 ps | +66.4 ps in, +30.9 ps out at SS; hold -3.2 ps (the base's own miss) | checks/run.sh eco_whatif |
 | Line and branch coverage | 90% | 100% / 100% | tests/coverage |
 | Cells | plan 48,000 unique | 19,700 unique after synthesis (plan corrected, nothing padded) | first_synthesis |
 
