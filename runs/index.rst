@@ -141,6 +141,36 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - not taken
      - lpm_result_route.rst
+   * - top first sign-off run
+     - lpm_top
+     - whole sign-off of the first route (FAIL: gatesim, crossings, lvs, drc, slack, electrical, levels)
+     - +1.8
+     - 0
+     - -41.3 (shift, SS)
+     - 0
+     - not traced (partitions missing from the stream)
+     - 1,634 (top's own cells)
+     - lpm_top_signoff.rst
+   * - top finish, second pass
+     - lpm_top
+     - GDS and views; no sign-off run
+     - +24.7
+     - 0
+     - -4.4
+     - 0
+     - 0 (router)
+     - not taken
+     - lpm_top_signoff.rst
+   * - top finish, third pass
+     - lpm_top
+     - GDS and views, whole sign-off (FAIL: slack, electrical; levels open)
+     - +9.8
+     - 0
+     - -3.2
+     - 0
+     - 0 judged (383,276 markers in 20 rules that stock blocks break, not judged)
+     - 1,697 (top's own cells)
+     - lpm_top_signoff.rst
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The
@@ -160,3 +190,10 @@ The top's placement record (lpm_top_place.txt and .png) was written again
 by ``make runs-lpm_top`` for the floorplan of commit 1327cc0 (banks a
 channel below the notch, regions T2 and T3); the "top placed" row above is
 the earlier floorplan's.
+
+The top's sign-off runs and finish passes are recorded in
+lpm_top_signoff.rst: the first run is on the first route (commit f802c3c),
+the finish passes are the finish stage of commits 1dfe856 and 6e4debb on
+the same route database, and the second run is on the third pass. Their
+slack is from sign-off's slack check (setup at SS, hold at FF unless
+named).

@@ -86,8 +86,13 @@ partition) for 15 iterations before it ended clean.
 Second run
 ----------
 
-gatesim, crossings, lvs, power and ir pass. The two timing checks miss by
-little:
+``SIGNOFF FAIL lpm_top (not signed off): 26 passed; failed: slack,
+electrical; open: levels``. gatesim (22 of 22), crossings, lvs, drc (0
+judged markers; 383,276 lie in the 20 rules that stock blocks also break),
+routing, power and ir pass. The run read the pending rows of the commit
+before this record, so slack and electrical show as failed, not open.
+levels is open because lpm_result's own run is. The two timing checks
+miss by little:
 
 - slack: hold at FF, one endpoint in both modes,
   ``u_output/last_index_q[7]`` to ``u_update/data_q[28]/SI``, -3.2 ps.

@@ -18,16 +18,16 @@ has `SIGNOFF PASS`. The result partition's whole sign-off run stays open on
 one check (18 pins 5 ps over the slew limit at the fast corner), with setup
 and hold met. The top's whole sign-off run (runs/lpm_top_signoff.rst, third
 finish pass on commit 6e4debb) passes gatesim, crossings, lvs, routing,
-power, ir and the clock checks, and fails on one hold endpoint (-3.2 ps at
-FF), on 5 pins over the slew limit at SS (17 at FF) and on `levels`, since
-lpm_result is not signed off. RTL freeze is declared (below).
+power, ir, drc and the clock checks, and fails on one hold endpoint
+(-3.2 ps at FF) and on 5 pins over the slew limit at SS (17 at FF); `levels`
+is open, since lpm_result is not signed off. RTL freeze is declared (below).
 What is closed and what is open:
 
 | Item | State |
 |---|---|
 | lpm_bank | **SIGNOFF PASS** from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages, rerun with the current bench (runs/lpm_bank_route.txt, runs/signoff.csv) |
 | lpm_result | routed to GDS, whole `signoff run --record` **OPEN** on `electrical` only: 18 pins up to 325 ps against the 320 ps slew limit at FF; setup +7.9 ps, hold +1.9 ps, 26 checks pass, rerun with the current bench (runs/lpm_result_route.rst, third pass) |
-| lpm_top | routed to GDS (partitions merged) and views; whole `signoff run --record` **FAIL** on `slack` (hold -3.2 ps at FF, one scan endpoint), `electrical` (5 pins at SS, 17 at FF, worst `out_tag[15]` 560 ps) and `levels`; setup +9.8 ps; 0 router violations (runs/lpm_top_signoff.rst) |
+| lpm_top | routed to GDS (partitions merged) and views; whole `signoff run --record` **FAIL** on `slack` (hold -3.2 ps at FF, one scan endpoint) and `electrical` (5 pins at SS, 17 at FF, worst `out_tag[15]` 560 ps), `levels` open; 26 checks pass, drc and lvs among them; setup +9.8 ps; 0 router violations (runs/lpm_top_signoff.rst) |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the top's synthesized and final netlists (gatesim) |
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
