@@ -45,10 +45,12 @@ The result bus
 
 The output registers and their port buffers stand in T2 at the inner
 corner, 181 um above their pins on the south edge. The global router finds
-no room on M7 over the banks (its grid reads every M7 track there as used,
-although the abstracts block only M1 to M6), so it takes the bus down the
-gcell columns at the banks' edges on M3, and the detailed router into the
-channels. ``out_adjacency[22]`` then measures 8.1 kohm and 56 fF. The
+no room on M7 over the banks, so it takes the bus down the gcell columns at
+the banks' edges on M3, and the detailed router into the channels. Its grid
+reads every M7 track over a bank as used, although the bank's abstract
+blocks only M1 to M6, and it still does with the top's M7 straps taken out
+(a probe session on the clock-stage database). Over the result partition,
+whose abstract blocks M1 to M5, M7 reads free. The cause was not found. ``out_adjacency[22]`` then measures 8.1 kohm and 56 fF. The
 placement and route estimates, on M5's figures, read a third of that, so
 no repair buffered the bus, and ``repair_design`` leaves nets that end on
 a port in any case.
