@@ -93,20 +93,48 @@ finish-%: route-% $$($$*_finish_DEPENDS) FORCE
 	  sh -c 'env LEVEL=$* $(OPENROAD) $(call stage_script,finish) && env LEVEL=$* $(OPENROAD) flow/common/finish_vt.tcl'
 
 
-gds-%: finish-% FORCE
+# Late ECO of a routed level: where the level has a flow/LEVEL/eco.tcl, it
+# edits the finish stage's final database, on that stage's extraction, and
+# routes the edited nets again (7_eco.odb and its DEF). The level's final
+# database, which the stream, the views and sign-off read, is then 7_eco,
+# else 6_final. The stream keeps the name 6_final.gds either way.
+final_stage = $(if $(wildcard flow/$*/eco.tcl),7_eco,6_final)
+eco-%: finish-% FORCE
+	@if [ -f flow/$*/eco.tcl ]; then \
+	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/eco.log $(STAGE) $(BUILD_ROOT)/$*/7_eco.odb \
+	    "$(call stage_inputs,eco,$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/finish_vt.spef)" \
+	    env LEVEL=$* $(OPENROAD) flow/$*/eco.tcl; \
+	fi
+
+gds-%: eco-% FORCE
 	@LOG=$(BUILD_ROOT)/$*/logs/gds.log $(STAGE) $(BUILD_ROOT)/$*/6_final.gds \
-	  "flow/common/backend_gds.py $(BUILD_ROOT)/$*/6_final.def" \
-	  $${PYTHON_EXE:-python3} flow/common/backend_gds.py $(BUILD_ROOT)/$*/6_final.def $(BUILD_ROOT)/$*/6_final.gds $* \
+	  "flow/common/backend_gds.py $(BUILD_ROOT)/$*/$(final_stage).def" \
+	  $${PYTHON_EXE:-python3} flow/common/backend_gds.py $(BUILD_ROOT)/$*/$(final_stage).def $(BUILD_ROOT)/$*/6_final.gds $* \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
+# Views of the routed level from the finish stage's database: the next
+# level up is built on these
 routed-views-%: finish-% FORCE
 	@LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/views.log $(STAGE) $(BUILD_ROOT)/$*/views/$*.lef \
 	  "$(call stage_inputs,backend_views,$(BUILD_ROOT)/$*/6_final.odb)" \
 	  sh -c 'for corner in $(VIEW_CORNERS); do \
 	    env LEVEL=$* CORNERS=$$corner $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'
 
+# Final views: those of the eco stage's database, in final_views/, where the
+# level has an eco stage, else the routed views themselves. Sign-off, the
+# scan simulation and the project's checks read these.
+final-views-%: eco-% FORCE
+	@if [ -f flow/$*/eco.tcl ]; then \
+	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/final_views.log $(STAGE) $(BUILD_ROOT)/$*/final_views/$*.lef \
+	    "$(call stage_inputs,backend_views,$(BUILD_ROOT)/$*/7_eco.odb)" \
+	    sh -c 'for corner in $(VIEW_CORNERS); do \
+	      env LEVEL=$* CORNERS=$$corner FINAL_STAGE=7_eco VIEWS_DIR=final_views $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'; \
+	else \
+	  $(MAKE) --no-print-directory routed-views-$*; \
+	fi
+
 # Sign-off of one level, on what the stages above built
-signoff-%: gds-% routed-views-% FORCE
+signoff-%: gds-% final-views-% FORCE
 	signoff run signoff/$*.toml
 
 # Every level to GDS and its whole sign-off run, then the project's own
@@ -135,7 +163,7 @@ checks-fail:
 
 # Scan shift simulation through every chain of the final netlist, then its
 # failure on a broken copy (run.sh --bad exits 0 only when the check fails)
-scan-%: routed-views-% FORCE
+scan-%: final-views-% FORCE
 	tests/scan/run.sh $*
 	tests/scan/run.sh $* --bad
 

@@ -36,14 +36,21 @@ fi
 mkdir -p "$out"
 
 # Levels and their inputs
+# Final views of a level: apart, in final_views/, where it has an eco stage
+views_dir() {
+    if [ -f "flow/$1/eco.tcl" ]; then echo "build/$1/final_views"; else echo "build/$1/views"; fi
+}
 has_views() {
-    [ -f "build/$1/views/$1.v" ]
+    [ -f "$(views_dir "$1")/$1.v" ]
 }
 
-# Final database of a level, or with --placed its placed one
+# Final database of a level (the eco stage's where the level has one), or
+# with --placed its placed one
 level_db() {
-    if [ -f "build/$1/6_final.odb" ] || [ $placed -eq 0 ]; then
-        echo "build/$1/6_final.odb"
+    local final=6_final
+    [ -f "flow/$1/eco.tcl" ] && final=7_eco
+    if [ -f "build/$1/$final.odb" ] || [ $placed -eq 0 ]; then
+        echo "build/$1/$final.odb"
     else
         echo "build/$1/place.odb"
     fi
@@ -167,10 +174,10 @@ check_clock_tree() {
 check_eco_whatif() {
     local db ideal=0
     db=$(level_db lpm_top)
-    [ -f build/lpm_top/6_final.odb ] || ideal=$placed
+    [ -f "$db" ] || ideal=$placed
     for corner in slow fast; do
         run_session "$out/eco_whatif_$corner.log" env LEVEL=lpm_top CORNERS=$corner CHECK_DB="$db" \
-            CHECK_SPEF="build/lpm_top/views/lpm_top_$corner.spef" CHECK_IDEAL=$ideal \
+            CHECK_SPEF="$(views_dir lpm_top)/lpm_top_$corner.spef" CHECK_IDEAL=$ideal \
             CHECK_SDC=constraints/lpm_top/func_eco_whatif.sdc CHECK_EXTRA_SDC="${bad_sdc:-}" \
             "${openroad_cmd[@]}" checks/eco_whatif.tcl
     done

@@ -1,4 +1,4 @@
-# One timing session of one level at one corner, from the routed views: the
+# One timing session of one level at one corner, from the final views: the
 # level's netlist and SPEF and, at the top, every partition copy's netlist
 # with its own SPEF under the instance's path
 source checks/libraries.tcl
@@ -10,6 +10,8 @@ set partitions {lpm_bank lpm_result}
 proc views_dir {level} {
   set name CHECK_VIEWS_$level
   if {[info exists ::env($name)]} { return $::env($name) }
+  # A level with an eco stage has its final views apart
+  if {[file exists flow/$level/eco.tcl]} { return build/$level/final_views }
   return build/$level/views
 }
 

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/lpm_top/synth.v"
-odb = "build/lpm_top/6_final.odb"
+odb = "build/lpm_top/7_eco.odb"
 gds = "build/lpm_top/6_final.gds"
 
 [[macro]]
@@ -23,9 +23,9 @@ lib = { slow = "build/lpm_bank/views/lpm_bank_slow.lib", fast = "build/lpm_bank/
 
 [[macro]]
 name = "lpm_result"
-lef = "build/lpm_result/views/lpm_result.lef"
+lef = "build/lpm_result/final_views/lpm_result.lef"
 gds = "build/lpm_result/6_final.gds"
-lib = { slow = "build/lpm_result/views/lpm_result_slow.lib", fast = "build/lpm_result/views/lpm_result_fast.lib", typical = "build/lpm_result/views/lpm_result_typical.lib" }
+lib = { slow = "build/lpm_result/final_views/lpm_result_slow.lib", fast = "build/lpm_result/final_views/lpm_result_fast.lib", typical = "build/lpm_result/final_views/lpm_result_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -116,7 +116,9 @@ def prepare(arguments):
         if arguments.views:
             netlist_paths[name] = os.path.join(arguments.views, "%s.v" % name)
         else:
-            netlist_paths[name] = os.path.join(build, name, "views", "%s.v" % name)
+            # A level with an eco stage has its final views apart
+            folder = "final_views" if os.path.exists(os.path.join("flow", name, "eco.tcl")) else "views"
+            netlist_paths[name] = os.path.join(build, name, folder, "%s.v" % name)
     for path in netlist_paths.values():
         read(path)
     scan_cells = cell_models.generate(arguments.liberty_dir, arguments.models, list(netlist_paths.values()),

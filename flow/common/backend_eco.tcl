@@ -1,0 +1,354 @@
+# Late ECO of a routed level (the eco stage): edits on the finish stage's
+# final database, timed on its extracted parasitics, then only the edited
+# nets routed again, fill and supplies, written as 7_eco.odb and its DEF.
+#
+# eco_open loads the final database, takes the fill out and starts the
+# incremental global route ahead of any edit, so that every edit marks its
+# nets for it. The parasitics are the finish stage's extraction
+# (finish_vt.spef); nets that an edit makes have none until the router has
+# run, so each edit is judged on the wires that stay, and the stage's
+# closing reports are taken on a fresh extraction of the routed result.
+
+set ::eco_new_insts {}
+set ::eco_touched_nets {}
+
+proc eco_open {} {
+  open_stage 6_final
+  set ::clock_tree_built 1
+  remove_fillers
+  # Cells that stand before the edits: any other is new, whichever
+  # command made it
+  set ::eco_old_insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_old_insts [$inst getName] 1
+  }
+  global_route -start_incremental
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/finish_vt.spef
+  }
+  read_sdc constraints/$::env(LEVEL)/func.sdc
+  if {[info procs derate_single_view_partitions] ne ""} {
+    derate_single_view_partitions
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  utl::report [format "eco: before the edits, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
+
+proc eco_note_inst {inst} {
+  lappend ::eco_new_insts [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend ::eco_touched_nets [$net getName]
+    }
+  }
+}
+
+# A buffer from insert_buffer, by the instance that it returns
+proc eco_note_buffer {buffer} {
+  eco_note_inst [sta::sta_to_db_inst $buffer]
+}
+
+# Wide nets: the driver of each signal net with more than max_loads loads,
+# one of them over the slew limit on the extracted wiring, is cloned, and the clone takes the loads on the far side of the median
+# along the net's longer extent. The clone has the driver's master and
+# input net, so no stage is added, and stands at its loads' centroid.
+# Only drivers with one input (buffers and inverters) are cloned.
+proc eco_split_wide_nets {max_loads} {
+  set block [ord::get_db_block]
+  set split 0
+  set over_nets [dict create]
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set over_nets [get_full_name $net] 1 }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {![dict exists $over_nets [$net getName]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $max_loads + 1} continue
+    set driver {}
+    set loads {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} { lappend driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $driver] != 1} continue
+    set driver_inst [[lindex $driver 0] getInst]
+    set master [$driver_inst getMaster]
+    set inputs {}
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1 || [$master isBlock]} continue
+    set input_net [[lindex $inputs 0] getNet]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    # The longer extent of the loads, and which side of the median is far
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_y >= $span_x ? 1 : 0}]
+    set coords [expr {$axis ? $ys : $xs}]
+    set median [lindex [lsort -integer $coords] [expr {[llength $coords] / 2}]]
+    set driver_coord [expr {$axis ? $driver_y : $driver_x}]
+    set far_high [expr {$driver_coord < $median}]
+    set moved {}
+    foreach iterm $loads coord $coords {
+      if {($far_high && $coord >= $median) || (!$far_high && $coord < $median)} {
+        lappend moved $iterm
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name eco_clone_[$driver_inst getName]
+    set clone [odb::dbInst_create $block $master $name]
+    set clone_net [odb::dbNet_create $block eco_clone_[$net getName]]
+    [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $input_net
+    [$clone findITerm [[[lindex $driver 0] getMTerm] getName]] connect $clone_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $clone setPlacementStatus PLACED
+    $clone setSourceType TIMING
+    eco_note_inst $clone
+    lappend ::eco_touched_nets [$net getName]
+    utl::report [format "eco: %s (%s) drives %d loads: clone %s takes %d of them" \
+      [$net getName] [$master getName] [llength $loads] $name [llength $moved]]
+    incr split
+  }
+  utl::report "eco: $split wide nets split"
+  return $split
+}
+
+# Hold endpoints under margin ps get a delay buffer beside the register,
+# driving only that pin, where the endpoint keeps setup_floor ps of setup
+# slack; an endpoint that would not is left and reported.
+proc eco_hold_buffers {margin setup_floor cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    lappend names [get_full_name $pin]
+  }
+  set added 0
+  foreach name $names {
+    set pin [get_pins $name]
+    set hold [endpoint_slack $pin min]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    set setup [endpoint_slack $pin max]
+    set new_hold [endpoint_slack $pin min]
+    if {$setup < $setup_floor || $new_hold <= $hold} {
+      remove_buffers [list [get_full_name $buffer]]
+      utl::report [format "eco: hold at %s left at %.1f ps (setup %.1f ps with a buffer)" $name $hold $setup]
+      continue
+    }
+    eco_note_buffer $buffer
+    utl::report [format "eco: hold at %s from %.1f to %.1f ps, setup %.1f ps" $name $hold $new_hold $setup]
+    incr added
+  }
+  return $added
+}
+
+# New cells onto the rows, every other cell held where it is, then the
+# edited nets routed again on the router's own wiring of the rest
+proc eco_route {} {
+  set block [ord::get_db_block]
+  set reports $::build_dir/reports
+  file mkdir $reports
+  foreach inst [$block getInsts] {
+    if {![dict exists $::eco_old_insts [$inst getName]] && [lsearch -exact $::eco_new_insts [$inst getName]] < 0} {
+      eco_note_inst $inst
+    }
+  }
+  set new [dict create]
+  foreach name $::eco_new_insts { dict set new $name 1 }
+  if {[info procs join_regions] ne ""} {
+    join_regions
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  # Every edited net loses its old wiring, which no longer meets its pins
+  set destroyed 0
+  foreach name [lsort -unique $::eco_touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::report "eco: [llength $::eco_new_insts] new cells, $destroyed nets unrouted for the reroute"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set summary [open $reports/eco_summary.txt w]
+  puts $summary "new cells: [llength $::eco_new_insts]"
+  puts $summary "router violations after the eco: $violations"
+  close $summary
+  utl::report "eco: $violations router violations"
+}
+
+# Fill, the check that every site is taken, supplies, the database and DEF
+proc eco_close {} {
+  set block [ord::get_db_block]
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  set dbu [$block getDbUnitsPerMicron]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set empty [expr {($row_area - $cell_area) / ($dbu * $dbu)}]
+  utl::report [format "fill: %.3f um2 of row left empty" $empty]
+  if {$empty > 0.001} {
+    error "fill: rows are not filled, $empty um2 left"
+  }
+  global_connect
+  save_stage 7_eco
+  write_def $::build_dir/7_eco.def
+}
+
+# Timing of the result on a fresh extraction, which is not written back
+proc eco_report {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/7_eco.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/7_eco.spef
+  }
+  stage_report eco
+  utl::report [format "eco: after the reroute, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
+
+# Whether a point lies on a block or, where the level has one
+# (::notch_corner), in the notch: no row stands there
+proc eco_inside_rowless {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  if {[info exists ::notch_corner]} {
+    lassign $::notch_corner notch_x notch_y
+    if {$x >= $notch_x * $dbu && $y >= $notch_y * $dbu} { return 1 }
+  }
+  return 0
+}
+
+# A repeater of the driver's master into one load pin of a two-pin net,
+# where the net turns: at whichever corner of the L between the driver's
+# pin and the load pin lies off the blocks and out of the notch. A net with
+# no such corner is reported and left. Returns 1 when a repeater went in.
+proc eco_repeat_into {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} { return 0 }
+  set net [get_nets -of_objects $pin]
+  set pins [get_pins -of_objects $net]
+  if {[llength $pins] != 2 || [llength [get_ports -quiet -of_objects $net]]} { return 0 }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { return 0 }
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$driver_inst getMaster] isBlock]} { return 0 }
+  # Pin centres: a block's pin stands far from its origin
+  set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+  set load_box [[sta::sta_to_db_pin $pin] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+  set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+  set corner {}
+  foreach {x y} [list $load_x $driver_y $driver_x $load_y] {
+    if {![eco_inside_rowless $x $y]} { set corner [list $x $y]; break }
+  }
+  if {![llength $corner]} {
+    utl::report "eco: no corner off the blocks for a repeater on [get_full_name $net]"
+    return 0
+  }
+  set buffer [insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins [list $pin] \
+    -location [list [expr {double([lindex $corner 0]) / $dbu}] [expr {double([lindex $corner 1]) / $dbu}]] \
+    -buffer_name eco_repeater -net_name eco_repeater_net]
+  eco_note_buffer $buffer
+  lappend ::eco_touched_nets [get_full_name $net]
+  utl::report [format "eco: repeater at (%.1f, %.1f) um on %s into %s" \
+    [expr {double([lindex $corner 0]) / $dbu}] [expr {double([lindex $corner 1]) / $dbu}] [get_full_name $net] $name]
+  return 1
+}
+
+# Two-pin nets whose load is over the slew limit
+proc eco_repeat_long_nets {} {
+  set repeated 0
+  foreach name [slew_violator_pins] {
+    incr repeated [eco_repeat_into $name]
+  }
+  return $repeated
+}
+
+# Two-pin nets on setup paths under slack_max ps whose load pin's slew is
+# over slew_min ps: a long wire that the path waits on
+proc eco_repeat_slow_path_nets {slack_max slew_min} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $slack_max] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slew_max] > $slew_min} {
+        lappend names [get_full_name $pin]
+      }
+    }
+  }
+  set repeated 0
+  foreach name [lsort -unique $names] {
+    incr repeated [eco_repeat_into $name]
+  }
+  return $repeated
+}
