@@ -52,10 +52,8 @@ proc eco_note_buffer {buffer} {
 }
 
 # Wide nets: the driver of each signal net with more than max_loads loads,
-# one of them over the slew limit on the extracted wiring, is cloned, and the clone takes the loads on the far side of the median
-# along the net's longer extent. The clone has the driver's master and
-# input net, so no stage is added, and stands at its loads' centroid.
-# Only drivers with one input (buffers and inverters) are cloned.
+# one of them over the slew limit on the extracted wiring, is cloned
+# (eco_clone_far_half, the clone at its loads' centroid).
 proc eco_split_wide_nets {max_loads} {
   set block [ord::get_db_block]
   set split 0
@@ -69,104 +67,172 @@ proc eco_split_wide_nets {max_loads} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
     if {![dict exists $over_nets [$net getName]]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] <= $max_loads + 1} continue
-    set driver {}
-    set loads {}
-    foreach iterm $iterms {
-      if {[$iterm isOutputSignal]} { lappend driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $driver] != 1} continue
-    set driver_inst [[lindex $driver 0] getInst]
-    set master [$driver_inst getMaster]
-    set inputs {}
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] != 1 || [$master isBlock]} continue
-    set input_net [[lindex $inputs 0] getNet]
-    lassign [$driver_inst getLocation] driver_x driver_y
-    # The longer extent of the loads, and which side of the median is far
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_y >= $span_x ? 1 : 0}]
-    set coords [expr {$axis ? $ys : $xs}]
-    set median [lindex [lsort -integer $coords] [expr {[llength $coords] / 2}]]
-    set driver_coord [expr {$axis ? $driver_y : $driver_x}]
-    set far_high [expr {$driver_coord < $median}]
-    set moved {}
-    foreach iterm $loads coord $coords {
-      if {($far_high && $coord >= $median) || (!$far_high && $coord < $median)} {
-        lappend moved $iterm
-      }
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $moved {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name eco_clone_[$driver_inst getName]
-    set clone [odb::dbInst_create $block $master $name]
-    set clone_net [odb::dbNet_create $block eco_clone_[$net getName]]
-    [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $input_net
-    [$clone findITerm [[[lindex $driver 0] getMTerm] getName]] connect $clone_net
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $clone setPlacementStatus PLACED
-    $clone setSourceType TIMING
-    eco_note_inst $clone
-    lappend ::eco_touched_nets [$net getName]
-    utl::report [format "eco: %s (%s) drives %d loads: clone %s takes %d of them" \
-      [$net getName] [$master getName] [llength $loads] $name [llength $moved]]
-    incr split
+    if {[llength [$net getITerms]] <= $max_loads + 1} continue
+    incr split [eco_clone_far_half $net 0.0]
   }
   utl::report "eco: $split wide nets split"
   return $split
 }
 
-# Hold endpoints under margin ps get a delay buffer beside the register,
-# driving only that pin, where the endpoint keeps setup_floor ps of setup
-# slack; an endpoint that would not is left and reported.
+# The driver of a net is cloned, and the clone takes the loads on the far
+# side of the median along the net's longer extent. The clone has the
+# driver's master and input net, so no stage is added. It stands at its
+# loads' centroid, moved the fraction pull of the way back to the driver,
+# which shortens the wire that the clone's input adds to the driver's
+# input net. Only drivers with one input (buffers and inverters) are
+# cloned. Returns 1 when a clone went in.
+proc eco_clone_far_half {net pull} {
+  set block [ord::get_db_block]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $driver] != 1 || [llength $loads] < 2} { return 0 }
+  set driver_inst [[lindex $driver 0] getInst]
+  set master [$driver_inst getMaster]
+  set inputs {}
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] != 1 || [$master isBlock]} { return 0 }
+  set input_net [[lindex $inputs 0] getNet]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  # The longer extent of the loads, and which side of the median is far
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_y >= $span_x ? 1 : 0}]
+  set coords [expr {$axis ? $ys : $xs}]
+  set median [lindex [lsort -integer $coords] [expr {[llength $coords] / 2}]]
+  set driver_coord [expr {$axis ? $driver_y : $driver_x}]
+  set far_high [expr {$driver_coord < $median}]
+  set moved {}
+  foreach iterm $loads coord $coords {
+    if {($far_high && $coord >= $median) || (!$far_high && $coord < $median)} {
+      lappend moved $iterm
+    }
+  }
+  if {![llength $moved]} { return 0 }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $moved]}]
+  set centre_y [expr {$sum_y / [llength $moved]}]
+  set name eco_clone_[$driver_inst getName]
+  set clone [odb::dbInst_create $block $master $name]
+  set clone_net [odb::dbNet_create $block eco_clone_[$net getName]]
+  [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $input_net
+  [$clone findITerm [[[lindex $driver 0] getMTerm] getName]] connect $clone_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {round($centre_x + $pull * ($driver_x - $centre_x))}] \
+    [expr {round($centre_y + $pull * ($driver_y - $centre_y))}]
+  $clone setPlacementStatus PLACED
+  $clone setSourceType TIMING
+  eco_note_inst $clone
+  lappend ::eco_touched_nets [$net getName]
+  utl::report [format "eco: %s (%s) drives %d loads: clone %s takes %d of them" \
+    [$net getName] [$master getName] [llength $loads] $name [llength $moved]]
+  return 1
+}
+
+# A buffer that an edit put in comes out again, and the net that it cut is
+# one net again under the name it had, which keeps its extracted
+# parasitics: insert_buffer names the other side's net net_prefix*.
+# remove_buffers is not used, since it also took out hold buffers on the
+# same path.
+proc eco_unbuffer {name net_prefix} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[string match $net_prefix* [$input_net getName]]} {
+    set kept $output_net
+    set gone $input_net
+  } else {
+    set kept $input_net
+    set gone $output_net
+  }
+  foreach iterm [$gone getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $kept
+  }
+  foreach bterm [$gone getBTerms] {
+    $bterm disconnect
+    $bterm connect $kept
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gone
+}
+
+# Hold endpoints under margin ps get a delay buffer beside an input pin of
+# their worst path, driving only that pin, where the endpoint keeps
+# setup_floor ps of setup slack. The pins are tried from the register back
+# along the path; an endpoint that no pin serves is left and reported. The hold that the session reads with the
+# buffer is not a criterion: one side of the cut net has no parasitics
+# until the reroute, so a buffer at the end of a long wire reads faster
+# than the wire alone.
 proc eco_hold_buffers {margin setup_floor cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set names {}
+  set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
     set pin [$path_end pin]
     if {[$pin is_top_level_port]} continue
-    lappend names [get_full_name $pin]
+    set inputs {}
+    foreach path_pin [lrange [[$path_end path] pins] 0 end-1] {
+      if {![$path_pin is_top_level_port] && [get_property $path_pin direction] eq "input"} {
+        lappend inputs [get_full_name $path_pin]
+      }
+    }
+    if {[get_full_name $pin] ni $inputs} { lappend inputs [get_full_name $pin] }
+    lappend ends [list [get_full_name $pin] $inputs]
   }
   set added 0
-  foreach name $names {
+  foreach end $ends {
+    lassign $end name inputs
     set pin [get_pins $name]
     set hold [endpoint_slack $pin min]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold -net_name eco_hold_net]
-    set setup [endpoint_slack $pin max]
-    set new_hold [endpoint_slack $pin min]
-    if {$setup < $setup_floor || $new_hold <= $hold} {
-      remove_buffers [list [get_full_name $buffer]]
-      utl::report [format "eco: hold at %s left at %.1f ps (setup %.1f ps with a buffer)" $name $hold $setup]
-      continue
+    if {$hold >= $margin} continue
+    set done 0
+    foreach input $inputs {
+      set load [get_pins $input]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $load] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      set buffer_name [get_full_name $buffer]
+      set setup [endpoint_slack $pin max]
+      set new_hold [endpoint_slack $pin min]
+      if {$setup < $setup_floor} {
+        eco_unbuffer $buffer_name eco_hold_net
+        continue
+      }
+      eco_note_buffer $buffer
+      utl::report [format "eco: hold at %s from %.1f to %.1f ps, buffer at %s, setup %.1f ps" $name $hold $new_hold $input $setup]
+      incr added
+      set done 1
+      break
     }
-    eco_note_buffer $buffer
-    utl::report [format "eco: hold at %s from %.1f to %.1f ps, setup %.1f ps" $name $hold $new_hold $setup]
-    incr added
+    if {!$done} {
+      utl::report [format "eco: hold at %s left at %.1f ps, no input pin served" $name $hold]
+    }
   }
   return $added
 }
@@ -283,11 +349,11 @@ proc eco_inside_rowless {x y} {
   return 0
 }
 
-# A repeater of the driver's master into one load pin of a two-pin net,
-# where the net turns: at whichever corner of the L between the driver's
+# A repeater into one load pin of a two-pin net, of the driver's master
+# where the driver is a buffer, else of cell, where the net turns: at whichever corner of the L between the driver's
 # pin and the load pin lies off the blocks and out of the notch. A net with
 # no such corner is reported and left. Returns 1 when a repeater went in.
-proc eco_repeat_into {name} {
+proc eco_repeat_into {name {cell BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [get_pins -quiet $name]
@@ -299,7 +365,10 @@ proc eco_repeat_into {name} {
   if {[llength $driver] != 1} { return 0 }
   set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$driver_inst getMaster] isBlock]} { return 0 }
+  set repeater $cell
+  if {![[$driver_inst getMaster] isBlock] && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    set repeater [[$driver_inst getMaster] getName]
+  }
   # Pin centres: a block's pin stands far from its origin
   set driver_box [[sta::sta_to_db_pin $driver] getBBox]
   set load_box [[sta::sta_to_db_pin $pin] getBBox]
@@ -315,7 +384,7 @@ proc eco_repeat_into {name} {
     utl::report "eco: no corner off the blocks for a repeater on [get_full_name $net]"
     return 0
   }
-  set buffer [insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins [list $pin] \
+  set buffer [insert_buffer -buffer_cell $repeater -load_pins [list $pin] \
     -location [list [expr {double([lindex $corner 0]) / $dbu}] [expr {double([lindex $corner 1]) / $dbu}]] \
     -buffer_name eco_repeater -net_name eco_repeater_net]
   eco_note_buffer $buffer
@@ -351,4 +420,71 @@ proc eco_repeat_slow_path_nets {slack_max slew_min} {
     incr repeated [eco_repeat_into $name]
   }
   return $repeated
+}
+
+# Worst setup slack through a pin, in ps
+proc eco_setup_through {pin} {
+  set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return 1e6 }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Slew margin: nets with a load over bound ps (under the Liberty limit, so
+# that the reroute's few ps cannot take them over it) on the extracted
+# wiring, each mended once and never a net that an earlier edit touched:
+# - a buffer or inverter with at least clone_loads loads is cloned for its
+#   far half, the clone half way back to the driver;
+# - a two-pin net gets a repeater where it turns (eco_repeat_into);
+# - any other net gets cell beside its driver, driving every load, unless
+#   that takes a path through the driver under setup_floor ps of slack and
+#   below its slack before, when it comes out again and is reported.
+# Port nets are left to the level's own port repeaters.
+proc eco_mend_slew {bound clone_loads cell setup_floor} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $bound [current_design]
+  set nets [dict create]
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    dict set nets [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  set touched [lsort -unique $::eco_touched_nets]
+  set mended 0
+  foreach name [lsort [dict keys $nets]] {
+    if {[lsearch -exact -sorted $touched $name] >= 0} continue
+    set net [get_nets $name]
+    if {[llength [get_ports -quiet -of_objects $net]]} continue
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$driver_inst getMaster] getName]
+    if {[llength $loads] >= $clone_loads && [regexp {^(BUF|INV)} $master]} {
+      incr mended [eco_clone_far_half [$block findNet $name] 0.5]
+    } elseif {[llength $loads] == 1} {
+      incr mended [eco_repeat_into [get_full_name [lindex $loads 0]] $cell]
+    } else {
+      set before [eco_setup_through $driver]
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name eco_drive -net_name eco_drive_net]
+      set after [eco_setup_through $driver]
+      if {$after < $setup_floor && $after < $before} {
+        eco_unbuffer [get_full_name $buffer] eco_drive_net
+        utl::report [format "eco: %s left at its slew, a buffer took setup from %.1f to %.1f ps" $name $before $after]
+        continue
+      }
+      eco_note_buffer $buffer
+      lappend ::eco_touched_nets $name
+      utl::report [format "eco: %s (%s, %d loads) gets a %s beside its driver, setup %.1f to %.1f ps" \
+        $name $master [llength $loads] $cell $before $after]
+      incr mended
+    }
+  }
+  # The Liberty limit again, for the reports
+  set_max_transition 320 [current_design]
+  utl::report "eco: $mended nets mended for slew margin"
+  return $mended
 }

@@ -91,7 +91,8 @@ machine's `signoff` command, which is the project's sign-off. Only
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: sign-off of the sources and bench, coverage, the four-state run, the bank through placement with the floorplan check and the scan shift simulation, and early sign-off of every level |
-| `make place-lpm_bank` | one level to a stage (synth, floorplan, pdn, gplace, place) |
+| `make place-lpm_bank` | one level to a stage (synth, floorplan, pdn, gplace, place, cts, route, finish, eco, gds, routed-views, final-views); a stage is redone only when the content of its inputs changes |
+| `make signoff-lpm_top` | one level to GDS and its final views, then its whole `signoff run` |
 | `make signoff` | every level from a clean checkout, then the sign-off command and the project's own checks |
 | `tests/fourstate/run.sh` | the four-state Icarus run |
 | `tests/scan/run.sh LEVEL` | scan shift simulation through every chain of a level's final netlist |
