@@ -429,19 +429,30 @@ proc eco_setup_through {pin} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
+# Worst hold slack through a pin, in ps
+proc eco_hold_through {pin} {
+  set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return 1e6 }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 # Slew margin: nets with a load over bound ps (under the Liberty limit, so
 # that the reroute's few ps cannot take them over it) on the extracted
 # wiring, each mended once and never a net that an earlier edit touched:
 # - a buffer or inverter with at least clone_loads loads is cloned for its
-#   far half, the clone half way back to the driver;
+#   far half, the clone beside the driver, so that the clone's input adds
+#   no wire to the driver's input net (a clone half way to its loads took
+#   a long input net from 245 to 323 ps);
 # - a two-pin net gets a repeater where it turns (eco_repeat_into);
-# - any other net gets cell beside its driver, driving every load, unless
-#   that takes a path through the driver under setup_floor ps of slack and
-#   below its slack before, when it comes out again and is reported.
+# - any other net's driver, a logic cell, takes its SLVT twin, which has
+#   the same outline and pins, so no wire changes (a buffer beside one
+#   such driver made a wire into a bank that the router could not finish),
+#   unless that leaves a path through it under hold_floor ps of hold
+#   slack, when the swap is undone and the net reported.
 # Port nets are left to the level's own port repeaters.
-proc eco_mend_slew {bound clone_loads cell setup_floor} {
+proc eco_mend_slew {bound clone_loads hold_floor} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
   set_max_transition $bound [current_design]
   set nets [dict create]
   foreach name [slew_violator_pins] {
@@ -461,26 +472,26 @@ proc eco_mend_slew {bound clone_loads cell setup_floor} {
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$driver_inst getMaster] getName]
     if {[llength $loads] >= $clone_loads && [regexp {^(BUF|INV)} $master]} {
-      incr mended [eco_clone_far_half [$block findNet $name] 0.5]
+      incr mended [eco_clone_far_half [$block findNet $name] 1.0]
     } elseif {[llength $loads] == 1} {
-      incr mended [eco_repeat_into [get_full_name [lindex $loads 0]] $cell]
-    } else {
-      set before [eco_setup_through $driver]
-      set box [[sta::sta_to_db_pin $driver] getBBox]
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
-        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-        -buffer_name eco_drive -net_name eco_drive_net]
-      set after [eco_setup_through $driver]
-      if {$after < $setup_floor && $after < $before} {
-        eco_unbuffer [get_full_name $buffer] eco_drive_net
-        utl::report [format "eco: %s left at its slew, a buffer took setup from %.1f to %.1f ps" $name $before $after]
+      incr mended [eco_repeat_into [get_full_name [lindex $loads 0]]]
+    } elseif {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt] && ![string match *DFF* $master] && ![string match SDF* $master]} {
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL"} continue
+      set old [$driver_inst getMaster]
+      set before [eco_hold_through $driver]
+      $driver_inst swapMaster $twin
+      set after [eco_hold_through $driver]
+      if {$after < $hold_floor && $after < $before} {
+        $driver_inst swapMaster $old
+        utl::report [format "eco: %s left at its slew, its driver in SLVT took hold from %.1f to %.1f ps" $name $before $after]
         continue
       }
-      eco_note_buffer $buffer
-      lappend ::eco_touched_nets $name
-      utl::report [format "eco: %s (%s, %d loads) gets a %s beside its driver, setup %.1f to %.1f ps" \
-        $name $master [llength $loads] $cell $before $after]
+      utl::report [format "eco: %s (%d loads): driver %s from %s to %s, hold through it %.1f to %.1f ps" \
+        $name [llength $loads] [$driver_inst getName] $master [$twin getName] $before $after]
       incr mended
+    } else {
+      utl::report "eco: $name ($master) left at its slew"
     }
   }
   # The Liberty limit again, for the reports

@@ -26,22 +26,20 @@ eco_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
 # - the scan-enable net of the ingress delay line, 50 loads from one BUFx24
 #   (332 ps at the fast corner), which eco_mend_slew below mends.
 # A first pass, which cloned that driver with the clone at its loads, left
-# the clone's input at 325 ps, and the reroute took a bank input from
-# 320 ps to 323 ps; about 30 other nets stood between 290 and 320 ps.
-# Every net with a load over 305 ps is therefore mended: 11 before this
-# stage, among them four scan-enable nets of the ingress registers and
-# flip-flops or single inverters driving long wires.
+# the clone's input at 325 ps, and its reroute took a bank input driven by
+# one INVx1 from 320 to 323 ps. A second pass mended every net over
+# 305 ps, with buffers beside weak drivers and clones half way to their
+# loads: a clone's long input net rose from 245 to 323 ps, and the new
+# wire into bank 0 was left with a short. Nets under 315 ps kept their
+# slew through the first pass's reroute, so nets over 315 ps are mended
+# here: two scan-enable drivers cloned beside themselves, and the
+# inverter into bank 0 in SLVT.
 repeat_result_ports BUFx4_ASAP7_75t_L
 eco_repeat_long_nets
-eco_mend_slew 305 16 BUFx4_ASAP7_75t_L 10
+eco_mend_slew 315 16 3
 
-# Setup: the worst path, +9.8 ps at the slow corner, runs from scan_in[18]
-# into bank 3's scan input, and flat timing of every level read it 16.6 ps
-# short (the bank's own hold buffers on that input). Its wire round the
-# notch's corner reached the next repeater at 199 ps of slew. Two-pin nets
-# on paths under 20 ps whose load sees over 150 ps get a repeater where
-# the net turns.
-eco_repeat_slow_path_nets 20 150
+# The worst setup path (+9.8 ps), scan_in[18] into bank 3's scan input,
+# is left: a repeater where its wire turns round the notch gained 2.6 ps.
 
 eco_route
 eco_close
