@@ -82,3 +82,18 @@ Chains     Domain        Level
 32:26      core_clk      lpm_top
 34:33      ring_clk      lpm_top
 =========  ============  ===========
+
+Hand-off views
+--------------
+
+Each level's build folder holds its stream (``6_final.gds``, the
+partitions merged in at the top), its final database and DEF
+(``7_eco.odb`` where the level has an eco stage, lpm_result and lpm_top,
+else ``6_final.odb``), and its views, written one corner a session from
+an SDC without port drivers: a LEF abstract, a Liberty model for each of
+the slow, fast and typical corners, the netlist without fill, the
+extracted SPEF and the SDC. The views of the final database are in
+``final_views/`` for a level with an eco stage and in ``views/`` for the
+others. ``views/`` of a partition always holds the views of its finish
+stage, on which the top is built; sign-off and the project's checks read
+the final views.

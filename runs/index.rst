@@ -171,6 +171,46 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 judged (383,276 markers in 20 rules that stock blocks break, not judged)
      - 1,697 (top's own cells)
      - lpm_top_signoff.rst
+   * - result eco stage
+     - lpm_result
+     - GDS and final views, whole sign-off (SIGNOFF PASS, 27 checks)
+     - +7.6
+     - 0
+     - +0.8
+     - 0
+     - 0 (router), drc passes
+     - not taken
+     - lpm_result_route.rst
+   * - top eco, first pass
+     - lpm_top
+     - GDS and views; sign-off probe of slack and electrical (hold -0.2 ps at SS, 2 slew pins)
+     - +13.8
+     - 0
+     - -0.2 (SS)
+     - 0
+     - 0 (router)
+     - not taken
+     - lpm_top_signoff.rst
+   * - top eco, second pass
+     - lpm_top
+     - GDS, no sign-off run (1 router short, 1 slew pin)
+     - +9.5
+     - 0
+     - +1.9
+     - 0
+     - 1 (router)
+     - not taken
+     - lpm_top_signoff.rst
+   * - top eco, third pass
+     - lpm_top
+     - GDS and final views, whole sign-off (SIGNOFF PASS, 29 checks)
+     - +18.3
+     - 0
+     - +2.0
+     - 0
+     - 0 (router), drc passes (258 rules)
+     - 1,700 (top's own cells)
+     - lpm_top_signoff.rst
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The
@@ -197,3 +237,11 @@ the finish passes are the finish stage of commits 1dfe856 and 6e4debb on
 the same route database, and the second run is on the third pass. Their
 slack is from sign-off's slack check (setup at SS, hold at FF unless
 named).
+
+The eco stages are the partition's and the top's ``eco`` stage on the
+finish stage's databases: lpm_result's on commit 76addcf (made again with
+the same database on 5b297c2 and 315f828), the top's three passes on
+commits 76addcf, 5b297c2 and 315f828. Their slack is from the stage's own
+report on a fresh extraction (both corners in one session) and, where a
+sign-off run was made, from sign-off's slack check: lpm_result +7.64 ps
+setup and +0.78 ps hold, lpm_top +18.3 ps setup and +1.96 ps hold.

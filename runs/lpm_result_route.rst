@@ -73,3 +73,34 @@ although the stage's own bound was 290 ps. Setup, hold, IR drop, DRC, LVS
 and the 23 other checks pass. The remedy is to split that net's loads
 between two drivers in the finish stage; it was not made, since the top was
 already being built on these views.
+
+Eco stage (routed database)
+---------------------------
+
+Made by ``make final-views-lpm_result gds-lpm_result`` (6 threads) on
+commit 76addcf, and made again with the same result on the commit that
+follows it, whose eco code changed only for the top. The eco stage
+(flow/lpm_result/eco.tcl) takes the finish stage's final database and its
+extraction, clones the driver of the 128-load select net of stage 10
+(``place1844``, BUFx8 in SLVT) for the far 64 of its loads, with the clone
+at their centroid, so no stage is added. Only the two edited nets lose
+their wires; the router's first pass then found 124 violations over the
+block (spacing of clock nets to the rails, away from the edit) and ended
+with 0 after 7 iterations, 16 minutes in all.
+
+======================================  ===============
+Figure                                  eco stage
+======================================  ===============
+before the edit (finish extraction)     +7.9 / +1.4 ps, 18 pins over
+after the reroute, new extraction       +7.6 / +0.8 ps, 0 pins over
+router violations                       0
+whole sign-off run                      ``SIGNOFF PASS``, 27 checks
+======================================  ===============
+
+The first whole run on it failed only on a stale pending row (its
+electrical items all passed, worst ``wire2051/A`` at 317 ps at FF); with
+the row removed, ``signoff run -j 6 --record`` gave ``SIGNOFF PASS``:
+setup +7.64 ps, hold +0.78 ps. The partition's Liberty views changed by
+about 0.5 ps through the reroute, so they are written apart
+(final_views/) for sign-off and the checks, while the top stays built on
+the finish stage's views (views/).

@@ -1,8 +1,9 @@
-lpm_top: first whole sign-off runs and the finish passes between them
-======================================================================
+lpm_top: whole sign-off runs, the finish passes and the eco stage
+==================================================================
 
-Both runs are ``signoff run signoff/lpm_top.toml -j 8 --record`` on the
-database in build/lpm_top. The first ran on the first route (record
+The first two runs are ``signoff run signoff/lpm_top.toml -j 8 --record``
+on the database in build/lpm_top; the third, on the eco stage's database,
+is at the end. The first ran on the first route (record
 lpm_top_route.rst, commit f802c3c). The second ran on the third finish
 pass, made by ``make gds-lpm_top routed-views-lpm_top NUM_CORES=8`` on
 commit 6e4debb from the same route database. The figures below are from
@@ -113,8 +114,93 @@ meets setup with the ECO revision's 550 ps in and 500 ps out (+66.4 ps in,
 +30.9 ps out at SS) and fails only on the same -3.2 ps hold. The scan
 shift simulation passes every chain of the routed top (35 chains).
 
-Not done: an ECO stage on the routed database for the last hold endpoint
-and the remaining slew pins, and a second detailed route with a wider
-layer adjustment at T2's west edge.
+The eco stage below answers the hold endpoint and the slew pins. Not
+done: a second detailed route with a wider layer adjustment at T2's west
+edge.
 
-Picture: lpm_top_route.png (third pass).
+Picture of the finish stage's third pass: not kept; lpm_top_route.png
+is now the eco stage's.
+
+Eco stage
+---------
+
+The eco stage (flow/lpm_top/eco.tcl, code in flow/common/backend_eco.tcl)
+edits the finish stage's final database on that stage's extraction, routes
+the edited nets again with every other cell held in place, fills, and
+writes 7_eco.odb and its DEF. The top is timed there, as in every top
+stage, on the partitions' finish-stage views (views/); sign-off reads
+lpm_result's final views (final_views/), written from its own eco stage.
+Each pass is ``make final-views-lpm_top gds-lpm_top NUM_CORES=8``; every
+detailed route of the stage first reroutes the whole top (455 to 1,058
+violations in its first iteration, away from the edits), then converges.
+
+==========================  ===============  ===============  ===============
+Figure                      first pass       second pass      third pass
+                            (76addcf)        (5b297c2)        (315f828)
+==========================  ===============  ===============  ===============
+hold buffers                2 (under 1 ps)   10 (under 3 ps)  10 (under 3 ps)
+slew edits                  8 port           8 port           8 port
+                            repeaters, 1     repeaters, 1     repeaters, 1
+                            corner           corner           corner
+                            repeater, 1      repeater, 4      repeater, 2
+                            clone at its     clones half      clones beside
+                            loads            way, 3 buffers   the driver,
+                                             beside weak      1 inverter to
+                                             drivers, 1       SLVT
+                                             corner repeater
+setup path repeater         1                1                none
+router violations           0                1 (M6 short at   0
+                                             bank 0)
+setup, SS (eco report)      +13.8 ps         +9.5 ps          +18.3 ps
+hold (eco report)           -0.0 ps          +1.9 ps          +2.0 ps
+pins over the slew limit    2                1                0
+==========================  ===============  ===============  ===============
+
+First pass: a sign-off probe (``signoff run --only slack,electrical`` on a
+copy of its database, with a scratch configuration naming the copy) read
+hold -0.2 ps at SS on ``scan_in[29]`` into
+``u_ingress/g_delay[7].stage_q[60]/SI``, which the pass had left at
++1.4 ps, over its 1 ps margin; and two slew pins: the clone's input,
+325 ps at FF (the clone stood at its loads, 40 um from its input's
+driver), and ``u_bank0/slot_index[6]``, 323 ps at SS, driven by one INVx1
+and at 319.6 ps before the reroute. Setup +13.8 ps.
+
+Second pass: while it was written, ``remove_buffers`` on a trial hold
+buffer was seen to take out the path's own hold buffers as well (-28.6 ps
+in the session); a trial buffer now comes out by reconnecting its loads,
+and the cut net keeps its name and parasitics. The pass mended every net
+with a load over 305 ps. Its route ended with one short, the new buffer's
+wire into bank 0's M6 obstruction, and one clone input at 322.9 ps; the
+repeater on the worst setup path's wire round the notch gained 2.6 ps.
+
+Third pass: only nets over 315 ps were mended, since nets under it had
+kept their slew through the first pass's reroute. Two scan-enable drivers
+were cloned with the clone beside the driver, and the INVx1 into bank 0
+was swapped to its SLVT twin, which needs no new wire. Its route ended
+clean after 25 minutes of iterations.
+
+Third run
+---------
+
+``signoff run -j 14 --record signoff/lpm_top.toml`` on the third pass,
+with the top's pending rows removed: ``SIGNOFF PASS lpm_top: 29 passed``.
+Setup +18.3 ps at SS (``scan_in[18]`` into ``u_bank3/scan_in[3]``), hold
++1.96 ps (``scan_in[31]`` into ``u_update/flip_bit_q[2]/SI``), worst slew
+317 ps at SS, 0 router violations, drc (258 rules) and lvs pass on the
+merged stream, ``levels`` passes on lpm_bank's and lpm_result's own
+``SIGNOFF PASS``. Power 110.3 mW.
+
+Project checks on the final databases (checks/run.sh, same commit):
+slvt_share (top 29.1%, chip 18.5%), utilization and eco_whatif pass; the
+ECO revision's port delays meet setup on the routed base (+66.4 ps in,
++30.8 ps out at SS) and hold +2.0 ps. flat_timing fails: setup -8.0 ps
+from ``scan_in[18]`` into bank 3's scan input in the functional mode, and
+hold -2.1 ps at FF from ``u_result/res_adjacency[110]`` into
+``u_output/out_adjacency[110]/D``, a path that sign-off, on the result's
+timing view, meets. clock_tree fails as before (lpm_bank 36.1 ps; the top
+74.5 ps when partition scan registers count as port registers; u_result
+71.4 ps from the top's mean against 70). The scan shift simulation passes
+all 35 chains of the final top netlist and fails on a broken copy, and
+passes the result's 6 chains.
+
+Picture: lpm_top_route.png (eco stage, third pass).

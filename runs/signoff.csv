@@ -21,33 +21,33 @@ lpm_result,bench_glookups_per_s,1
 lpm_result,bench_latency_cycles,18
 lpm_result,bench_workload_end_ns,18517
 lpm_result,bench_workload_start_ns,14517
-lpm_result,cell_area_um2,1526.56
+lpm_result,cell_area_um2,1526.73
 lpm_result,core_area_um2,18399.7
 lpm_result,die_area_um2,19002.5
 lpm_result,excepted_endpoints,0
 lpm_result,exceptions,2
-lpm_result,hold_slack_ns,0.001905
+lpm_result,hold_slack_ns,0.000783
 lpm_result,period_ns,1
-lpm_result,power_mw,27.566
-lpm_result,setup_slack_ns,0.007929
+lpm_result,power_mw,27.5661
+lpm_result,setup_slack_ns,0.00764
 lpm_result,synth_cells,6157
 lpm_result,timed_endpoints,8030
-lpm_result,wire_length_um,151745
+lpm_result,wire_length_um,151769
 lpm_top,bench_cycles,18545
 lpm_top,bench_glookups_per_s,1
 lpm_top,bench_latency_cycles,18
 lpm_top,bench_workload_end_ns,18517
 lpm_top,bench_workload_start_ns,14517
-lpm_top,cell_area_um2,1697.37
+lpm_top,cell_area_um2,1700.12
 lpm_top,core_area_um2,151516
 lpm_top,die_area_um2,152000
 lpm_top,excepted_endpoints,876
 lpm_top,exceptions,14
-lpm_top,hold_slack_ns,-0.00323
+lpm_top,hold_slack_ns,0.001955
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
-lpm_top,power_mw,110.274
-lpm_top,setup_slack_ns,0.009846
+lpm_top,power_mw,110.276
+lpm_top,setup_slack_ns,0.018319
 lpm_top,synth_cells,6543
 lpm_top,timed_endpoints,9864
-lpm_top,wire_length_um,293043
+lpm_top,wire_length_um,293185

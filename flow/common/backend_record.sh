@@ -44,7 +44,7 @@ path_lines() {
   echo "finish_*: both corners on the router's extracted wires. final_*: one corner a session,"
   echo "extracted afresh from the final database, as sign-off times it."
   echo
-  for summary in route_summary finish_summary; do
+  for summary in route_summary finish_summary eco_summary; do
     if [ -f $reports/$summary.txt ]; then cat $reports/$summary.txt; fi
   done
   echo

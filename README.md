@@ -13,26 +13,27 @@ result partition and an L-shaped top.
 ## Status
 
 The figures below come from the runs named in runs/index.rst, made on the
-commits named there. The design is **not signed off**. The bank partition
-has `SIGNOFF PASS`. The result partition's whole sign-off run stays open on
-one check (18 pins 5 ps over the slew limit at the fast corner), with setup
-and hold met. The top's whole sign-off run (runs/lpm_top_signoff.rst, third
-finish pass on commit 6e4debb) passes gatesim, crossings, lvs, routing,
-power, ir, drc and the clock checks, and fails on one hold endpoint
-(-3.2 ps at FF) and on 5 pins over the slew limit at SS (17 at FF); `levels`
-is open, since lpm_result is not signed off. RTL freeze is declared (below).
-What is closed and what is open:
+commits named there. Every level has `SIGNOFF PASS` from a whole
+`signoff run`: lpm_bank on its finish stage's database, lpm_result and
+lpm_top on their eco stage's (runs/lpm_result_route.rst,
+runs/lpm_top_signoff.rst, top eco third pass on commit 315f828). The
+project's own checks still list misses: `flat_timing` and `clock_tree`
+fail, and design review item R5 is open (signoff/pending). The top is
+built on the partitions' finish-stage views (views/) and signed off on
+their final views (final_views/ where a partition has an eco stage); the
+result's eco stage moved its Liberty arcs by about 0.5 ps. RTL freeze is
+declared (below). What is closed and what is open:
 
 | Item | State |
 |---|---|
-| lpm_bank | **SIGNOFF PASS** from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages, rerun with the current bench (runs/lpm_bank_route.txt, runs/signoff.csv) |
-| lpm_result | routed to GDS, whole `signoff run --record` **OPEN** on `electrical` only: 18 pins up to 325 ps against the 320 ps slew limit at FF; setup +7.9 ps, hold +1.9 ps, 26 checks pass, rerun with the current bench (runs/lpm_result_route.rst, third pass) |
-| lpm_top | routed to GDS (partitions merged) and views; whole `signoff run --record` **FAIL** on `slack` (hold -3.2 ps at FF, one scan endpoint) and `electrical` (5 pins at SS, 17 at FF, worst `out_tag[15]` 560 ps), `levels` open; 26 checks pass, drc and lvs among them; setup +9.8 ps; 0 router violations (runs/lpm_top_signoff.rst) |
+| lpm_bank | **SIGNOFF PASS**, 27 checks, from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages (runs/lpm_bank_route.txt, runs/signoff.csv) |
+| lpm_result | **SIGNOFF PASS**, 27 checks, on the eco stage's database: the 128-load select net's driver cloned, 0 pins over the slew limit, setup +7.64 ps, hold +0.78 ps (runs/lpm_result_route.rst) |
+| lpm_top | **SIGNOFF PASS**, 29 checks, `levels` among them, on the eco stage's third pass: setup +18.3 ps, hold +1.96 ps, 0 pins over the slew limit, 0 router violations, drc and lvs on the merged stream (runs/lpm_top_signoff.rst) |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the top's synthesized and final netlists (gatesim) |
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
-| Scan shift simulation | every chain passes on the routed bank, result and top netlists (35 chains at the top); in CI on the placed bank with its failure on a broken copy |
-| Project checks (checks/run.sh) | each seen to fail on a broken input; on the final databases `slvt_share` and `utilization` pass, `flat_timing`, `clock_tree` and `eco_whatif` fail (listed in signoff/pending) |
+| Scan shift simulation | every chain passes on the final bank, result and top netlists (35 chains at the top); in CI on the placed bank with its failure on a broken copy |
+| Project checks (checks/run.sh) | each seen to fail on a broken input; on the final databases `slvt_share`, `utilization` and `eco_whatif` pass; `flat_timing` (setup -8.0 ps into bank 3's scan input in the functional mode, hold -2.1 ps at the output register) and `clock_tree` fail (listed in signoff/pending) |
 | Mutants | pass the bars at every level; the listed survivors are in runs/mutants.rst |
 | ECO revision | not started |
 
@@ -48,19 +49,19 @@ in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank signed off (+1.2 ps); result +7.9 ps; top +9.8 ps (sign-off's slack check, setup items pass) | bank rebuilt by make, result third pass, top third finish pass |
-| Hold at SS and FF | 0 ps | bank +2.4 ps; result +1.9 ps; top -3.2 ps at FF on one endpoint (open) | as above |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +1.2 ps, result +7.6 ps, top +18.3 ps, each signed off | bank rebuilt by make, result eco stage, top eco third pass |
+| Hold at SS and FF | 0 ps | bank +2.4 ps, result +0.8 ps, top +2.0 ps | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
 | Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation on the routed top | place runs, tests/scan |
-| SLVT share | at most 32% | bank 13.2%, result 26.1%, top 29.1%, chip 18.5% | checks/run.sh slvt_share, top third finish pass |
+| SLVT share | at most 32% | bank 13.2%, result 26.1%, top 29.1%, chip 18.5% | checks/run.sh slvt_share, eco stages |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
-| Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 | checks/run.sh utilization, top third finish pass |
-| Port registers about their mean | 30 ps | bank 36.1 ps (open), result 21.8 ps, top 29.9 ps by the flow's report and 75.0 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports |
+| Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 | checks/run.sh utilization, top eco third pass |
+| Port registers about their mean | 30 ps | bank 36.1 ps (open), result 21.8 ps, top 29.8 ps by the flow's report and 74.5 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports |
 | Static IR drop, partitions | 0.8% | bank and result pass sign-off's ir check | bank and result sign-off |
-| Static IR drop, top | 1.2% | passes sign-off's ir check | top third finish pass |
-| Input / output delay | 450 / 400 ps | setup met at every port in sign-off's slack check | top third finish pass |
-| ECO port delays on the routed base (R5) | 550 / 500 ps | +66.4 ps in, +30.9 ps out at SS; hold -3.2 ps (the base's own miss) | checks/run.sh eco_whatif |
+| Static IR drop, top | 1.2% | passes sign-off's ir check | top eco third pass |
+| Input / output delay | 450 / 400 ps | met at every port in sign-off's slack check | top eco third pass |
+| ECO port delays on the routed base (R5) | 550 / 500 ps | +66.4 ps in, +30.8 ps out at SS, hold +2.0 ps | checks/run.sh eco_whatif |
 | Line and branch coverage | 90% | 100% / 100% | tests/coverage |
 | Cells | plan 48,000 unique | 19,700 unique after synthesis (plan corrected, nothing padded) | first_synthesis |
 
