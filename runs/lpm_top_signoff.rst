@@ -199,7 +199,11 @@ hold -2.1 ps at FF from ``u_result/res_adjacency[110]`` into
 ``u_output/out_adjacency[110]/D``, a path that sign-off, on the result's
 timing view, meets. clock_tree fails as before (lpm_bank 36.1 ps; the top
 74.5 ps when partition scan registers count as port registers; u_result
-71.4 ps from the top's mean against 70). The scan shift simulation passes
+71.4 ps from the top's mean against 70). The flat session's 502 drivers
+without parasitics were traced in a probe session at SS (not a committed
+check): every one drives no load; they are the clock trees' dummy loads
+and unused outputs, so every loaded net is annotated. The scan shift
+simulation passes
 all 35 chains of the final top netlist and fails on a broken copy, and
 passes the result's 6 chains.
 
