@@ -207,4 +207,9 @@ simulation passes
 all 35 chains of the final top netlist and fails on a broken copy, and
 passes the result's 6 chains.
 
+``checks/run.sh --bad`` with the final views apart: each of the five
+checks fails on its broken input, as it must. ``make final-views-lpm_top
+gds-lpm_top`` and the same for lpm_bank then report every stage up to
+date on the committed flow.
+
 Picture: lpm_top_route.png (eco stage, third pass).
