@@ -211,6 +211,36 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes (258 rules)
      - 1,700 (top's own cells)
      - lpm_top_signoff.rst
+   * - top eco, fourth pass, first attempt
+     - lpm_top
+     - stopped after the port branch was routed (EST-0104 at the first hold buffer)
+     - +25.4
+     - 0
+     - -7.4
+     - 0
+     - 0 (router, branch route)
+     - not taken
+     - lpm_top_signoff.rst
+   * - top eco, fourth pass, second attempt
+     - lpm_top
+     - eco stage to its end; sign-off probe of slack, electrical and clocks after a scratch hold trim
+     - +60.9
+     - 0
+     - -0.6
+     - 0
+     - 0 (router)
+     - not taken
+     - lpm_top_signoff.rst
+   * - top eco, fourth pass
+     - lpm_top
+     - GDS and final views, whole sign-off: SIGNOFF FAIL on routing, drc and lvs (patches lost at the trim's save); reverted
+     - +58.9
+     - 0
+     - +2.2
+     - 0
+     - 0 (router); sign-off: 8,115 M2 Min_Area, 7,088 V1.M2.EN.2, 1 wire missing from the stream
+     - not taken
+     - lpm_top_signoff.rst
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The

@@ -212,4 +212,100 @@ checks fails on its broken input, as it must. ``make final-views-lpm_top
 gds-lpm_top`` and the same for lpm_bank then report every stage up to
 date on the committed flow.
 
-Picture: lpm_top_route.png (eco stage, third pass).
+Fourth pass: port branch
+------------------------
+
+Design review item R5 asks for the ingress and output registers on a
+balanced clock branch of their own. The tree builder had hung the ingress
+gate (200 registers), the output gate (145) and the plain ``in_ready``,
+ingress valid and ``out_valid`` registers on leaves of the top's register
+tree, which put the ingress registers at 507.1 ps and the output registers
+at 533.2 ps at SS, against a register mean of 518.6 ps (finish stage's
+extraction). The pass moves them to a branch of their own on the routed
+database (flow/lpm_top/port_branch.tcl), in three steps inside the eco
+stage:
+
+- build: the branch leaves the tree at the end of the root delay that all
+  top registers share, with one buffer of its own, then chains of 5 and 7
+  buffers to the output and ingress gates, and chains of 6 and 5 from each
+  gate's feed to its plain registers (24 buffers). One leaf buffer left
+  without loads was removed. Every chain was sized on the clock stage's
+  wire estimate to within 5 ps of its target.
+- route and extract: 0 router violations. On the extraction the output
+  gate's registers came out 28.0 ps late and its plain register 18.9 ps
+  late; the estimate had put the old tree's two gates 3 ps apart where
+  the extraction read 26.
+- trim: stages swapped to SLVT from the last one back, which keeps every
+  footprint and wire: output 28.0 to 4.3 ps off the mean (5 stages),
+  ingress 5.0 to -0.8 ps (2), output plain register 18.9 to 0.9 ps (6),
+  ingress plain registers -0.8 ps (none).
+
+The other edits of the stage were then judged on the branch's extraction.
+The branch cost hold in u_ingress: the paths from the ingress registers to
+the slot and delay registers lost the common clock path below the root
+delay, and 27 hold buffers went in (10 in the third pass), the worst at
+-7.4 ps. The repeaters on ``scan_in[18]``'s net round the notch went from
+RVT to LVT (flat timing read -8.0 ps there; a trial on the third pass's
+database gained 47 ps).
+
+The first attempt stopped after the branch was routed, on the first
+buffer insertion: ``[ERROR EST-0104] inconsistent parasitics state``. The
+wire estimate that had built the branch had seen the trim's swaps since;
+it is now made once more, and the extraction read again, before the next
+edit. The second attempt ran through with 0 router violations and read
+hold -0.6 ps at FF at its end (``u_ingress/ingress_vrf_q[4]`` to
+``u_ingress/default_address[4]/D``, through two cells, after the buffer
+pass had judged it on the branch's extraction). The stage now ends with a
+hold trim by threshold voltage on its final extraction
+(flow/lpm_top/eco_vt.tcl), to 2 ps with 50 ps of setup through each
+swapped cell: two steps of the AO21 on that path, two hold buffers to RVT
+and three launching registers to RVT.
+
+Fourth run
+----------
+
+``signoff run -j 12 --record signoff/lpm_top.toml`` on the fourth pass,
+made by ``make eco-lpm_top NUM_CORES=8`` and then ``make final-views-lpm_top
+gds-lpm_top NUM_CORES=8`` on commit 5dbf0d8: ``SIGNOFF FAIL lpm_top: 26
+passed; failed: routing, drc, lvs``. Timing, clocks and power passed:
+
+==============================  ======================  ======================
+Figure                          third pass (315f828)    fourth pass (5dbf0d8)
+==============================  ======================  ======================
+setup, SS (sign-off)            +18.3 ps                +58.9 ps
+hold (sign-off)                 +1.96 ps                +2.2 ps
+port registers about the mean   29.8 ps SS, 23.8 FF     20.6 ps SS, 15.5 FF
+new cells in the eco stage      21                      38 + 24 branch buffers
+hold buffers                    10                      27
+flat timing, setup / hold       -8.0 / -2.1 ps          +7.6 / +1.5 ps
+ECO what-if, in / out           +66.4 / +30.8 ps        +78.6 / +44.8 ps
+own clock_tree check, top       74.5 ps                 62.2 ps
+u_result from the top's mean    71.4 ps (fails 70)      58.4 ps (passes)
+==============================  ======================  ======================
+
+The failures::
+
+  fail rules/Min_Area/M2: 8115 in .../routing/violations.txt
+  note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+  fail rule/V1.M2.EN.2: 7088 of 'enclosure of V1 by M2 on one side : 5nm'
+  fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 188.613 um
+
+Cause: the hold trim ran after the stage's extraction and wrote 7_eco.odb
+and its DEF again, and extraction had dropped the router's patches from
+the database in memory. The Vt swaps themselves change no wire. Fix for the
+next pass: write the trim's swaps onto the database and DEF that the stage
+saved before extraction, not the one in memory.
+
+The register mean of the top fell from 518.5 to 505.6 ps at SS over the
+pass, and the branch followed it, since the trim aims at the mean on the
+branch's own extraction. Project checks on that pass's final databases
+(checks/run.sh): flat_timing passed (setup +7.6 ps inside u_result, hold
++1.5 ps at FF); slvt_share (top 29.1%), utilization and eco_whatif passed;
+clock_tree failed on lpm_bank (36.1 ps) and on the top's 414 port
+registers with the partitions' scan registers (62.2 ps). The scan shift
+simulation passed all 35 chains of that top netlist.
+
+The pass was reverted (commit 118db2b): build/lpm_top holds the third
+pass's eco database, final views and stream again, copied back from a
+copy taken before the pass, and the top's figures elsewhere in runs/ and
+the README are the third pass's. Picture: lpm_top_route.png (third pass).

@@ -18,7 +18,9 @@ commits named there. Every level has `SIGNOFF PASS` from a whole
 lpm_top on their eco stage's (runs/lpm_result_route.rst,
 runs/lpm_top_signoff.rst, top eco third pass on commit 315f828). The
 project's own checks still list misses: `flat_timing` and `clock_tree`
-fail, and design review item R5 is open (signoff/pending). The top is
+fail, and design review item R5 is open (signoff/pending): a fourth eco
+pass that built it failed sign-off on routing, drc and lvs and was
+reverted (runs/lpm_top_signoff.rst). The top is
 built on the partitions' finish-stage views (views/) and signed off on
 their final views (final_views/ where a partition has an eco stage); the
 result's eco stage moved its Liberty arcs by about 0.5 ps. RTL freeze is
