@@ -221,9 +221,9 @@ gate (200 registers), the output gate (145) and the plain ``in_ready``,
 ingress valid and ``out_valid`` registers on leaves of the top's register
 tree, which put the ingress registers at 507.1 ps and the output registers
 at 533.2 ps at SS, against a register mean of 518.6 ps (finish stage's
-extraction). The pass moves them to a branch of their own on the routed
-database (flow/lpm_top/port_branch.tcl), in three steps inside the eco
-stage:
+extraction). The pass, on commit 5dbf0d8 (reverted since), moved them to
+a branch of their own on the routed database (flow/lpm_top/port_branch.tcl
+of that commit), in three steps inside the eco stage:
 
 - build: the branch leaves the tree at the end of the root delay that all
   top registers share, with one buffer of its own, then chains of 5 and 7
@@ -240,7 +240,7 @@ stage:
   ingress 5.0 to -0.8 ps (2), output plain register 18.9 to 0.9 ps (6),
   ingress plain registers -0.8 ps (none).
 
-The other edits of the stage were then judged on the branch's extraction.
+The other edits of the stage were judged on the branch's extraction.
 The branch cost hold in u_ingress: the paths from the ingress registers to
 the slot and delay registers lost the common clock path below the root
 delay, and 27 hold buffers went in (10 in the third pass), the worst at
@@ -251,13 +251,13 @@ database gained 47 ps).
 The first attempt stopped after the branch was routed, on the first
 buffer insertion: ``[ERROR EST-0104] inconsistent parasitics state``. The
 wire estimate that had built the branch had seen the trim's swaps since;
-it is now made once more, and the extraction read again, before the next
-edit. The second attempt ran through with 0 router violations and read
+it was then made once more, and the extraction read again, before the
+next edit. The second attempt ran through with 0 router violations and read
 hold -0.6 ps at FF at its end (``u_ingress/ingress_vrf_q[4]`` to
 ``u_ingress/default_address[4]/D``, through two cells, after the buffer
-pass had judged it on the branch's extraction). The stage now ends with a
-hold trim by threshold voltage on its final extraction
-(flow/lpm_top/eco_vt.tcl), to 2 ps with 50 ps of setup through each
+pass had judged it on the branch's extraction). The stage then ended with
+a hold trim by threshold voltage on its final extraction
+(flow/lpm_top/eco_vt.tcl of that commit), to 2 ps with 50 ps of setup through each
 swapped cell: two steps of the AO21 on that path, two hold buffers to RVT
 and three launching registers to RVT.
 
