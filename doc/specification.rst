@@ -506,9 +506,23 @@ arm, cannot be reached from the root in much under 250 ps. The top's tree
   table is clocked 70 ps ahead of its registers, for its 50 ps input hold).
 - Leaf buffers of port registers that come out more than 15 ps late are fed
   afresh the same way, and leaves more than 10 ps early get a delay buffer,
-  which holds the port registers within 30 ps of the mean. The ingress and
-  output registers share the tree's branches with the rest; no separate
-  branch is built for them, so what holds them to 30 ps is this balancing.
+  which holds the port registers within 30 ps of the mean.
+
+The ingress and output registers are then moved to a branch of their own,
+on the routed database in the top's eco stage (flow/lpm_top/port_branch.tcl),
+so that the tree below and every other wire stay as routed. The branch
+takes the ingress clock gate (200 registers), the output clock gate (145
+registers) and the three plain registers beside them (``in_ready``, the
+ingress valid bit and ``out_valid``). It leaves the tree where the root delay
+shared by all top registers ends, so that paths between the branch and the
+rest of the top keep that delay as common clock path and its derate
+cancels. From there a buffer chain feeds each gate, and a second chain from
+each gate's feed clocks its plain registers one gate tree later. Every
+chain is sized on the clock stage's wire estimate so that its registers land
+at the mean of the top's registers at SS, and is trimmed after routing by
+swapping the threshold voltage of its stages, which keeps every footprint
+and wire. The tree builder had left the ingress registers 11 ps ahead of
+the mean and the output registers 15 ps behind it.
 
 RTL freeze
 ----------

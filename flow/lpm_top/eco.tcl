@@ -6,7 +6,26 @@ source flow/common/backend_reports.tcl
 source flow/common/backend_mend.tcl
 source flow/lpm_top/finish_mend.tcl
 source flow/common/backend_eco.tcl
+source flow/common/backend_clock.tcl
+source flow/lpm_top/backend_clock.tcl
+source flow/lpm_top/port_branch.tcl
+source flow/lpm_top/eco_vt.tcl
 eco_open
+
+# Port branch (design review R5)
+# The tree builder hung the ingress and output gates and their valid and
+# ready registers on leaves of the top's register tree, which left the
+# ingress registers 11 ps ahead of the register mean and the output
+# registers 15 ps after it. They move to a branch of their own, built on
+# the clock stage's wire estimate, then routed, extracted and trimmed by
+# threshold voltage. The other edits below are judged on that extraction.
+set_wire_rc -signal -layer M5
+set_wire_rc -clock -layer M5
+build_port_branch slow
+eco_route
+extract_routed $build_dir/eco_branch.spef
+tune_port_branch slow
+eco_resume $build_dir/eco_branch.spef
 
 # Hold: one scan endpoint missed by 3.2 ps at the fast corner,
 # u_output/last_index_q[7] to u_update/data_q[28]/SI, a path with no cell
@@ -38,9 +57,39 @@ repeat_result_ports BUFx4_ASAP7_75t_L
 eco_repeat_long_nets
 eco_mend_slew 315 16 3
 
-# The worst setup path (+9.8 ps), scan_in[18] into bank 3's scan input,
-# is left: a repeater where its wire turns round the notch gained 2.6 ps.
+# Setup from scan_in[18] into bank 3's scan input in the functional mode:
+# sign-off read +18.3 ps on the bank's view and flat timing -8.0 ps, since
+# the view folds the bank's own clock and data paths into its setup arc,
+# where the 5% derate never reaches them. The repeaters on that net, round
+# the notch, are RVT. They go to LVT, which keeps every footprint and wire,
+# and gained 47 ps in a trial on the previous eco database. A repeater
+# where the wire turns the notch's corner gained only 2.6 ps.
+foreach pin [[[lindex [find_timing_paths -path_delay max -from [get_ports {scan_in[18]}]] 0] path] pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUF.*_R$} $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+    utl::report "eco: [$inst getName] from $master to LVT"
+  }
+}
 
 eco_route
 eco_close
 eco_report
+
+# Hold on the final extraction: the reroute left u_ingress/default_address[4]
+# at -0.6 ps at the fast corner, from an ingress register on the new
+# branch, after the buffer pass above had judged it on the branch's own
+# extraction. Logic on such paths takes a slower threshold voltage, which
+# needs no new wire. The swaps go onto the database and DEF saved before
+# the extraction (eco_write_swaps), and the report is taken again here.
+set swaps [eco_hold_vt 2.0 50]
+if {[llength $swaps]} {
+  eco_write_swaps $swaps 7_eco
+  stage_report eco
+  utl::report [format "eco: after the hold trim, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
