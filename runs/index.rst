@@ -241,6 +241,16 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router); sign-off: 8,115 M2 Min_Area, 7,088 V1.M2.EN.2, 1 wire missing from the stream
      - not taken
      - lpm_top_signoff.rst
+   * - top eco, fifth pass
+     - lpm_top
+     - GDS and final views, whole sign-off (SIGNOFF PASS, 29 checks), port branch (R5) in place
+     - +58.9
+     - 0
+     - +2.2
+     - 0
+     - 0 (router), drc passes
+     - 1,706 (top's own cells)
+     - lpm_top_signoff.rst
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The
@@ -275,3 +285,10 @@ commits 76addcf, 5b297c2 and 315f828. Their slack is from the stage's own
 report on a fresh extraction (both corners in one session) and, where a
 sign-off run was made, from sign-off's slack check: lpm_result +7.64 ps
 setup and +0.78 ps hold, lpm_top +18.3 ps setup and +1.96 ps hold.
+
+The top's fourth pass is the eco stage of commit 5dbf0d8 (reverted by
+118db2b), its two attempts included; the fifth is the eco stage of commit
+4e26c64, with the port branch and the hold trim written onto the database
+saved before extraction. Both are on the third finish pass's database;
+their slack is from sign-off's slack check, and the first attempt's and
+the second attempt's from the stage's own report.

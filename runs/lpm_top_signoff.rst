@@ -2,8 +2,9 @@ lpm_top: whole sign-off runs, the finish passes and the eco stage
 ==================================================================
 
 The first two runs are ``signoff run signoff/lpm_top.toml -j 8 --record``
-on the database in build/lpm_top; the third, on the eco stage's database,
-is at the end. The first ran on the first route (record
+on the database in build/lpm_top; the third, fourth and fifth, on the eco
+stage's database, are at the end, and the fifth (on commit 4e26c64) is the
+one that the README's figures come from. The first ran on the first route (record
 lpm_top_route.rst, commit f802c3c). The second ran on the third finish
 pass, made by ``make gds-lpm_top routed-views-lpm_top NUM_CORES=8`` on
 commit 6e4debb from the same route database. The figures below are from
@@ -119,7 +120,7 @@ done: a second detailed route with a wider layer adjustment at T2's west
 edge.
 
 Picture of the finish stage's third pass: not kept; lpm_top_route.png
-is now the eco stage's.
+is now the eco stage's (fifth pass).
 
 Eco stage
 ---------
@@ -305,7 +306,72 @@ clock_tree failed on lpm_bank (36.1 ps) and on the top's 414 port
 registers with the partitions' scan registers (62.2 ps). The scan shift
 simulation passed all 35 chains of that top netlist.
 
-The pass was reverted (commit 118db2b): build/lpm_top holds the third
+The pass was reverted (commit 118db2b), and build/lpm_top held the third
 pass's eco database, final views and stream again, copied back from a
-copy taken before the pass, and the top's figures elsewhere in runs/ and
-the README are the third pass's. Picture: lpm_top_route.png (third pass).
+copy taken before the pass, until the fifth pass below.
+
+Fifth pass: the trim on the saved database
+------------------------------------------
+
+Commit 4e26c64 applies the fourth pass's stage again with one change:
+``eco_hold_vt`` returns its swaps, and ``eco_write_swaps``
+(flow/lpm_top/eco_vt.tcl) reads the database that ``eco_close`` saved
+before the extraction into a database of its own, swaps the masters
+there, and writes it and its DEF back. The stage's session is never saved
+after its extraction. A trial on a copy changed only the swapped
+components' lines of the DEF, and a swap that names a missing instance
+stopped it with an error.
+
+Before the stage ran, the fourth pass's seven swaps were written the same
+way onto a copy of its second attempt's database, which still held the
+router's patches, and that copy was streamed and judged by sign-off's
+routing, drc and lvs checks alone (``--only``, no sign-off): all three
+passed.
+
+``make eco-lpm_top NUM_CORES=8`` then took 107 minutes. Every decision
+that the stage logs matched the fourth pass: the branch's chains and
+trims, 27 hold buffers, 38 new cells, the router's violation counts
+iteration by iteration in both routes, down to 0, and the same seven
+swaps. The DEF that it wrote is the preview's, byte for byte; it holds
+18,763 patch rectangles, where the fourth pass's held 9. The stage's own
+report: setup +60.9 ps, hold -0.6 ps at FF before the trim and +2.2 ps
+after it, 0 pins over the slew limit. Picture: lpm_top_route.png (this
+pass); excerpt: lpm_top_route.txt.
+
+Fifth run
+---------
+
+``make final-views-lpm_top gds-lpm_top NUM_CORES=8`` on commit 4e26c64,
+then ``signoff run -j 11 --record signoff/lpm_top.toml``: ``SIGNOFF PASS
+lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record``, in 21 minutes. Setup +58.9 ps at SS and hold +2.23 ps at FF
+(slack check), routing, drc (3 of 3 items, 304 windows) and lvs pass,
+power 110.5 mW.
+
+==============================  ======================  ======================
+Figure                          third pass (315f828)    fifth pass (4e26c64)
+==============================  ======================  ======================
+setup, SS (sign-off)            +18.3 ps                +58.9 ps
+hold (sign-off)                 +1.96 ps                +2.23 ps
+port registers about the mean   29.8 ps SS, 23.8 FF     20.6 ps SS, 15.5 FF
+new cells in the eco stage      21                      38 + 24 branch buffers
+hold buffers                    10                      27
+flat timing, setup / hold       -8.0 / -2.1 ps          +7.6 / +1.5 ps
+ECO what-if, in / out           +66.4 / +30.8 ps        +78.6 / +44.8 ps
+own clock_tree check, top       74.5 ps                 62.2 ps
+u_result from the top's mean    71.4 ps (fails 70)      58.4 ps (passes)
+==============================  ======================  ======================
+
+Project checks on the fifth pass's final databases (checks/run.sh, all
+five): flat_timing passes (setup +7.6 ps at SS inside u_result, from
+``u_result/stage11_hash[8]`` to ``u_result/stage12_scaled[8]/D``; hold
++1.5 ps at FF); slvt_share passes (top 29.1%, chip 18.5%); utilization
+passes; eco_whatif passes (+78.6 ps in, worst from ``in_valid`` to the
+ingress clock gate's enable; +44.8 ps out; hold +2.2 ps). clock_tree
+fails on lpm_bank (36.1 ps, unchanged) and on the top's 414 port
+registers, the partitions' scan registers among them, at every corner
+(62.2 ps SS, 51.9 ps FF, 52.5 ps TT); the top's own 1,555 registers span
+481.6 to 565.8 ps at SS, mean 505.6 ps, and every partition's mean stands
+within the 70 ps level budget of it (u_bank0 55.2 ps, u_bank1 31.3,
+u_bank2 40.6, u_bank3 10.2, u_result 58.4). The scan shift simulation
+passes all 35 chains of the final top netlist.

@@ -38,16 +38,16 @@ lpm_top,bench_glookups_per_s,1
 lpm_top,bench_latency_cycles,18
 lpm_top,bench_workload_end_ns,18517
 lpm_top,bench_workload_start_ns,14517
-lpm_top,cell_area_um2,1700.12
+lpm_top,cell_area_um2,1706.31
 lpm_top,core_area_um2,151516
 lpm_top,die_area_um2,152000
 lpm_top,excepted_endpoints,876
 lpm_top,exceptions,14
-lpm_top,hold_slack_ns,0.001955
+lpm_top,hold_slack_ns,0.002228
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
-lpm_top,power_mw,110.276
-lpm_top,setup_slack_ns,0.018319
+lpm_top,power_mw,110.457
+lpm_top,setup_slack_ns,0.058926
 lpm_top,synth_cells,6543
 lpm_top,timed_endpoints,9864
-lpm_top,wire_length_um,293185
+lpm_top,wire_length_um,293362

@@ -16,11 +16,11 @@ The figures below come from the runs named in runs/index.rst, made on the
 commits named there. Every level has `SIGNOFF PASS` from a whole
 `signoff run`: lpm_bank on its finish stage's database, lpm_result and
 lpm_top on their eco stage's (runs/lpm_result_route.rst,
-runs/lpm_top_signoff.rst, top eco third pass on commit 315f828). The
-project's own checks still list misses: `flat_timing` and `clock_tree`
-fail, and design review item R5 is open (signoff/pending): a fourth eco
-pass that built it failed sign-off on routing, drc and lvs and was
-reverted (runs/lpm_top_signoff.rst). The top is
+runs/lpm_top_signoff.rst, top eco fifth pass on commit 4e26c64, which puts
+the ingress and output registers on a clock branch of their own, design
+review item R5). The project's own checks still list one miss:
+`clock_tree` fails on lpm_bank's port registers and on the top's when the
+partitions' scan registers count among them (signoff/pending). The top is
 built on the partitions' finish-stage views (views/) and signed off on
 their final views (final_views/ where a partition has an eco stage); the
 result's eco stage moved its Liberty arcs by about 0.5 ps. RTL freeze is
@@ -30,12 +30,12 @@ declared (below). What is closed and what is open:
 |---|---|
 | lpm_bank | **SIGNOFF PASS**, 27 checks, from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages (runs/lpm_bank_route.txt, runs/signoff.csv) |
 | lpm_result | **SIGNOFF PASS**, 27 checks, on the eco stage's database: the 128-load select net's driver cloned, 0 pins over the slew limit, setup +7.64 ps, hold +0.78 ps (runs/lpm_result_route.rst) |
-| lpm_top | **SIGNOFF PASS**, 29 checks, `levels` among them, on the eco stage's third pass: setup +18.3 ps, hold +1.96 ps, 0 pins over the slew limit, 0 router violations, drc and lvs on the merged stream (runs/lpm_top_signoff.rst) |
+| lpm_top | **SIGNOFF PASS**, 29 checks, `levels` among them, on the eco stage's fifth pass (port branch, R5): setup +58.9 ps, hold +2.23 ps, 0 pins over the slew limit, 0 router violations, drc and lvs on the merged stream (runs/lpm_top_signoff.rst) |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the top's synthesized and final netlists (gatesim) |
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
 | Scan shift simulation | every chain passes on the final bank, result and top netlists (35 chains at the top); in CI on the placed bank with its failure on a broken copy |
-| Project checks (checks/run.sh) | each seen to fail on a broken input; on the final databases `slvt_share`, `utilization` and `eco_whatif` pass; `flat_timing` (setup -8.0 ps into bank 3's scan input in the functional mode, hold -2.1 ps at the output register) and `clock_tree` fail (listed in signoff/pending) |
+| Project checks (checks/run.sh) | each seen to fail on a broken input; on the final databases `flat_timing` (setup +7.6 ps, hold +1.5 ps), `slvt_share`, `utilization` and `eco_whatif` pass; `clock_tree` fails (listed in signoff/pending) |
 | Mutants | pass the bars at every level; the listed survivors are in runs/mutants.rst |
 | ECO revision | not started |
 
@@ -51,19 +51,19 @@ in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +1.2 ps, result +7.6 ps, top +18.3 ps, each signed off | bank rebuilt by make, result eco stage, top eco third pass |
-| Hold at SS and FF | 0 ps | bank +2.4 ps, result +0.8 ps, top +2.0 ps | as above |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +1.2 ps, result +7.6 ps, top +58.9 ps, each signed off; flat across the levels +7.6 ps | bank rebuilt by make, result eco stage, top eco fifth pass, checks/run.sh flat_timing |
+| Hold at SS and FF | 0 ps | bank +2.4 ps, result +0.8 ps, top +2.2 ps; flat +1.5 ps | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
 | Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation on the routed top | place runs, tests/scan |
 | SLVT share | at most 32% | bank 13.2%, result 26.1%, top 29.1%, chip 18.5% | checks/run.sh slvt_share, eco stages |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
-| Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 | checks/run.sh utilization, top eco third pass |
-| Port registers about their mean | 30 ps | bank 36.1 ps (open), result 21.8 ps, top 29.8 ps by the flow's report and 74.5 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports |
+| Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 | checks/run.sh utilization, top eco fifth pass |
+| Port registers about their mean | 30 ps | bank 36.1 ps (open), result 21.8 ps, top 20.6 ps at SS and 15.5 ps at FF by the flow's report and 62.2 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports, top eco fifth pass |
 | Static IR drop, partitions | 0.8% | bank and result pass sign-off's ir check | bank and result sign-off |
-| Static IR drop, top | 1.2% | passes sign-off's ir check | top eco third pass |
-| Input / output delay | 450 / 400 ps | met at every port in sign-off's slack check | top eco third pass |
-| ECO port delays on the routed base (R5) | 550 / 500 ps | +66.4 ps in, +30.8 ps out at SS, hold +2.0 ps | checks/run.sh eco_whatif |
+| Static IR drop, top | 1.2% | passes sign-off's ir check | top eco fifth pass |
+| Input / output delay | 450 / 400 ps | met at every port in sign-off's slack check | top eco fifth pass |
+| ECO port delays on the routed base (R5) | 550 / 500 ps | +78.6 ps in, +44.8 ps out at SS, hold +2.2 ps | checks/run.sh eco_whatif, top eco fifth pass |
 | Line and branch coverage | 90% | 100% / 100% | tests/coverage |
 | Cells | plan 48,000 unique | 19,700 unique after synthesis (plan corrected, nothing padded) | first_synthesis |
 
@@ -101,3 +101,9 @@ machine's `signoff` command, which is the project's sign-off. Only
 | `tests/scan/run.sh LEVEL` | scan shift simulation through every chain of a level's final netlist |
 | `tests/coverage/run.sh` | line and branch coverage of the RTL from the bench |
 | `checks/run.sh NAME...` | the project's own checks (`--bad` runs each on a broken input) |
+
+The thread count (`NUM_CORES`, default 4) is not among a stage's inputs,
+and detailed routing repeats exactly only at the same count: the top's
+eco stage was run with `NUM_CORES=8` and the result's final views with 6
+(runs/lpm_top_signoff.rst, runs/lpm_result_route.rst); the bank's record
+does not name its count.
