@@ -98,11 +98,15 @@ finish-%: route-% $$($$*_finish_DEPENDS) FORCE
 # routes the edited nets again (7_eco.odb and its DEF). The level's final
 # database, which the stream, the views and sign-off read, is then 7_eco,
 # else 6_final. The stream keeps the name 6_final.gds either way.
+# The eco stage times its edits on the finish stage's extraction
+# (finish_vt.spef); a level whose edits are fixed by name, and which reads
+# no parasitics before them, sets LEVEL_eco_SPEF empty.
 final_stage = $(if $(wildcard flow/$*/eco.tcl),7_eco,6_final)
+eco_spef = $(if $(filter undefined,$(origin $*_eco_SPEF)),$(BUILD_ROOT)/$*/finish_vt.spef,$($*_eco_SPEF))
 eco-%: finish-% FORCE
 	@if [ -f flow/$*/eco.tcl ]; then \
 	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/eco.log $(STAGE) $(BUILD_ROOT)/$*/7_eco.odb \
-	    "$(call stage_inputs,eco,$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/finish_vt.spef)" \
+	    "$(call stage_inputs,eco,$(BUILD_ROOT)/$*/6_final.odb $(eco_spef))" \
 	    env LEVEL=$* $(OPENROAD) flow/$*/eco.tcl; \
 	fi
 

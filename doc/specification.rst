@@ -486,6 +486,21 @@ output registers get a balanced branch of their own, so that the ECO
 revision's 550 ps input and 500 ps output delays can be met without touching
 the frozen tree.
 
+Bank clock tree
+~~~~~~~~~~~~~~~
+
+The tree builder balances the bank's ungated control registers (the chip and
+write enables, ``lookup_valid`` and ``reset_n``) against its clock-gated
+registers with a chain of delay buffers, which left ten of them 35 to 36 ps
+after the mean of the bank's 176 port registers at SS. The bank's eco stage
+(flow/lpm_bank/eco.tcl) moves them to within 30 ps of it on the routed
+database: the five clock buffers private to their two leaves and the ten
+registers take their SLVT twins, which keep every footprint and wire, and
+the hold buffer next to three of them comes out, on the input paths from
+``slot_word`` and ``slot_write`` that had been padded for the late clock and
+lost setup to the earlier one. On the final views the project's clock tree
+check reads the port registers within 23.4 ps of their mean at SS.
+
 Top clock tree
 ~~~~~~~~~~~~~~
 

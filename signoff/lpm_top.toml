@@ -17,9 +17,9 @@ model = ["tb/macros/fakeram7_256x34.v"]
 
 [[macro]]
 name = "lpm_bank"
-lef = "build/lpm_bank/views/lpm_bank.lef"
+lef = "build/lpm_bank/final_views/lpm_bank.lef"
 gds = "build/lpm_bank/6_final.gds"
-lib = { slow = "build/lpm_bank/views/lpm_bank_slow.lib", fast = "build/lpm_bank/views/lpm_bank_fast.lib", typical = "build/lpm_bank/views/lpm_bank_typical.lib" }
+lib = { slow = "build/lpm_bank/final_views/lpm_bank_slow.lib", fast = "build/lpm_bank/final_views/lpm_bank_fast.lib", typical = "build/lpm_bank/final_views/lpm_bank_typical.lib" }
 
 [[macro]]
 name = "lpm_result"
