@@ -101,6 +101,16 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - not taken
      - lpm_bank_route.txt
+   * - bank eco
+     - lpm_bank
+     - GDS and final views, whole sign-off (SIGNOFF PASS, 27 checks), port registers 23.4 ps from their mean
+     - +2.4
+     - 0
+     - +1.6
+     - 0
+     - 0 (router), drc passes
+     - 1,254
+     - lpm_bank_route.rst
    * - result second pass
      - lpm_result
      - GDS, whole sign-off (FAIL)
@@ -251,6 +261,16 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes
      - 1,706 (top's own cells)
      - lpm_top_signoff.rst
+   * - top sign-off on the bank's eco views
+     - lpm_top
+     - whole sign-off (SIGNOFF PASS, 29 checks) of the fifth pass with the bank's eco stream and views
+     - +56.6
+     - 0
+     - +2.2
+     - 0
+     - 0 (router), drc passes
+     - 1,706 (top's own cells)
+     - lpm_top_signoff.rst
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The
@@ -261,6 +281,11 @@ The bank rebuilt by make and the result's second pass come from commit
 74a6f90 with the finish stage of the commit that follows it; their slack is
 from the final views, one corner a session (setup at SS, hold at FF for the
 bank, hold at SS for the result, its worst corner).
+
+The bank eco row is the eco stage of commit 9495eec on the bank rebuilt by
+make; its slack is from sign-off's slack check (setup at SS, hold at FF),
+and its port-register figure from checks/run.sh clock_tree on its final
+views.
 
 The result's third pass is the finish stage of commit bbc9a8f on the second
 pass's route database; its slack is from the final views (setup at SS,
@@ -289,6 +314,8 @@ setup and +0.78 ps hold, lpm_top +18.3 ps setup and +1.96 ps hold.
 The top's fourth pass is the eco stage of commit 5dbf0d8 (reverted by
 118db2b), its two attempts included; the fifth is the eco stage of commit
 4e26c64, with the port branch and the hold trim written onto the database
-saved before extraction. Both are on the third finish pass's database;
+saved before extraction, signed off first on the bank's finish views and
+then (sixth run) on the bank's eco views of commit 9495eec. Both passes
+are on the third finish pass's database;
 their slack is from sign-off's slack check, and the first attempt's and
 the second attempt's from the stage's own report.

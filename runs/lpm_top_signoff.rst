@@ -375,3 +375,26 @@ registers, the partitions' scan registers among them, at every corner
 within the 70 ps level budget of it (u_bank0 55.2 ps, u_bank1 31.3,
 u_bank2 40.6, u_bank3 10.2, u_result 58.4). The scan shift simulation
 passes all 35 chains of the final top netlist.
+
+Sixth run: on the bank's eco views
+----------------------------------
+
+The bank's eco stage (commit 9495eec, lpm_bank_route.rst) changed the
+bank's stream, netlist and timing views; the top's configuration now reads
+the bank's final views. ``make gds-lpm_top`` merged the new bank stream
+(every other top stage was up to date), then ``signoff run -j 12 --record
+signoff/lpm_top.toml``: ``SIGNOFF PASS lpm_top: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record``. Setup +56.6 ps at SS (+58.9 on
+the bank's finish views), hold +2.23 ps, power 110.5 mW, routing, drc and
+lvs pass, ``levels`` passes on the bank's and the result's own ``SIGNOFF
+PASS``.
+
+Project checks on these databases (checks/run.sh, all five): flat_timing
+passes (setup +7.6 ps, hold +1.5 ps), slvt_share (chip 18.6%),
+utilization and eco_whatif (+78.6 ps in, +44.8 ps out, hold +2.2 ps) pass.
+clock_tree passes every partition at every corner (lpm_bank 23.4 ps at SS)
+and fails only the top's 414 port registers with the partitions' scan
+registers (62.1 ps SS, 48.7 FF, 46.3 TT; signoff/pending). The scan shift
+simulation passes all 35 chains of the top. ``checks/run.sh --bad`` on
+these databases: each of the five checks fails on its broken input, as it
+must.

@@ -4,18 +4,18 @@ lpm_bank,bench_glookups_per_s,1
 lpm_bank,bench_latency_cycles,18
 lpm_bank,bench_workload_end_ns,18517
 lpm_bank,bench_workload_start_ns,14517
-lpm_bank,cell_area_um2,1254.49
+lpm_bank,cell_area_um2,1254.27
 lpm_bank,core_area_um2,12981.2
 lpm_bank,die_area_um2,13518.4
 lpm_bank,excepted_endpoints,0
 lpm_bank,exceptions,2
-lpm_bank,hold_slack_ns,0.002417
+lpm_bank,hold_slack_ns,0.001593
 lpm_bank,period_ns,1
-lpm_bank,power_mw,18.8067
-lpm_bank,setup_slack_ns,0.001158
+lpm_bank,power_mw,18.8209
+lpm_bank,setup_slack_ns,0.002404
 lpm_bank,synth_cells,7044
 lpm_bank,timed_endpoints,5558
-lpm_bank,wire_length_um,79863.9
+lpm_bank,wire_length_um,79846.2
 lpm_result,bench_cycles,18545
 lpm_result,bench_glookups_per_s,1
 lpm_result,bench_latency_cycles,18
@@ -46,8 +46,8 @@ lpm_top,exceptions,14
 lpm_top,hold_slack_ns,0.002228
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
-lpm_top,power_mw,110.457
-lpm_top,setup_slack_ns,0.058926
+lpm_top,power_mw,110.514
+lpm_top,setup_slack_ns,0.056636
 lpm_top,synth_cells,6543
 lpm_top,timed_endpoints,9864
 lpm_top,wire_length_um,293362

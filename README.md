@@ -14,13 +14,15 @@ result partition and an L-shaped top.
 
 The figures below come from the runs named in runs/index.rst, made on the
 commits named there. Every level has `SIGNOFF PASS` from a whole
-`signoff run`: lpm_bank on its finish stage's database, lpm_result and
-lpm_top on their eco stage's (runs/lpm_result_route.rst,
-runs/lpm_top_signoff.rst, top eco fifth pass on commit 4e26c64, which puts
-the ingress and output registers on a clock branch of their own, design
-review item R5). The project's own checks still list one miss:
-`clock_tree` fails on lpm_bank's port registers and on the top's when the
-partitions' scan registers count among them (signoff/pending). The top is
+`signoff run`, each on its eco stage's database: lpm_bank on commit
+9495eec, which brings its late control registers to within 30 ps of the
+port-register mean (runs/lpm_bank_route.rst), lpm_result
+(runs/lpm_result_route.rst) and lpm_top on the fifth pass of commit
+4e26c64, which puts the ingress and output registers on a clock branch of
+their own, design review item R5 (runs/lpm_top_signoff.rst, sixth run).
+The project's own checks list one miss: `clock_tree` fails at the top,
+where it counts the partitions' scan registers among the port registers
+(signoff/pending). The top is
 built on the partitions' finish-stage views (views/) and signed off on
 their final views (final_views/ where a partition has an eco stage); the
 result's eco stage moved its Liberty arcs by about 0.5 ps. RTL freeze is
@@ -28,9 +30,9 @@ declared (below). What is closed and what is open:
 
 | Item | State |
 |---|---|
-| lpm_bank | **SIGNOFF PASS**, 27 checks, from a whole `signoff run` on the database that `make gds-lpm_bank routed-views-lpm_bank` built from the committed stages (runs/lpm_bank_route.txt, runs/signoff.csv) |
+| lpm_bank | **SIGNOFF PASS**, 27 checks, on the eco stage's database: ten control registers and their five private clock buffers in SLVT, three hold buffers out, setup +2.4 ps, hold +1.59 ps (runs/lpm_bank_route.rst, runs/lpm_bank_signoff.txt) |
 | lpm_result | **SIGNOFF PASS**, 27 checks, on the eco stage's database: the 128-load select net's driver cloned, 0 pins over the slew limit, setup +7.64 ps, hold +0.78 ps (runs/lpm_result_route.rst) |
-| lpm_top | **SIGNOFF PASS**, 29 checks, `levels` among them, on the eco stage's fifth pass (port branch, R5): setup +58.9 ps, hold +2.23 ps, 0 pins over the slew limit, 0 router violations, drc and lvs on the merged stream (runs/lpm_top_signoff.rst) |
+| lpm_top | **SIGNOFF PASS**, 29 checks, `levels` among them, on the eco stage's fifth pass (port branch, R5) with the bank's eco views: setup +56.6 ps, hold +2.23 ps, 0 pins over the slew limit, 0 router violations, drc and lvs on the merged stream (runs/lpm_top_signoff.rst) |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the top's synthesized and final netlists (gatesim) |
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
@@ -51,15 +53,15 @@ in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +1.2 ps, result +7.6 ps, top +58.9 ps, each signed off; flat across the levels +7.6 ps | bank rebuilt by make, result eco stage, top eco fifth pass, checks/run.sh flat_timing |
-| Hold at SS and FF | 0 ps | bank +2.4 ps, result +0.8 ps, top +2.2 ps; flat +1.5 ps | as above |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +2.4 ps, result +7.6 ps, top +56.6 ps, each signed off; flat across the levels +7.6 ps | bank eco, result eco stage, top sign-off on the bank's eco views, checks/run.sh flat_timing |
+| Hold at SS and FF | 0 ps | bank +1.6 ps, result +0.8 ps, top +2.2 ps; flat +1.5 ps | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
 | Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation on the routed top | place runs, tests/scan |
-| SLVT share | at most 32% | bank 13.2%, result 26.1%, top 29.1%, chip 18.5% | checks/run.sh slvt_share, eco stages |
+| SLVT share | at most 32% | bank 13.3%, result 26.1%, top 29.1%, chip 18.6% | checks/run.sh slvt_share, eco stages |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
 | Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks; the strips beside the notch are regions T2 and T3 | checks/run.sh utilization, top eco fifth pass |
-| Port registers about their mean | 30 ps | bank 36.1 ps (open), result 21.8 ps, top 20.6 ps at SS and 15.5 ps at FF by the flow's report and 62.2 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports, top eco fifth pass |
+| Port registers about their mean | 30 ps | bank 23.4 ps, result 21.8 ps, top 20.6 ps at SS and 15.5 ps at FF by the flow's report and 62.1 ps by the own check, which counts partition scan registers too (open); sign-off's clocks check passes at every level | checks/run.sh clock_tree, stage reports, bank eco, top eco fifth pass |
 | Static IR drop, partitions | 0.8% | bank and result pass sign-off's ir check | bank and result sign-off |
 | Static IR drop, top | 1.2% | passes sign-off's ir check | top eco fifth pass |
 | Input / output delay | 450 / 400 ps | met at every port in sign-off's slack check | top eco fifth pass |
@@ -104,6 +106,7 @@ machine's `signoff` command, which is the project's sign-off. Only
 
 The thread count (`NUM_CORES`, default 4) is not among a stage's inputs,
 and detailed routing repeats exactly only at the same count: the top's
-eco stage was run with `NUM_CORES=8` and the result's final views with 6
-(runs/lpm_top_signoff.rst, runs/lpm_result_route.rst); the bank's record
-does not name its count.
+and the bank's eco stages were run with `NUM_CORES=8` and the result's
+final views with 6 (runs/lpm_top_signoff.rst, runs/lpm_bank_route.rst,
+runs/lpm_result_route.rst); the records of the bank's earlier stages do
+not name their count.
