@@ -46,12 +46,16 @@ dict for {clock pins} $latencies {
   set times {}
   set port_times {}
   set groups {}
+  set port_groups {}
   dict for {pin corners} $pins {
     set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
     set name [get_full_name [$pin instance]]
     lappend times $time
     dict lappend groups [owner $name] $time
-    if {[dict exists $port_registers $name]} { lappend port_times $time }
+    if {[dict exists $port_registers $name]} {
+      lappend port_times $time
+      dict lappend port_groups [owner $name] $time
+    }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set earliest [tcl::mathfunc::min {*}$times]
@@ -71,6 +75,12 @@ dict for {clock pins} $latencies {
   }
   judge [expr {[llength $port_times] && $offset <= $port_limit}] [format "%s %s %s port registers (%d) within %.1f ps of their mean %.1f, limit %.1f" \
     $level $corner $clock [llength $port_times] $offset $port_mean $port_limit]
+  # Where the port registers stand, by the level that holds them
+  dict for {group values} $port_groups {
+    puts $report [format "  port registers in %-10s %4d, %.1f to %.1f ps, %.1f to %+.1f ps from their mean" \
+      $group [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathfunc::min {*}$values] - $port_mean}] [expr {[tcl::mathfunc::max {*}$values] - $port_mean}]]
+  }
 
   # Levels against the top's own registers
   if {[llength $copies] && [dict exists $groups $level]} {

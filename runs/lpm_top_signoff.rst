@@ -394,7 +394,23 @@ passes (setup +7.6 ps, hold +1.5 ps), slvt_share (chip 18.6%),
 utilization and eco_whatif (+78.6 ps in, +44.8 ps out, hold +2.2 ps) pass.
 clock_tree passes every partition at every corner (lpm_bank 23.4 ps at SS)
 and fails only the top's 414 port registers with the partitions' scan
-registers (62.1 ps SS, 48.7 FF, 46.3 TT; signoff/pending). The scan shift
+registers (62.1 ps SS, 48.7 FF, 46.3 TT; signoff/pending). The check's
+report, which now lists the port registers by the level that holds them,
+shows where the miss lies at SS:
+
+==========  ==========  ======================
+Level       registers   from the mean of 414
+==========  ==========  ======================
+lpm_top     362         -14.7 to +22.8 ps
+u_bank0     10          -57.6 to -30.1 ps
+u_bank1     10          -33.7 to -6.2 ps
+u_bank2     10          -43.1 to -15.5 ps
+u_bank3     10          +7.8 to +35.3 ps
+u_result    12          -62.1 to -40.3 ps
+==========  ==========  ======================
+
+The partition registers are those that the top's scan ports reach without a
+top register between, clocked at their partition's insertion delay. The scan shift
 simulation passes all 35 chains of the top. ``checks/run.sh --bad`` on
 these databases: each of the five checks fails on its broken input, as it
 must.
