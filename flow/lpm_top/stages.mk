@@ -29,3 +29,11 @@ gds-lpm_top: eco-lpm_top FORCE
 	  "flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/7_eco.def $(lpm_top_block_gds) $(lpm_top_block_lefs)" \
 	  $${PYTHON_EXE:-python3} flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/7_eco.def \
 	  $(BUILD_ROOT)/lpm_top/6_final.gds lpm_top $(addprefix --merge ,$(lpm_top_block_gds)) $(lpm_top_block_lefs)
+
+# The top's sign-off, scan simulation and checks read the partitions' final
+# views (final_views/ where a partition has an eco stage), which their own
+# make builds.
+.PHONY: lpm_top-partition-final-views
+lpm_top-partition-final-views:
+	$(MAKE) --no-print-directory final-views-lpm_bank final-views-lpm_result
+signoff-lpm_top scan-lpm_top: lpm_top-partition-final-views
