@@ -22,10 +22,11 @@ port-register mean (runs/lpm_bank_route.rst), lpm_result
 their own, design review item R5 (runs/lpm_top_signoff.rst, sixth run).
 The project's own checks list one miss: `clock_tree` fails at the top,
 where it counts the partitions' scan registers among the port registers
-(signoff/pending). The top is
-built on the partitions' finish-stage views (views/) and signed off on
-their final views (final_views/ where a partition has an eco stage); the
-result's eco stage moved its Liberty arcs by about 0.5 ps. RTL freeze is
+(signoff/pending). The top is built on the partitions' finish-stage views
+(views/) and signed off on their final views (final_views/ where a
+partition has an eco stage); the result's eco stage moved its Liberty arcs
+by about 0.5 ps, and the bank's took the top's signed-off setup from
++58.9 to +56.6 ps. RTL freeze is
 declared (below). What is closed and what is open:
 
 | Item | State |
