@@ -5,8 +5,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
-export FLOW_HOME NUM_CORES
+export FLOW_HOME
+
+# Thread counts
+# Detailed routing repeats exactly only at the same thread count, so each
+# level's count is fixed here and hashed with every stage's inputs.
+THREADS_lpm_bank := 4
+THREADS_lpm_result := 4
+THREADS_lpm_top := 8
+threads = $(THREADS_$*)
 
 BUILD_ROOT ?= build
 export BUILD_ROOT
@@ -15,8 +22,8 @@ PARTITIONS := lpm_bank lpm_result
 # The top is built on the partitions' routed views. CI starts it early on
 # their placed abstracts (PARTITION_VIEWS=abstract), in a build root of its own.
 PARTITION_VIEWS ?= routed-views
-STAGE := flow/common/stage.sh
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+STAGE = STAGE_SETTINGS=threads=$(threads) flow/common/stage.sh
+OPENROAD = openroad -exit -no_init -threads $(threads)
 
 # A level's own additions: more OPENROAD_STAGES entries, and for a stage
 # LEVEL_STAGE_INPUTS (files hashed with its inputs, another level's views
@@ -35,7 +42,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD_ROOT)/$*/orfs \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+  NUM_CORES=$(threads) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 orfs_results = $(BUILD_ROOT)/$*/orfs/results/asap7/$*/base
 
 # Inputs: the level's config.mk, its RTL files and its SDC
@@ -93,24 +100,22 @@ finish-%: route-% $$($$*_finish_DEPENDS) FORCE
 	  sh -c 'env LEVEL=$* $(OPENROAD) $(call stage_script,finish) && env LEVEL=$* $(OPENROAD) flow/common/finish_vt.tcl'
 
 
-# Late ECO of a routed level: where the level has a flow/LEVEL/eco.tcl, it
-# edits the finish stage's final database, on that stage's extraction, and
-# routes the edited nets again (7_eco.odb and its DEF). The level's final
-# database, which the stream, the views and sign-off read, is then 7_eco,
-# else 6_final. The stream keeps the name 6_final.gds either way.
-# The eco stage times its edits on the finish stage's extraction
-# (finish_vt.spef); a level whose edits are fixed by name, and which reads
-# no parasitics before them, sets LEVEL_eco_SPEF empty.
-final_stage = $(if $(wildcard flow/$*/eco.tcl),7_eco,6_final)
-eco_spef = $(if $(filter undefined,$(origin $*_eco_SPEF)),$(BUILD_ROOT)/$*/finish_vt.spef,$($*_eco_SPEF))
-eco-%: finish-% FORCE
-	@if [ -f flow/$*/eco.tcl ]; then \
-	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/eco.log $(STAGE) $(BUILD_ROOT)/$*/7_eco.odb \
-	    "$(call stage_inputs,eco,$(BUILD_ROOT)/$*/6_final.odb $(eco_spef))" \
-	    env LEVEL=$* $(OPENROAD) flow/$*/eco.tcl; \
+# Closing fixes of a routed level: where the level has a flow/LEVEL/fix.tcl,
+# it edits the finish stage's final database, timed on that stage's
+# extraction (finish_vt.spef), and routes the edited nets again (7_fix.odb
+# and its DEF). Its closing figures are taken in a second session on a fresh
+# extraction (fix_report.tcl). The level's final database, which the stream,
+# the views and sign-off read, is then 7_fix, else 6_final. The stream keeps
+# the name 6_final.gds either way.
+final_stage = $(if $(wildcard flow/$*/fix.tcl),7_fix,6_final)
+fix-%: finish-% FORCE
+	@if [ -f flow/$*/fix.tcl ]; then \
+	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/fix.log $(STAGE) $(BUILD_ROOT)/$*/7_fix.odb \
+	    "$(call stage_inputs,fix,$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/finish_vt.spef) $(shell flow/common/sources.sh $* flow/common/fix_report.tcl)" \
+	    sh -c 'env LEVEL=$* $(OPENROAD) flow/$*/fix.tcl && env LEVEL=$* $(OPENROAD) flow/common/fix_report.tcl'; \
 	fi
 
-gds-%: eco-% FORCE
+gds-%: fix-% FORCE
 	@LOG=$(BUILD_ROOT)/$*/logs/gds.log $(STAGE) $(BUILD_ROOT)/$*/6_final.gds \
 	  "flow/common/backend_gds.py $(BUILD_ROOT)/$*/$(final_stage).def" \
 	  $${PYTHON_EXE:-python3} flow/common/backend_gds.py $(BUILD_ROOT)/$*/$(final_stage).def $(BUILD_ROOT)/$*/6_final.gds $* \
@@ -124,15 +129,15 @@ routed-views-%: finish-% FORCE
 	  sh -c 'for corner in $(VIEW_CORNERS); do \
 	    env LEVEL=$* CORNERS=$$corner $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'
 
-# Final views: those of the eco stage's database, in final_views/, where the
-# level has an eco stage, else the routed views themselves. Sign-off, the
+# Final views: those of the fix stage's database, in final_views/, where the
+# level has a fix stage, else the routed views themselves. Sign-off, the
 # scan simulation and the project's checks read these.
-final-views-%: eco-% FORCE
-	@if [ -f flow/$*/eco.tcl ]; then \
+final-views-%: fix-% FORCE
+	@if [ -f flow/$*/fix.tcl ]; then \
 	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/final_views.log $(STAGE) $(BUILD_ROOT)/$*/final_views/$*.lef \
-	    "$(call stage_inputs,backend_views,$(BUILD_ROOT)/$*/7_eco.odb)" \
+	    "$(call stage_inputs,backend_views,$(BUILD_ROOT)/$*/7_fix.odb)" \
 	    sh -c 'for corner in $(VIEW_CORNERS); do \
-	      env LEVEL=$* CORNERS=$$corner FINAL_STAGE=7_eco VIEWS_DIR=final_views $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'; \
+	      env LEVEL=$* CORNERS=$$corner FINAL_STAGE=7_fix VIEWS_DIR=final_views $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'; \
 	else \
 	  $(MAKE) --no-print-directory routed-views-$*; \
 	fi

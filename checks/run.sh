@@ -36,19 +36,19 @@ fi
 mkdir -p "$out"
 
 # Levels and their inputs
-# Final views of a level: apart, in final_views/, where it has an eco stage
+# Final views of a level: apart, in final_views/, where it has an fix stage
 views_dir() {
-    if [ -f "flow/$1/eco.tcl" ]; then echo "build/$1/final_views"; else echo "build/$1/views"; fi
+    if [ -f "flow/$1/fix.tcl" ]; then echo "build/$1/final_views"; else echo "build/$1/views"; fi
 }
 has_views() {
     [ -f "$(views_dir "$1")/$1.v" ]
 }
 
-# Final database of a level (the eco stage's where the level has one), or
+# Final database of a level (the fix stage's where the level has one), or
 # with --placed its placed one
 level_db() {
     local final=6_final
-    [ -f "flow/$1/eco.tcl" ] && final=7_eco
+    [ -f "flow/$1/fix.tcl" ] && final=7_fix
     if [ -f "build/$1/$final.odb" ] || [ $placed -eq 0 ]; then
         echo "build/$1/$final.odb"
     else

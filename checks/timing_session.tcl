@@ -10,8 +10,8 @@ set partitions {lpm_bank lpm_result}
 proc views_dir {level} {
   set name CHECK_VIEWS_$level
   if {[info exists ::env($name)]} { return $::env($name) }
-  # A level with an eco stage has its final views apart
-  if {[file exists flow/$level/eco.tcl]} { return build/$level/final_views }
+  # A level with an fix stage has its final views apart
+  if {[file exists flow/$level/fix.tcl]} { return build/$level/final_views }
   return build/$level/views
 }
 

@@ -3,7 +3,7 @@ design = "designs/lpm_bank.json"
 
 [files]
 synth = "build/lpm_bank/synth.v"
-odb = "build/lpm_bank/7_eco.odb"
+odb = "build/lpm_bank/7_fix.odb"
 gds = "build/lpm_bank/6_final.gds"
 
 [[macro]]

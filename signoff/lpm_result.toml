@@ -3,7 +3,7 @@ design = "designs/lpm_result.json"
 
 [files]
 synth = "build/lpm_result/synth.v"
-odb = "build/lpm_result/7_eco.odb"
+odb = "build/lpm_result/7_fix.odb"
 gds = "build/lpm_result/6_final.gds"
 
 [[macro]]

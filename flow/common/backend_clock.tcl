@@ -413,3 +413,148 @@ proc settle_gates {} {
   }
 }
 
+
+# Registers behind the functional ports, with their clock arrival at one
+# corner in ps: a dict of register (database name) and arrival. The scan ports are
+# timed in the shift mode only and are left out (specification, Port
+# registers), as are inputs that a case analysis holds.
+proc functional_port_arrivals {clock corner} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[string match scan_* [get_name $port]]} continue
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} { lappend outputs $port }
+  }
+  set registers {}
+  foreach pin [concat \
+      [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+      [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled]] {
+    if {[$pin instance] eq "NULL"} continue
+    dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies $clock]} {
+    error "functional_port_arrivals: $clock reaches no register"
+  }
+  set arrivals {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {![dict exists $registers $name] || ![dict exists $corners $corner]} continue
+    dict set arrivals $name [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  if {![dict size $arrivals]} {
+    error "functional_port_arrivals: no port register on $clock at $corner"
+  }
+  return $arrivals
+}
+
+# Sinks below a clock buffer, through buffers and inverters: registers,
+# clock gates and macros. A buffer with no output net is a dummy load of
+# the tree builder and no sink.
+proc clock_sinks_below {inst} {
+  set sinks {}
+  set pending [list [[output_iterm $inst] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_tree_buffer $load]} {
+        lappend pending [[output_iterm $load] getNet]
+      } else {
+        lappend sinks [$load getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Clock buffers and inverters above the named registers, up to the first
+# clock gate or port, that clock no other port register (of the dict
+# port_registers) and no clock gate or macro. Other registers below them
+# move with them, and their paths are timed as usual.
+proc private_clock_buffers {names port_registers} {
+  set block [ord::get_db_block]
+  set wanted [dict create]
+  foreach name $names { dict set wanted $name 1 }
+  set candidates [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver_iterm $net]
+      if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
+      dict set candidates [[$driver getInst] getName] [$driver getInst]
+      set net [[input_iterm [$driver getInst]] getNet]
+    }
+  }
+  set private {}
+  dict for {name inst} $candidates {
+    set all_wanted 1
+    foreach sink [clock_sinks_below $inst] {
+      set master [[[$block findInst $sink] getMaster] getName]
+      if {[dict exists $wanted $sink]} continue
+      if {[dict exists $port_registers $sink] || [string match ICG* $master]
+          || [[[$block findInst $sink] getMaster] isBlock]} {
+        set all_wanted 0
+        break
+      }
+    }
+    if {$all_wanted} { lappend private $inst }
+  }
+  return $private
+}
+
+# A cell to its twin in another threshold voltage (L, R or SL), which has
+# the same outline and pins. Returns 1 when it was swapped.
+proc swap_to_vt {inst flavor} {
+  set old [[$inst getMaster] getName]
+  if {![regexp {_(L|R|SL)$} $old -> current] || $current eq $flavor} { return 0 }
+  set twin [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $old _$flavor]]
+  if {$twin eq "NULL"} { return 0 }
+  $inst swapMaster $twin
+  utl::report "swap: [$inst getName] from $old to [$twin getName]"
+  return 1
+}
+
+# The hold buffer (one the hold repair put in, hold* by its name) that
+# drives a data pin and nothing else comes out, when the pin's worst hold
+# slack less the buffer's shortest delay is still margin ps. Its loads join
+# its input net, which is routed again. Returns 1 when it came out.
+proc remove_hold_buffer_before {pin margin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [net_driver_iterm $net]
+  if {$driver eq "NULL"} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return 0 }
+  set edge [get_timing_edges -from [get_pins [$buffer getName]/A] -to [get_pins [$buffer getName]/Y]]
+  set delay 0.0
+  set delay 1e6
+  foreach property {delay_min_rise delay_min_fall} {
+    set delay [expr {min($delay, [get_property $edge $property])}]
+  }
+  set hold [endpoint_slack $pin min]
+  if {$hold - $delay < $margin} {
+    utl::report [format "fix: %s keeps its hold buffer %s: hold %.1f ps, buffer delay %.1f ps" \
+      [get_full_name $pin] [$buffer getName] $hold $delay]
+    return 0
+  }
+  set input_net [[input_iterm $buffer] getNet]
+  set buffer_name [$buffer getName]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $input_net
+  lappend ::fix_touched_nets [$input_net getName]
+  utl::report [format "fix: %s removed before %s: hold %.1f ps less %.1f ps" \
+    $buffer_name [get_full_name $pin] $hold $delay]
+  return 1
+}

@@ -1,26 +1,26 @@
-# Late ECO of a routed level (the eco stage): edits on the finish stage's
+# Late ECO of a routed level (the fix stage): edits on the finish stage's
 # final database, timed on its extracted parasitics, then only the edited
-# nets routed again, fill and supplies, written as 7_eco.odb and its DEF.
+# nets routed again, fill and supplies, written as 7_fix.odb and its DEF.
 #
-# eco_open loads the final database, takes the fill out and starts the
+# fix_open loads the final database, takes the fill out and starts the
 # incremental global route ahead of any edit, so that every edit marks its
 # nets for it. The parasitics are the finish stage's extraction
 # (finish_vt.spef); nets that an edit makes have none until the router has
 # run, so each edit is judged on the wires that stay, and the stage's
 # closing reports are taken on a fresh extraction of the routed result.
 
-set ::eco_new_insts {}
-set ::eco_touched_nets {}
+set ::fix_new_insts {}
+set ::fix_touched_nets {}
 
-proc eco_open {} {
+proc fix_open {} {
   open_stage 6_final
   set ::clock_tree_built 1
   remove_fillers
   # Cells that stand before the edits: any other is new, whichever
   # command made it
-  set ::eco_old_insts [dict create]
+  set ::fix_old_insts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::eco_old_insts [$inst getName] 1
+    dict set ::fix_old_insts [$inst getName] 1
   }
   global_route -start_incremental
   foreach corner $::corners {
@@ -31,30 +31,30 @@ proc eco_open {} {
     derate_single_view_partitions
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  utl::report [format "eco: before the edits, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  utl::report [format "fix: before the edits, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
 }
 
-proc eco_note_inst {inst} {
-  lappend ::eco_new_insts [$inst getName]
+proc fix_note_inst {inst} {
+  lappend ::fix_new_insts [$inst getName]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend ::eco_touched_nets [$net getName]
+      lappend ::fix_touched_nets [$net getName]
     }
   }
 }
 
 # A buffer from insert_buffer, by the instance that it returns
-proc eco_note_buffer {buffer} {
-  eco_note_inst [sta::sta_to_db_inst $buffer]
+proc fix_note_buffer {buffer} {
+  fix_note_inst [sta::sta_to_db_inst $buffer]
 }
 
 # Wide nets: the driver of each signal net with more than max_loads loads,
 # one of them over the slew limit on the extracted wiring, is cloned
-# (eco_clone_far_half, the clone at its loads' centroid).
-proc eco_split_wide_nets {max_loads} {
+# (fix_clone_far_half, the clone at its loads' centroid).
+proc fix_split_wide_nets {max_loads} {
   set block [ord::get_db_block]
   set split 0
   set over_nets [dict create]
@@ -64,13 +64,18 @@ proc eco_split_wide_nets {max_loads} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} { dict set over_nets [get_full_name $net] 1 }
   }
+  set wide 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
     if {![dict exists $over_nets [$net getName]]} continue
     if {[llength [$net getITerms]] <= $max_loads + 1} continue
-    incr split [eco_clone_far_half $net 0.0]
+    incr wide
+    incr split [fix_clone_far_half $net 0.0]
   }
-  utl::report "eco: $split wide nets split"
+  utl::report "fix: $wide wide nets over the slew limit, $split split"
+  if {$wide && !$split} {
+    error "fix: $wide wide nets over the slew limit, and none has a driver that can be cloned"
+  }
   return $split
 }
 
@@ -81,7 +86,7 @@ proc eco_split_wide_nets {max_loads} {
 # which shortens the wire that the clone's input adds to the driver's
 # input net. Only drivers with one input (buffers and inverters) are
 # cloned. Returns 1 when a clone went in.
-proc eco_clone_far_half {net pull} {
+proc fix_clone_far_half {net pull} {
   set block [ord::get_db_block]
   set driver {}
   set loads {}
@@ -129,9 +134,9 @@ proc eco_clone_far_half {net pull} {
   }
   set centre_x [expr {$sum_x / [llength $moved]}]
   set centre_y [expr {$sum_y / [llength $moved]}]
-  set name eco_clone_[$driver_inst getName]
+  set name fix_clone_[$driver_inst getName]
   set clone [odb::dbInst_create $block $master $name]
-  set clone_net [odb::dbNet_create $block eco_clone_[$net getName]]
+  set clone_net [odb::dbNet_create $block fix_clone_[$net getName]]
   [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $input_net
   [$clone findITerm [[[lindex $driver 0] getMTerm] getName]] connect $clone_net
   foreach iterm $moved {
@@ -142,9 +147,9 @@ proc eco_clone_far_half {net pull} {
     [expr {round($centre_y + $pull * ($driver_y - $centre_y))}]
   $clone setPlacementStatus PLACED
   $clone setSourceType TIMING
-  eco_note_inst $clone
-  lappend ::eco_touched_nets [$net getName]
-  utl::report [format "eco: %s (%s) drives %d loads: clone %s takes %d of them" \
+  fix_note_inst $clone
+  lappend ::fix_touched_nets [$net getName]
+  utl::report [format "fix: %s (%s) drives %d loads: clone %s takes %d of them" \
     [$net getName] [$master getName] [llength $loads] $name [llength $moved]]
   return 1
 }
@@ -154,7 +159,7 @@ proc eco_clone_far_half {net pull} {
 # parasitics: insert_buffer names the other side's net net_prefix*.
 # remove_buffers is not used, since it also took out hold buffers on the
 # same path.
-proc eco_unbuffer {name net_prefix} {
+proc fix_unbuffer {name net_prefix} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set input_net [[$inst findITerm A] getNet]
@@ -186,7 +191,7 @@ proc eco_unbuffer {name net_prefix} {
 # buffer is not a criterion: one side of the cut net has no parasitics
 # until the reroute, so a buffer at the end of a long wire reads faster
 # than the wire alone.
-proc eco_hold_buffers {margin setup_floor cell} {
+proc fix_hold_buffers {margin setup_floor cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ends {}
@@ -216,22 +221,22 @@ proc eco_hold_buffers {margin setup_floor cell} {
       lassign [$inst getLocation] x y
       set buffer [insert_buffer -buffer_cell $cell -load_pins [list $load] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold -net_name eco_hold_net]
+        -buffer_name fix_hold -net_name fix_hold_net]
       set buffer_name [get_full_name $buffer]
       set setup [endpoint_slack $pin max]
       set new_hold [endpoint_slack $pin min]
       if {$setup < $setup_floor} {
-        eco_unbuffer $buffer_name eco_hold_net
+        fix_unbuffer $buffer_name fix_hold_net
         continue
       }
-      eco_note_buffer $buffer
-      utl::report [format "eco: hold at %s from %.1f to %.1f ps, buffer at %s, setup %.1f ps" $name $hold $new_hold $input $setup]
+      fix_note_buffer $buffer
+      utl::report [format "fix: hold at %s from %.1f to %.1f ps, buffer at %s, setup %.1f ps" $name $hold $new_hold $input $setup]
       incr added
       set done 1
       break
     }
     if {!$done} {
-      utl::report [format "eco: hold at %s left at %.1f ps, no input pin served" $name $hold]
+      utl::report [format "fix: hold at %s left at %.1f ps, no input pin served" $name $hold]
     }
   }
   return $added
@@ -239,17 +244,17 @@ proc eco_hold_buffers {margin setup_floor cell} {
 
 # New cells onto the rows, every other cell held where it is, then the
 # edited nets routed again on the router's own wiring of the rest
-proc eco_route {} {
+proc fix_route {} {
   set block [ord::get_db_block]
   set reports $::build_dir/reports
   file mkdir $reports
   foreach inst [$block getInsts] {
-    if {![dict exists $::eco_old_insts [$inst getName]] && [lsearch -exact $::eco_new_insts [$inst getName]] < 0} {
-      eco_note_inst $inst
+    if {![dict exists $::fix_old_insts [$inst getName]] && [lsearch -exact $::fix_new_insts [$inst getName]] < 0} {
+      fix_note_inst $inst
     }
   }
   set new [dict create]
-  foreach name $::eco_new_insts { dict set new $name 1 }
+  foreach name $::fix_new_insts { dict set new $name 1 }
   if {[info procs join_regions] ne ""} {
     join_regions
   }
@@ -267,7 +272,7 @@ proc eco_route {} {
   check_placement -verbose
   # Every edited net loses its old wiring, which no longer meets its pins
   set destroyed 0
-  foreach name [lsort -unique $::eco_touched_nets] {
+  foreach name [lsort -unique $::fix_touched_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set wire [$net getWire]
@@ -276,19 +281,19 @@ proc eco_route {} {
       incr destroyed
     }
   }
-  utl::report "eco: [llength $::eco_new_insts] new cells, $destroyed nets unrouted for the reroute"
+  utl::report "fix: [llength $::fix_new_insts] new cells, $destroyed nets unrouted for the reroute"
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $reports/fix_route_drc.rpt -drc_report_iter_step 5 -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set summary [open $reports/eco_summary.txt w]
-  puts $summary "new cells: [llength $::eco_new_insts]"
-  puts $summary "router violations after the eco: $violations"
+  set summary [open $reports/fix_summary.txt w]
+  puts $summary "new cells: [llength $::fix_new_insts]"
+  puts $summary "router violations after the fix stage: $violations"
   close $summary
-  utl::report "eco: $violations router violations"
+  utl::report "fix: $violations router violations"
 }
 
 # Fill, the check that every site is taken, supplies, the database and DEF
-proc eco_close {} {
+proc fix_close {} {
   set block [ord::get_db_block]
   set fillers {}
   foreach vt {L R SL} {
@@ -314,27 +319,27 @@ proc eco_close {} {
     error "fill: rows are not filled, $empty um2 left"
   }
   global_connect
-  save_stage 7_eco
-  write_def $::build_dir/7_eco.def
+  save_stage 7_fix
+  write_def $::build_dir/7_fix.def
 }
 
 # Timing of the result on a fresh extraction, which is not written back
-proc eco_report {} {
+proc fix_report {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/7_eco.spef
+  write_spef $::build_dir/7_fix.spef
   foreach corner $::corners {
-    read_spef -corner $corner $::build_dir/7_eco.spef
+    read_spef -corner $corner $::build_dir/7_fix.spef
   }
-  stage_report eco
-  utl::report [format "eco: after the reroute, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  stage_report fix
+  utl::report [format "fix: after the reroute, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
 }
 
 # Whether a point lies on a block or, where the level has one
 # (::notch_corner), in the notch: no row stands there
-proc eco_inside_rowless {x y} {
+proc fix_inside_rowless {x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
@@ -353,7 +358,7 @@ proc eco_inside_rowless {x y} {
 # where the driver is a buffer, else of cell, where the net turns: at whichever corner of the L between the driver's
 # pin and the load pin lies off the blocks and out of the notch. A net with
 # no such corner is reported and left. Returns 1 when a repeater went in.
-proc eco_repeat_into {name {cell BUFx4_ASAP7_75t_L}} {
+proc fix_repeat_into {name {cell BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [get_pins -quiet $name]
@@ -378,34 +383,34 @@ proc eco_repeat_into {name {cell BUFx4_ASAP7_75t_L}} {
   set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
   set corner {}
   foreach {x y} [list $load_x $driver_y $driver_x $load_y] {
-    if {![eco_inside_rowless $x $y]} { set corner [list $x $y]; break }
+    if {![fix_inside_rowless $x $y]} { set corner [list $x $y]; break }
   }
   if {![llength $corner]} {
-    utl::report "eco: no corner off the blocks for a repeater on [get_full_name $net]"
+    utl::report "fix: no corner off the blocks for a repeater on [get_full_name $net]"
     return 0
   }
   set buffer [insert_buffer -buffer_cell $repeater -load_pins [list $pin] \
     -location [list [expr {double([lindex $corner 0]) / $dbu}] [expr {double([lindex $corner 1]) / $dbu}]] \
-    -buffer_name eco_repeater -net_name eco_repeater_net]
-  eco_note_buffer $buffer
-  lappend ::eco_touched_nets [get_full_name $net]
-  utl::report [format "eco: repeater at (%.1f, %.1f) um on %s into %s" \
+    -buffer_name fix_repeater -net_name fix_repeater_net]
+  fix_note_buffer $buffer
+  lappend ::fix_touched_nets [get_full_name $net]
+  utl::report [format "fix: repeater at (%.1f, %.1f) um on %s into %s" \
     [expr {double([lindex $corner 0]) / $dbu}] [expr {double([lindex $corner 1]) / $dbu}] [get_full_name $net] $name]
   return 1
 }
 
 # Two-pin nets whose load is over the slew limit
-proc eco_repeat_long_nets {} {
+proc fix_repeat_long_nets {} {
   set repeated 0
   foreach name [slew_violator_pins] {
-    incr repeated [eco_repeat_into $name]
+    incr repeated [fix_repeat_into $name]
   }
   return $repeated
 }
 
 # Two-pin nets on setup paths under slack_max ps whose load pin's slew is
 # over slew_min ps: a long wire that the path waits on
-proc eco_repeat_slow_path_nets {slack_max slew_min} {
+proc fix_repeat_slow_path_nets {slack_max slew_min} {
   set names {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $slack_max] {
     foreach pin [[$path_end path] pins] {
@@ -417,20 +422,20 @@ proc eco_repeat_slow_path_nets {slack_max slew_min} {
   }
   set repeated 0
   foreach name [lsort -unique $names] {
-    incr repeated [eco_repeat_into $name]
+    incr repeated [fix_repeat_into $name]
   }
   return $repeated
 }
 
 # Worst setup slack through a pin, in ps
-proc eco_setup_through {pin} {
+proc fix_setup_through {pin} {
   set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} { return 1e6 }
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
 # Worst hold slack through a pin, in ps
-proc eco_hold_through {pin} {
+proc fix_hold_through {pin} {
   set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} { return 1e6 }
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
@@ -443,14 +448,14 @@ proc eco_hold_through {pin} {
 #   far half, the clone beside the driver, so that the clone's input adds
 #   no wire to the driver's input net (a clone half way to its loads took
 #   a long input net from 245 to 323 ps);
-# - a two-pin net gets a repeater where it turns (eco_repeat_into);
+# - a two-pin net gets a repeater where it turns (fix_repeat_into);
 # - any other net's driver, a logic cell, takes its SLVT twin, which has
 #   the same outline and pins, so no wire changes (a buffer beside one
 #   such driver made a wire into a bank that the router could not finish),
 #   unless that leaves a path through it under hold_floor ps of hold
 #   slack, when the swap is undone and the net reported.
 # Port nets are left to the level's own port repeaters.
-proc eco_mend_slew {bound clone_loads hold_floor} {
+proc fix_mend_slew {bound clone_loads hold_floor} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set_max_transition $bound [current_design]
@@ -460,7 +465,7 @@ proc eco_mend_slew {bound clone_loads hold_floor} {
     if {$pin eq ""} continue
     dict set nets [get_full_name [get_nets -of_objects $pin]] $name
   }
-  set touched [lsort -unique $::eco_touched_nets]
+  set touched [lsort -unique $::fix_touched_nets]
   set mended 0
   foreach name [lsort [dict keys $nets]] {
     if {[lsearch -exact -sorted $touched $name] >= 0} continue
@@ -472,30 +477,30 @@ proc eco_mend_slew {bound clone_loads hold_floor} {
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$driver_inst getMaster] getName]
     if {[llength $loads] >= $clone_loads && [regexp {^(BUF|INV)} $master]} {
-      incr mended [eco_clone_far_half [$block findNet $name] 1.0]
+      incr mended [fix_clone_far_half [$block findNet $name] 1.0]
     } elseif {[llength $loads] == 1} {
-      incr mended [eco_repeat_into [get_full_name [lindex $loads 0]]]
+      incr mended [fix_repeat_into [get_full_name [lindex $loads 0]]]
     } elseif {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt] && ![string match *DFF* $master] && ![string match SDF* $master]} {
       set twin [$db findMaster ${stem}SL]
       if {$twin eq "NULL"} continue
       set old [$driver_inst getMaster]
-      set before [eco_hold_through $driver]
+      set before [fix_hold_through $driver]
       $driver_inst swapMaster $twin
-      set after [eco_hold_through $driver]
+      set after [fix_hold_through $driver]
       if {$after < $hold_floor && $after < $before} {
         $driver_inst swapMaster $old
-        utl::report [format "eco: %s left at its slew, its driver in SLVT took hold from %.1f to %.1f ps" $name $before $after]
+        utl::report [format "fix: %s left at its slew, its driver in SLVT took hold from %.1f to %.1f ps" $name $before $after]
         continue
       }
-      utl::report [format "eco: %s (%d loads): driver %s from %s to %s, hold through it %.1f to %.1f ps" \
+      utl::report [format "fix: %s (%d loads): driver %s from %s to %s, hold through it %.1f to %.1f ps" \
         $name [llength $loads] [$driver_inst getName] $master [$twin getName] $before $after]
       incr mended
     } else {
-      utl::report "eco: $name ($master) left at its slew"
+      utl::report "fix: $name ($master) left at its slew"
     }
   }
   # The Liberty limit again, for the reports
   set_max_transition 320 [current_design]
-  utl::report "eco: $mended nets mended for slew margin"
+  utl::report "fix: $mended nets mended for slew margin"
   return $mended
 }

@@ -10,7 +10,7 @@ record=runs/${level}_route.txt
 lef_dir=$FLOW_HOME/platforms/asap7/lef
 
 final=6_final
-[ -f flow/$level/eco.tcl ] && final=7_eco
+[ -f flow/$level/fix.tcl ] && final=7_fix
 mkdir -p runs
 "${PYTHON_EXE:-python3}" flow/common/backend_image.py $build/$final.def runs/${level}_route.png 300 \
   $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
@@ -35,7 +35,7 @@ path_lines() {
   echo "$level after routing (written by flow/common/backend_record.sh from the stage reports)"
   echo
   printf "%-22s %9s %9s %9s %9s\n" "stage (ps)" "setup wns" "setup tns" "hold wns" "hold tns"
-  for stage in cts route_global route_repaired finish_extracted finish_repaired finish_vt eco \
+  for stage in cts route_global route_repaired finish_extracted finish_repaired finish_vt fix \
                final_slow final_fast final_typical; do
     [ -f $reports/$stage.txt ] && figures $stage $reports/$stage.txt
   done
@@ -44,7 +44,7 @@ path_lines() {
   echo "finish_*: both corners on the router's extracted wires. final_*: one corner a session,"
   echo "extracted afresh from the final database, as sign-off times it."
   echo
-  for summary in route_summary finish_summary eco_summary; do
+  for summary in route_summary finish_summary fix_summary; do
     if [ -f $reports/$summary.txt ]; then cat $reports/$summary.txt; fi
   done
   echo

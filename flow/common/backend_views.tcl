@@ -8,7 +8,7 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 # The finish stage's database into views/, which the next level up is
-# built on; with FINAL_STAGE and VIEWS_DIR, the eco stage's database into
+# built on; with FINAL_STAGE and VIEWS_DIR, the fix stage's database into
 # final_views/, which sign-off and the project's checks read
 open_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 set views $build_dir/[expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "views"}]

@@ -6,10 +6,6 @@
 # to its DEF, and the extracted copy is never written.
 source flow/common/platform.tcl
 source flow/$level/finish_settings.tcl
-if {!$finish_vt_mend} {
-  utl::report "finish_vt: not asked for at $level"
-  exit
-}
 source flow/common/backend_reports.tcl
 source flow/common/backend_mend.tcl
 open_stage 6_final
@@ -17,6 +13,11 @@ set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/finish_vt.spef
+# The fix stage times its edits on this extraction, mend or not
+if {!$finish_vt_mend} {
+  utl::report "finish_vt: no mend asked for at $level, extraction written"
+  exit
+}
 foreach corner $corners {
   read_spef -corner $corner $build_dir/finish_vt.spef
 }

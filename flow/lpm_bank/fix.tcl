@@ -1,120 +1,80 @@
-# lpm_bank eco stage: the finish stage's final database, edited and routed
-# again (flow/common/backend_eco.tcl), written as 7_eco.odb and its DEF.
-#
-# Port registers about their mean (specification, Partition clock trees):
-# the tree builder hung the bank's ungated control registers (chip and
-# write enables, lookup_valid, reset_n) on two leaves below its delay
-# buffers, which put ten of them 35 to 36 ps after the mean of the bank's
-# 176 port registers at SS (finish stage's extraction), against 30 ps.
-# The other port registers lie within 15 ps of it.
-#
-# The edits are fixed by name. They were chosen in a probe session on the
-# finish stage's database and its extraction (not a committed check):
-# - the five clock buffers private to those leaves take their SLVT twins,
-#   which brought the ten to 27.2 ps of the mean, and cost setup on the
-#   paths from slot_word and slot_write into the enables (-10.4 ps), whose
-#   hold buffers had been sized for the late clock;
-# - the ten registers take the SLVT scan flip-flop, whose setup time is
-#   shorter (-7.6 ps left, at write_enable[3]);
-# - on the three paths still under 1 ps of setup, the hold buffer next to
-#   the register comes out: hold at FF read 13.1 to 16.1 ps on them, and
-#   one such buffer is 16 to 20 ps of delay at SS.
-# Every swap keeps its footprint and pins. The removals join two nets,
-# which are routed again; the figures are the stage's report on a fresh
-# extraction, and sign-off's.
+# lpm_bank fix stage: the finish stage's final database, edited on that
+# stage's extraction and routed again (flow/common/backend_fix.tcl), written
+# as 7_fix.odb and its DEF
 source flow/common/platform.tcl
 source flow/common/backend_reports.tcl
-source flow/common/backend_eco.tcl
+source flow/common/backend_mend.tcl
+source flow/common/backend_clock.tcl
+source flow/common/backend_fix.tcl
+fix_open
 
-# The edits need no timing, so the stage reads no parasitics and no SDC
-# before them. The SDC picks its reference pin for the port delays
-# (at_mean_arrival) on the parasitics loaded when it is read, so it is read
-# only after the closing extraction: read on none, it took a register 8 ps
-# later at SS than the one that sign-off takes.
-open_stage 6_final
-set ::clock_tree_built 1
-remove_fillers
-set ::eco_old_insts [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set ::eco_old_insts [$inst getName] 1
+# Port registers about their mean (specification, Bank clock tree)
+# The tree builder hangs the bank's few ungated control registers on leaves
+# below a chain of delay buffers, balanced coarsely against the gated
+# registers. Port registers more than 25 ps after the mean at SS (5 ps inside
+# the specification's 30) are brought in: the clock buffers above them that
+# clock no other port register take their SLVT twins, and so do the
+# registers. Both keep every footprint and wire.
+set late_limit 25.0
+set arrivals [functional_port_arrivals core_clk slow]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set late {}
+set early {}
+dict for {name time} $arrivals {
+  if {$time - $mean > $late_limit} { lappend late $name }
+  if {$mean - $time > 30.0} { lappend early $name }
 }
-global_route -start_incremental
-set_routing_layers -signal $::signal_layers -clock $::clock_layers
-
-proc eco_bank_twin {name flavor} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: $name is not in the database"
-  }
-  set old [[$inst getMaster] getName]
-  set twin [[ord::get_db] findMaster [regsub {_[A-Z]+$} $old _$flavor]]
-  if {$twin eq "NULL" || ![regexp {_(L|R|SL)$} $old]} {
-    error "eco: $name ($old) has no twin in $flavor"
-  }
-  $inst swapMaster $twin
-  utl::report "eco: $name from $old to [$twin getName]"
+utl::report [format "fix: %d port registers, mean %.1f ps at SS, %d more than %.1f ps late, %d more than 30 ps early" \
+  [dict size $arrivals] $mean [llength $late] $late_limit [llength $early]]
+if {[llength $early]} {
+  error "fix: port registers early of the mean by more than 30 ps, which this stage does not mend: $early"
 }
 
-# A buffer comes out: its loads join its input net, which is routed again
-proc eco_bank_remove_buffer {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-    error "eco: $name is not a buffer in the database"
+if {[llength $late]} {
+  set buffers [private_clock_buffers $late $arrivals]
+  set swapped 0
+  foreach inst [concat $buffers [lmap name $late {[ord::get_db_block] findInst $name}]] {
+    incr swapped [swap_to_vt $inst SL]
   }
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  if {[llength [$output_net getBTerms]]} {
-    error "eco: $name drives a port"
+  if {!$swapped} {
+    error "fix: [llength $late] late port registers, but no clock buffer or register of theirs can take SLVT"
   }
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    lappend loads [$iterm getInst]
-  }
-  foreach load $loads {
-    foreach iterm [$load getITerms] {
-      if {[$iterm getNet] eq $output_net} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
+  set arrivals [functional_port_arrivals core_clk slow]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set worst 0.0
+  dict for {name time} $arrivals { set worst [expr {max($worst, abs($time - $mean))}] }
+  utl::report [format "fix: after the swaps, port registers within %.1f ps of their mean %.1f ps at SS" $worst $mean]
+
+  # Setup on the registers brought in
+  # Their input paths were padded with hold buffers for the late clock and
+  # lose setup to the earlier one. Where a path is left under 1 ps of setup,
+  # the hold buffer that drives the register's data pin comes out, if the
+  # path keeps 1 ps of hold without it.
+  set short {}
+  foreach name $late {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {D SI}} continue
+      set pin [sta_pin $iterm]
+      set setup [endpoint_slack $pin max]
+      if {$setup < 1.0} { lappend short [list $pin $setup] }
     }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  lappend ::eco_touched_nets [$input_net getName]
-  utl::report "eco: $name removed, its loads on [$input_net getName]"
+  set removed 0
+  foreach entry $short {
+    lassign $entry pin setup
+    set name [get_full_name $pin]
+    if {[remove_hold_buffer_before $pin 1.0]} {
+      incr removed
+      utl::report [format "fix: setup at %s was %.1f ps, hold buffer before it removed" $name $setup]
+    } elseif {$setup < 0.0} {
+      error [format "fix: setup at %s is %.1f ps and no hold buffer before it can come out" $name $setup]
+    } else {
+      utl::report [format "fix: setup at %s is %.1f ps, no hold buffer removed" $name $setup]
+    }
+  }
+  utl::report "fix: [llength $short] data pins of the late registers under 1 ps of setup, $removed hold buffers removed"
 }
 
-foreach name {clkbuf_1_0__f_core_clk_regs clkbuf_1_1__f_core_clk_regs
-              clkbuf_0_core_clk_regs clkbuf_regs_0_core_clk delaybuf_10_core_clk} {
-  eco_bank_twin $name SL
-}
-foreach name {{u_slot/write_enable\[0\]$_SDFF_PN0_} {u_slot/write_enable\[1\]$_SDFF_PN0_}
-              {u_slot/write_enable\[2\]$_SDFF_PN0_} {u_slot/write_enable\[3\]$_SDFF_PN0_}
-              {u_slot/chip_enable\[0\]$_SDFF_PN0_} {u_slot/chip_enable\[1\]$_SDFF_PN0_}
-              {u_slot/chip_enable\[2\]$_SDFF_PN0_} {u_slot/chip_enable\[3\]$_SDFF_PN0_}
-              {u_slot/lookup_valid$_SDFF_PN0_} {reset_n$_DFF_P_}} {
-  eco_bank_twin $name SL
-}
-# write_enable[3], write_enable[1] and chip_enable[1]
-foreach name {hold2513 hold1760 hold1898} {
-  eco_bank_remove_buffer $name
-}
-
-eco_route
-eco_close
-
-# Timing of the result on a fresh extraction, with the SDC read after it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::build_dir/7_eco.spef
-foreach corner $::corners {
-  read_spef -corner $corner $::build_dir/7_eco.spef
-}
-read_sdc constraints/$::env(LEVEL)/func.sdc
-stage_report eco
-utl::report [format "eco: after the reroute, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::max_slew_violation_count]]
+fix_route
+fix_close

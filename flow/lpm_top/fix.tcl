@@ -1,16 +1,16 @@
-# lpm_top eco stage: the finish stage's final database, edited and routed
-# again (flow/common/backend_eco.tcl). Each edit answers a miss of the
+# lpm_top fix stage: the finish stage's final database, edited and routed
+# again (flow/common/backend_fix.tcl). Each edit answers a miss of the
 # whole sign-off run on the finish stage's database.
 source flow/common/platform.tcl
 source flow/common/backend_reports.tcl
 source flow/common/backend_mend.tcl
 source flow/lpm_top/finish_mend.tcl
-source flow/common/backend_eco.tcl
+source flow/common/backend_fix.tcl
 source flow/common/backend_clock.tcl
 source flow/lpm_top/backend_clock.tcl
 source flow/lpm_top/port_branch.tcl
-source flow/lpm_top/eco_vt.tcl
-eco_open
+source flow/lpm_top/fix_vt.tcl
+fix_open
 
 # Port branch (design review R5)
 # The tree builder hung the ingress and output gates and their valid and
@@ -22,17 +22,17 @@ eco_open
 set_wire_rc -signal -layer M5
 set_wire_rc -clock -layer M5
 build_port_branch slow
-eco_route
-extract_routed $build_dir/eco_branch.spef
+fix_route
+extract_routed $build_dir/fix_branch.spef
 tune_port_branch slow
-eco_resume $build_dir/eco_branch.spef
+fix_resume $build_dir/fix_branch.spef
 
 # Hold: one scan endpoint missed by 3.2 ps at the fast corner,
 # u_output/last_index_q[7] to u_update/data_q[28]/SI, a path with no cell
 # between the registers. Endpoints under 3 ps get a slow buffer beside the
 # register, where they keep 50 ps of setup slack: a first pass at 1 ps left
 # ingress scan endpoints at 0.2 to 2.7 ps after its reroute.
-eco_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
+fix_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
 
 # Slew, as sign-off measured it on the finish stage's database:
 # - out_tag[15], [11], [14] and [6] (up to 560 ps at the slow corner): the
@@ -43,7 +43,7 @@ eco_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
 # - a scan-out net between two repeaters, 200 um round the notch's corner
 #   (374 ps at the fast corner): a repeater at the corner.
 # - the scan-enable net of the ingress delay line, 50 loads from one BUFx24
-#   (332 ps at the fast corner), which eco_mend_slew below mends.
+#   (332 ps at the fast corner), which fix_mend_slew below mends.
 # A first pass, which cloned that driver with the clone at its loads, left
 # the clone's input at 325 ps, and its reroute took a bank input driven by
 # one INVx1 from 320 to 323 ps. A second pass mended every net over
@@ -54,15 +54,15 @@ eco_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
 # here: two scan-enable drivers cloned beside themselves, and the
 # inverter into bank 0 in SLVT.
 repeat_result_ports BUFx4_ASAP7_75t_L
-eco_repeat_long_nets
-eco_mend_slew 315 16 3
+fix_repeat_long_nets
+fix_mend_slew 315 16 3
 
 # Setup from scan_in[18] into bank 3's scan input in the functional mode:
 # sign-off read +18.3 ps on the bank's view and flat timing -8.0 ps, since
 # the view folds the bank's own clock and data paths into its setup arc,
 # where the 5% derate never reaches them. The repeaters on that net, round
 # the notch, are RVT. They go to LVT, which keeps every footprint and wire,
-# and gained 47 ps in a trial on the previous eco database. A repeater
+# and gained 47 ps in a trial on the previous closing database. A repeater
 # where the wire turns the notch's corner gained only 2.6 ps.
 foreach pin [[[lindex [find_timing_paths -path_delay max -from [get_ports {scan_in[18]}]] 0] path] pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -71,25 +71,25 @@ foreach pin [[[lindex [find_timing_paths -path_delay max -from [get_ports {scan_
   set master [[$inst getMaster] getName]
   if {[regexp {^BUF.*_R$} $master]} {
     $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
-    utl::report "eco: [$inst getName] from $master to LVT"
+    utl::report "fix: [$inst getName] from $master to LVT"
   }
 }
 
-eco_route
-eco_close
-eco_report
+fix_route
+fix_close
+fix_report
 
 # Hold on the final extraction: the reroute left u_ingress/default_address[4]
 # at -0.6 ps at the fast corner, from an ingress register on the new
 # branch, after the buffer pass above had judged it on the branch's own
 # extraction. Logic on such paths takes a slower threshold voltage, which
 # needs no new wire. The swaps go onto the database and DEF saved before
-# the extraction (eco_write_swaps), and the report is taken again here.
-set swaps [eco_hold_vt 2.0 50]
+# the extraction (fix_write_swaps), and the report is taken again here.
+set swaps [fix_hold_vt 2.0 50]
 if {[llength $swaps]} {
-  eco_write_swaps $swaps 7_eco
-  stage_report eco
-  utl::report [format "eco: after the hold trim, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  fix_write_swaps $swaps 7_fix
+  stage_report fix
+  utl::report [format "fix: after the hold trim, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
 }

@@ -1,4 +1,4 @@
-# lpm_top eco: hold trimmed by threshold voltage on the routed database
+# lpm_top fix stage: hold trimmed by threshold voltage on the routed database
 
 # Endpoints under margin ps of hold on the final extraction: the logic
 # cells of each one's path, from the endpoint back, and then its launching
@@ -7,7 +7,7 @@
 # least setup_floor ps of setup. A twin has the same outline and pins, so
 # no wire changes. Returns the swaps kept, as instance and new master pairs,
 # in the order made.
-proc eco_hold_vt {margin setup_floor} {
+proc fix_hold_vt {margin setup_floor} {
   set db [ord::get_db]
   set slower {SL L L R}
   set swaps {}
@@ -23,7 +23,7 @@ proc eco_hold_vt {margin setup_floor} {
     # then the launching register itself.
     set pins [lreverse [[$path_end path] pins]]
     if {[get_full_name [lindex $pins end]] ne [get_full_name $endpoint]} {
-      error "eco_hold_vt: the path to [get_full_name $endpoint] does not end there"
+      error "fix_hold_vt: the path to [get_full_name $endpoint] does not end there"
     }
     set cells {}
     set launched 0
@@ -59,11 +59,11 @@ proc eco_hold_vt {margin setup_floor} {
         set old [$inst getMaster]
         $inst swapMaster [$db findMaster $stem[dict get $slower $flavor]]
         set trial [endpoint_slack $endpoint min]
-        if {$trial <= $hold || [eco_setup_through [get_pins $output]] < $setup_floor} {
+        if {$trial <= $hold || [fix_setup_through [get_pins $output]] < $setup_floor} {
           $inst swapMaster $old
           break
         }
-        utl::report [format "eco: hold at %s from %.1f to %.1f ps, %s from %s to %s" \
+        utl::report [format "fix: hold at %s from %.1f to %.1f ps, %s from %s to %s" \
           $name $hold $trial [$inst getName] [$old getName] [[$inst getMaster] getName]]
         set hold $trial
         lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
@@ -71,7 +71,7 @@ proc eco_hold_vt {margin setup_floor} {
       if {$hold >= $margin} break
     }
     if {$hold < $margin} {
-      utl::report [format "eco: hold at %s left at %.1f ps" $name $hold]
+      utl::report [format "fix: hold at %s left at %.1f ps" $name $hold]
     }
   }
   return $swaps
@@ -82,7 +82,7 @@ proc eco_hold_vt {margin setup_floor} {
 # router's patches (min-area and via-enclosure shapes), so the session is
 # never saved again after it: the saved database is read into a database of
 # its own, swapped there and written back, with its DEF.
-proc eco_write_swaps {swaps stage} {
+proc fix_write_swaps {swaps stage} {
   set db2 [odb::dbDatabase_create]
   odb::read_db $db2 $::build_dir/$stage.odb
   set block [[$db2 getChip] getBlock]
@@ -91,13 +91,13 @@ proc eco_write_swaps {swaps stage} {
     set inst [$block findInst $name]
     set master [$db2 findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
-      error "eco_write_swaps: $name or $master_name is not in $stage.odb"
+      error "fix_write_swaps: $name or $master_name is not in $stage.odb"
     }
     $inst swapMaster $master
   }
   odb::write_db $db2 $::build_dir/$stage.odb
   if {![odb::write_def $block $::build_dir/$stage.def]} {
-    error "eco_write_swaps: $stage.def was not written"
+    error "fix_write_swaps: $stage.def was not written"
   }
-  utl::report "eco: [llength $swaps] swaps written to $stage.odb and its DEF"
+  utl::report "fix: [llength $swaps] swaps written to $stage.odb and its DEF"
 }

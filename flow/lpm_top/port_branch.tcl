@@ -163,13 +163,13 @@ proc build_port_branch {corner} {
   dict for {feed feed_sinks} $sinks {
     foreach iterm $feed_sinks {
       set net [$iterm getNet]
-      lappend ::eco_touched_nets [$net getName]
+      lappend ::fix_touched_nets [$net getName]
       $iterm disconnect
       set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
       set driver [net_driver_iterm $net]
       if {!$loads && $driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
         set leaf [$driver getInst]
-        lappend ::eco_touched_nets [[[input_iterm $leaf] getNet] getName]
+        lappend ::fix_touched_nets [[[input_iterm $leaf] getNet] getName]
         utl::report "port branch: [$leaf getName] left without loads, removed"
         odb::dbInst_destroy $leaf
         odb::dbNet_destroy $net
@@ -187,7 +187,7 @@ proc build_port_branch {corner} {
   set split [$block findInst core_clk_root_delay_1]
   if {$split eq "NULL"} { error "port branch: no root delay buffer core_clk_root_delay_1" }
   set source [[output_iterm $split] getNet]
-  lappend ::eco_touched_nets [$source getName]
+  lappend ::fix_touched_nets [$source getName]
   lassign [$split getLocation] rx ry
   set output_sinks [dict get $sinks output]
   set root_stages 0
@@ -280,13 +280,13 @@ proc tune_port_branch {corner} {
 # wire estimate that built the branch has since seen the trim's swaps,
 # which the resizer's next edit would stop on (EST-0104), so it is made
 # once more before the extraction is read again.
-proc eco_resume {spef} {
-  set ::eco_old_insts [dict create]
+proc fix_resume {spef} {
+  set ::fix_old_insts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::eco_old_insts [$inst getName] 1
+    dict set ::fix_old_insts [$inst getName] 1
   }
-  set ::eco_new_insts {}
-  set ::eco_touched_nets {}
+  set ::fix_new_insts {}
+  set ::fix_touched_nets {}
   estimate_parasitics -placement
   foreach corner $::corners {
     read_spef -corner $corner $spef
@@ -295,7 +295,7 @@ proc eco_resume {spef} {
   read_sdc constraints/lpm_top/func.sdc
   derate_single_view_partitions
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  utl::report [format "eco: branch routed, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  utl::report [format "fix: branch routed, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
 }

@@ -116,8 +116,8 @@ def prepare(arguments):
         if arguments.views:
             netlist_paths[name] = os.path.join(arguments.views, "%s.v" % name)
         else:
-            # A level with an eco stage has its final views apart
-            folder = "final_views" if os.path.exists(os.path.join("flow", name, "eco.tcl")) else "views"
+            # A level with an fix stage has its final views apart
+            folder = "final_views" if os.path.exists(os.path.join("flow", name, "fix.tcl")) else "views"
             netlist_paths[name] = os.path.join(build, name, folder, "%s.v" % name)
     for path in netlist_paths.values():
         read(path)
