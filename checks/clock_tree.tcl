@@ -24,18 +24,47 @@ if {!$::clock_tree_built} {
   exit 0
 }
 
-# Registers' port paths, as sign-off counts them
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ni {0 1}} { lappend inputs $port }
+# Port registers
+# The bound holds in the functional mode for the registers behind the
+# functional ports (specification, Port registers). The scan ports are timed
+# in the shift mode only and reach the partitions' chain ends directly, so
+# their registers are reported and not bound. The top's reset pins are
+# asynchronous and enter through synchronizers.
+proc registers_behind {ports} {
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+  set found {}
+  foreach pin [concat \
+      [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+      [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled]] {
+    if {[$pin instance] eq "NULL"} continue
+    dict set found [get_full_name [$pin instance]] 1
+  }
+  return $found
 }
-set port_registers {}
-foreach pin [concat \
-    [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
-  if {[$pin instance] eq "NULL"} continue
-  dict set port_registers [get_full_name [$pin instance]] 1
+set unbound_patterns {scan_*}
+if {$level eq "lpm_top"} { lappend unbound_patterns core_rst_n ring_rst_n }
+set bound_ports {}
+set scan_ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_name $port]
+  set unbound 0
+  foreach pattern $unbound_patterns {
+    if {[string match $pattern $name]} { set unbound 1 }
+  }
+  if {!$unbound} {
+    lappend bound_ports $port
+  } elseif {[string match scan_* $name]} {
+    lappend scan_ports $port
+  }
 }
+set port_registers [registers_behind $bound_ports]
+set scan_registers [registers_behind $scan_ports]
+puts $report "bound: registers behind [llength $bound_ports] functional ports; reported only: registers behind [llength $scan_ports] scan ports"
 
 set macros {fakeram_256x128 fakeram7_256x34}
 set latencies [::clock_arrival::latencies $macros]
@@ -45,6 +74,7 @@ if {![dict size $latencies]} {
 dict for {clock pins} $latencies {
   set times {}
   set port_times {}
+  set scan_times {}
   set groups {}
   set port_groups {}
   dict for {pin corners} $pins {
@@ -55,6 +85,8 @@ dict for {clock pins} $latencies {
     if {[dict exists $port_registers $name]} {
       lappend port_times $time
       dict lappend port_groups [owner $name] $time
+    } elseif {[dict exists $scan_registers $name]} {
+      lappend scan_times $time
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -75,6 +107,11 @@ dict for {clock pins} $latencies {
   }
   judge [expr {[llength $port_times] && $offset <= $port_limit}] [format "%s %s %s port registers (%d) within %.1f ps of their mean %.1f, limit %.1f" \
     $level $corner $clock [llength $port_times] $offset $port_mean $port_limit]
+  if {[llength $scan_times] && [llength $port_times]} {
+    puts $report [format "  scan port registers (%d, not bound): %.1f to %+.1f ps from the port registers' mean" \
+      [llength $scan_times] [expr {[tcl::mathfunc::min {*}$scan_times] - $port_mean}] \
+      [expr {[tcl::mathfunc::max {*}$scan_times] - $port_mean}]]
+  }
   # Where the port registers stand, by the level that holds them
   dict for {group values} $port_groups {
     puts $report [format "  port registers in %-10s %4d, %.1f to %.1f ps, %.1f to %+.1f ps from their mean" \

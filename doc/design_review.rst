@@ -57,11 +57,11 @@ run that shows it. "Bench" names a run of the top-level testbench
        banks' sake leaves no remedy.
      - high
      - The ingress and output registers get a balanced branch of their own,
-       built on the routed base in the top's eco stage (specification, Top
+       built on the routed base in the top's fix stage (specification, Top
        clock tree), and every routed base is also timed with the ECO
        revision's 550 ps and 500 ps port delays.
      - sign-off port skew at the top; the what-if timing run of each routed
-       base; the eco stage's branch report
+       base; the fix stage's branch report
    * - R6
      - With the acknowledge raised at command capture, a core reset two
        cycles later drops the slot before its table edge while the ring side

@@ -486,20 +486,40 @@ output registers get a balanced branch of their own, so that the ECO
 revision's 550 ps input and 500 ps output delays can be met without touching
 the frozen tree.
 
+Port registers
+~~~~~~~~~~~~~~
+
+The 30 ps bound serves the functional port budgets, which the ECO revision
+tightens. It holds in the func mode, at every corner, for the registers
+behind the key, index, ``in_ready`` and result ports about core_clk's mean,
+and for those behind the ring ports about ring_clk's mean. In a partition it
+holds for the registers behind every port but the scan ports. The scan ports
+are timed in the shift mode only, against 4.0 ns budgets at a 10 ns period,
+and at the top they reach the partitions' first and last chain flip-flops
+directly, which are clocked at their partition's insertion delay. Their
+spread (about 100 ps at the top) is reported and not bound, and sign-off's
+slack in the shift mode holds their paths. The top's reset pins are
+asynchronous and enter through synchronizers, so they are not bound either.
+The project's clock tree check (``make checks``) follows this rule.
+
 Bank clock tree
 ~~~~~~~~~~~~~~~
 
 The tree builder balances the bank's ungated control registers (the chip and
 write enables, ``lookup_valid`` and ``reset_n``) against its clock-gated
-registers with a chain of delay buffers, which left ten of them 35 to 36 ps
-after the mean of the bank's 176 port registers at SS. The bank's eco stage
-(flow/lpm_bank/eco.tcl) moves them to within 30 ps of it on the routed
-database: the five clock buffers private to their two leaves and the ten
-registers take their SLVT twins, which keep every footprint and wire, and
-the hold buffer next to three of them comes out, on the input paths from
-``slot_word`` and ``slot_write`` that had been padded for the late clock and
-lost setup to the earlier one. On the final views the project's clock tree
-check reads the port registers within 23.4 ps of their mean at SS.
+registers with a chain of delay buffers, which can leave a few of them more
+than 30 ps after the mean of the bank's port registers at SS (ten of them at
+35 to 36 ps in the first routed bank). The bank's fix stage
+(flow/lpm_bank/fix.tcl) brings them in on the routed database. It selects,
+from its own timing on the finish stage's extraction, the port registers
+more than 25 ps after the mean, and the clock buffers above them that clock
+no other port register. Both take their SLVT twins, which keep every
+footprint and wire. Where one of those registers is then left under 1 ps of
+setup, the hold buffer before its data pin comes out, if the path keeps
+1 ps of hold without it. These are the input paths from ``slot_word`` and
+``slot_write``, which hold repair had padded for the late clock. The stage
+stops with an error where registers are out of the bound and the query
+finds nothing to change.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -524,7 +544,7 @@ arm, cannot be reached from the root in much under 250 ps. The top's tree
   which holds the port registers within 30 ps of the mean.
 
 The ingress and output registers are then moved to a branch of their own,
-on the routed database in the top's eco stage (flow/lpm_top/port_branch.tcl),
+on the routed database in the top's fix stage (flow/lpm_top/port_branch.tcl),
 so that the tree below and every other wire stay as routed. The branch
 takes the ingress clock gate (200 registers), the output clock gate (145
 registers) and the three plain registers beside them (``in_ready``, the

@@ -101,7 +101,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - not taken
      - lpm_bank_route.txt
-   * - bank eco
+   * - bank fix
      - lpm_bank
      - GDS and final views, whole sign-off (SIGNOFF PASS, 27 checks), port registers 23.4 ps from their mean
      - +2.4
@@ -181,7 +181,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 judged (383,276 markers in 20 rules that stock blocks break, not judged)
      - 1,697 (top's own cells)
      - lpm_top_signoff.rst
-   * - result eco stage
+   * - result fix stage
      - lpm_result
      - GDS and final views, whole sign-off (SIGNOFF PASS, 27 checks)
      - +7.6
@@ -191,7 +191,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes
      - not taken
      - lpm_result_route.rst
-   * - top eco, first pass
+   * - top fix, first pass
      - lpm_top
      - GDS and views; sign-off probe of slack and electrical (hold -0.2 ps at SS, 2 slew pins)
      - +13.8
@@ -201,7 +201,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router)
      - not taken
      - lpm_top_signoff.rst
-   * - top eco, second pass
+   * - top fix, second pass
      - lpm_top
      - GDS, no sign-off run (1 router short, 1 slew pin)
      - +9.5
@@ -211,7 +211,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 1 (router)
      - not taken
      - lpm_top_signoff.rst
-   * - top eco, third pass
+   * - top fix, third pass
      - lpm_top
      - GDS and final views, whole sign-off (SIGNOFF PASS, 29 checks)
      - +18.3
@@ -221,7 +221,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes (258 rules)
      - 1,700 (top's own cells)
      - lpm_top_signoff.rst
-   * - top eco, fourth pass, first attempt
+   * - top fix, fourth pass, first attempt
      - lpm_top
      - stopped after the port branch was routed (EST-0104 at the first hold buffer)
      - +25.4
@@ -231,9 +231,9 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router, branch route)
      - not taken
      - lpm_top_signoff.rst
-   * - top eco, fourth pass, second attempt
+   * - top fix, fourth pass, second attempt
      - lpm_top
-     - eco stage to its end; sign-off probe of slack, electrical and clocks after a scratch hold trim
+     - fix stage to its end; sign-off probe of slack, electrical and clocks after a scratch hold trim
      - +60.9
      - 0
      - -0.6
@@ -241,7 +241,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router)
      - not taken
      - lpm_top_signoff.rst
-   * - top eco, fourth pass
+   * - top fix, fourth pass
      - lpm_top
      - GDS and final views, whole sign-off: SIGNOFF FAIL on routing, drc and lvs (patches lost at the trim's save); reverted
      - +58.9
@@ -251,7 +251,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router); sign-off: 8,115 M2 Min_Area, 7,088 V1.M2.EN.2, 1 wire missing from the stream
      - not taken
      - lpm_top_signoff.rst
-   * - top eco, fifth pass
+   * - top fix, fifth pass
      - lpm_top
      - GDS and final views, whole sign-off (SIGNOFF PASS, 29 checks), port branch (R5) in place
      - +58.9
@@ -261,9 +261,9 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes
      - 1,706 (top's own cells)
      - lpm_top_signoff.rst
-   * - top sign-off on the bank's eco views
+   * - top sign-off on the bank's fix-stage views
      - lpm_top
-     - whole sign-off (SIGNOFF PASS, 29 checks) of the fifth pass with the bank's eco stream and views
+     - whole sign-off (SIGNOFF PASS, 29 checks) of the fifth pass with the bank's fix-stage stream and views
      - +56.6
      - 0
      - +2.2
@@ -282,7 +282,7 @@ The bank rebuilt by make and the result's second pass come from commit
 from the final views, one corner a session (setup at SS, hold at FF for the
 bank, hold at SS for the result, its worst corner).
 
-The bank eco row is the eco stage of commit 9495eec on the bank rebuilt by
+The bank fix row is the fix stage of commit 9495eec on the bank rebuilt by
 make; its slack is from sign-off's slack check (setup at SS, hold at FF),
 and its port-register figure from checks/run.sh clock_tree on its final
 views.
@@ -303,7 +303,7 @@ the same route database, and the second run is on the third pass. Their
 slack is from sign-off's slack check (setup at SS, hold at FF unless
 named).
 
-The eco stages are the partition's and the top's ``eco`` stage on the
+The fix stages are the partition's and the top's ``fix`` stage on the
 finish stage's databases: lpm_result's on commit 76addcf (made again with
 the same database on 5b297c2 and 315f828), the top's three passes on
 commits 76addcf, 5b297c2 and 315f828. Their slack is from the stage's own
@@ -311,11 +311,11 @@ report on a fresh extraction (both corners in one session) and, where a
 sign-off run was made, from sign-off's slack check: lpm_result +7.64 ps
 setup and +0.78 ps hold, lpm_top +18.3 ps setup and +1.96 ps hold.
 
-The top's fourth pass is the eco stage of commit 5dbf0d8 (reverted by
-118db2b), its two attempts included; the fifth is the eco stage of commit
+The top's fourth pass is the fix stage of commit 5dbf0d8 (reverted by
+118db2b), its two attempts included; the fifth is the fix stage of commit
 4e26c64, with the port branch and the hold trim written onto the database
 saved before extraction, signed off first on the bank's finish views and
-then (sixth run) on the bank's eco views of commit 9495eec. Both passes
+then (sixth run) on the bank's fix-stage views of commit 9495eec. Both passes
 are on the third finish pass's database;
 their slack is from sign-off's slack check, and the first attempt's and
 the second attempt's from the stage's own report.

@@ -67,7 +67,7 @@ and the ten registers to the SLVT scan flip-flop       27.2 ps      -7.6 ps
 Every failing path ran from ``slot_word`` or ``slot_write`` into an enable,
 through two to four hold buffers that had been sized for the late clock;
 with the clock 9 ps earlier their hold at FF read 13.1 to 16.1 ps. The
-eco stage (commit 9495eec, flow/lpm_bank/eco.tcl) makes the two swaps
+fix stage (commit 9495eec, flow/lpm_bank/fix.tcl) makes the two swaps
 above and takes out the hold buffer next to ``write_enable[3]``,
 ``write_enable[1]`` and ``chip_enable[1]``; the three joined nets are
 routed again (0 router violations, 6 minutes on 8 threads).

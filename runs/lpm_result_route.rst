@@ -79,8 +79,8 @@ Eco stage (routed database)
 
 Made by ``make final-views-lpm_result gds-lpm_result`` (6 threads) on
 commit 76addcf, and made again with the same result on the commit that
-follows it, whose eco code changed only for the top. The eco stage
-(flow/lpm_result/eco.tcl) takes the finish stage's final database and its
+follows it, whose fix code changed only for the top. The fix stage
+(flow/lpm_result/fix.tcl) takes the finish stage's final database and its
 extraction, clones the driver of the 128-load select net of stage 10
 (``place1844``, BUFx8 in SLVT) for the far 64 of its loads, with the clone
 at their centroid, so no stage is added. Only the two edited nets lose
@@ -89,7 +89,7 @@ block (spacing of clock nets to the rails, away from the edit) and ended
 with 0 after 7 iterations, 16 minutes in all.
 
 ======================================  ===============
-Figure                                  eco stage
+Figure                                  fix stage
 ======================================  ===============
 before the edit (finish extraction)     +7.9 / +1.4 ps, 18 pins over
 after the reroute, new extraction       +7.6 / +0.8 ps, 0 pins over

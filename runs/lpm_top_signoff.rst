@@ -1,8 +1,8 @@
-lpm_top: whole sign-off runs, the finish passes and the eco stage
+lpm_top: whole sign-off runs, the finish passes and the fix stage
 ==================================================================
 
 The first two runs are ``signoff run signoff/lpm_top.toml -j 8 --record``
-on the database in build/lpm_top; the third, fourth and fifth, on the eco
+on the database in build/lpm_top; the third, fourth and fifth, on the fix
 stage's database, are at the end, and the fifth (on commit 4e26c64) is the
 one that the README's figures come from. The first ran on the first route (record
 lpm_top_route.rst, commit f802c3c). The second ran on the third finish
@@ -115,22 +115,22 @@ meets setup with the ECO revision's 550 ps in and 500 ps out (+66.4 ps in,
 +30.9 ps out at SS) and fails only on the same -3.2 ps hold. The scan
 shift simulation passes every chain of the routed top (35 chains).
 
-The eco stage below answers the hold endpoint and the slew pins. Not
+The fix stage below answers the hold endpoint and the slew pins. Not
 done: a second detailed route with a wider layer adjustment at T2's west
 edge.
 
 Picture of the finish stage's third pass: not kept; lpm_top_route.png
-is now the eco stage's (fifth pass).
+is now the fix stage's (fifth pass).
 
 Eco stage
 ---------
 
-The eco stage (flow/lpm_top/eco.tcl, code in flow/common/backend_eco.tcl)
+The fix stage (flow/lpm_top/fix.tcl, code in flow/common/backend_fix.tcl)
 edits the finish stage's final database on that stage's extraction, routes
 the edited nets again with every other cell held in place, fills, and
-writes 7_eco.odb and its DEF. The top is timed there, as in every top
+writes 7_fix.odb and its DEF. The top is timed there, as in every top
 stage, on the partitions' finish-stage views (views/); sign-off reads
-lpm_result's final views (final_views/), written from its own eco stage.
+lpm_result's final views (final_views/), written from its own fix stage.
 Each pass is ``make final-views-lpm_top gds-lpm_top NUM_CORES=8``; every
 detailed route of the stage first reroutes the whole top (455 to 1,058
 violations in its first iteration, away from the edits), then converges.
@@ -152,8 +152,8 @@ slew edits                  8 port           8 port           8 port
 setup path repeater         1                1                none
 router violations           0                1 (M6 short at   0
                                              bank 0)
-setup, SS (eco report)      +13.8 ps         +9.5 ps          +18.3 ps
-hold (eco report)           -0.0 ps          +1.9 ps          +2.0 ps
+setup, SS (fix report)      +13.8 ps         +9.5 ps          +18.3 ps
+hold (fix report)           -0.0 ps          +1.9 ps          +2.0 ps
 pins over the slew limit    2                1                0
 ==========================  ===============  ===============  ===============
 
@@ -224,7 +224,7 @@ tree, which put the ingress registers at 507.1 ps and the output registers
 at 533.2 ps at SS, against a register mean of 518.6 ps (finish stage's
 extraction). The pass, on commit 5dbf0d8 (reverted since), moved them to
 a branch of their own on the routed database (flow/lpm_top/port_branch.tcl
-of that commit), in three steps inside the eco stage:
+of that commit), in three steps inside the fix stage:
 
 - build: the branch leaves the tree at the end of the root delay that all
   top registers share, with one buffer of its own, then chains of 5 and 7
@@ -258,7 +258,7 @@ hold -0.6 ps at FF at its end (``u_ingress/ingress_vrf_q[4]`` to
 ``u_ingress/default_address[4]/D``, through two cells, after the buffer
 pass had judged it on the branch's extraction). The stage then ended with
 a hold trim by threshold voltage on its final extraction
-(flow/lpm_top/eco_vt.tcl of that commit), to 2 ps with 50 ps of setup through each
+(flow/lpm_top/fix_vt.tcl of that commit), to 2 ps with 50 ps of setup through each
 swapped cell: two steps of the AO21 on that path, two hold buffers to RVT
 and three launching registers to RVT.
 
@@ -266,7 +266,7 @@ Fourth run
 ----------
 
 ``signoff run -j 12 --record signoff/lpm_top.toml`` on the fourth pass,
-made by ``make eco-lpm_top NUM_CORES=8`` and then ``make final-views-lpm_top
+made by ``make fix-lpm_top NUM_CORES=8`` and then ``make final-views-lpm_top
 gds-lpm_top NUM_CORES=8`` on commit 5dbf0d8: ``SIGNOFF FAIL lpm_top: 26
 passed; failed: routing, drc, lvs``. Timing, clocks and power passed:
 
@@ -276,7 +276,7 @@ Figure                          third pass (315f828)    fourth pass (5dbf0d8)
 setup, SS (sign-off)            +18.3 ps                +58.9 ps
 hold (sign-off)                 +1.96 ps                +2.2 ps
 port registers about the mean   29.8 ps SS, 23.8 FF     20.6 ps SS, 15.5 FF
-new cells in the eco stage      21                      38 + 24 branch buffers
+new cells in the fix stage      21                      38 + 24 branch buffers
 hold buffers                    10                      27
 flat timing, setup / hold       -8.0 / -2.1 ps          +7.6 / +1.5 ps
 ECO what-if, in / out           +66.4 / +30.8 ps        +78.6 / +44.8 ps
@@ -291,7 +291,7 @@ The failures::
   fail rule/V1.M2.EN.2: 7088 of 'enclosure of V1 by M2 on one side : 5nm'
   fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 188.613 um
 
-Cause: the hold trim ran after the stage's extraction and wrote 7_eco.odb
+Cause: the hold trim ran after the stage's extraction and wrote 7_fix.odb
 and its DEF again, and extraction had dropped the router's patches from
 the database in memory. The Vt swaps themselves change no wire. Fix for the
 next pass: write the trim's swaps onto the database and DEF that the stage
@@ -307,15 +307,15 @@ registers with the partitions' scan registers (62.2 ps). The scan shift
 simulation passed all 35 chains of that top netlist.
 
 The pass was reverted (commit 118db2b), and build/lpm_top held the third
-pass's eco database, final views and stream again, copied back from a
+pass's fix-stage database, final views and stream again, copied back from a
 copy taken before the pass, until the fifth pass below.
 
 Fifth pass: the trim on the saved database
 ------------------------------------------
 
 Commit 4e26c64 applies the fourth pass's stage again with one change:
-``eco_hold_vt`` returns its swaps, and ``eco_write_swaps``
-(flow/lpm_top/eco_vt.tcl) reads the database that ``eco_close`` saved
+``fix_hold_vt`` returns its swaps, and ``fix_write_swaps``
+(flow/lpm_top/fix_vt.tcl) reads the database that ``fix_close`` saved
 before the extraction into a database of its own, swaps the masters
 there, and writes it and its DEF back. The stage's session is never saved
 after its extraction. A trial on a copy changed only the swapped
@@ -328,7 +328,7 @@ router's patches, and that copy was streamed and judged by sign-off's
 routing, drc and lvs checks alone (``--only``, no sign-off): all three
 passed.
 
-``make eco-lpm_top NUM_CORES=8`` then took 107 minutes. Every decision
+``make fix-lpm_top NUM_CORES=8`` then took 107 minutes. Every decision
 that the stage logs matched the fourth pass: the branch's chains and
 trims, 27 hold buffers, 38 new cells, the router's violation counts
 iteration by iteration in both routes, down to 0, and the same seven
@@ -354,7 +354,7 @@ Figure                          third pass (315f828)    fifth pass (4e26c64)
 setup, SS (sign-off)            +18.3 ps                +58.9 ps
 hold (sign-off)                 +1.96 ps                +2.23 ps
 port registers about the mean   29.8 ps SS, 23.8 FF     20.6 ps SS, 15.5 FF
-new cells in the eco stage      21                      38 + 24 branch buffers
+new cells in the fix stage      21                      38 + 24 branch buffers
 hold buffers                    10                      27
 flat timing, setup / hold       -8.0 / -2.1 ps          +7.6 / +1.5 ps
 ECO what-if, in / out           +66.4 / +30.8 ps        +78.6 / +44.8 ps
@@ -376,10 +376,10 @@ within the 70 ps level budget of it (u_bank0 55.2 ps, u_bank1 31.3,
 u_bank2 40.6, u_bank3 10.2, u_result 58.4). The scan shift simulation
 passes all 35 chains of the final top netlist.
 
-Sixth run: on the bank's eco views
+Sixth run: on the bank's fix-stage views
 ----------------------------------
 
-The bank's eco stage (commit 9495eec, lpm_bank_route.rst) changed the
+The bank's fix stage (commit 9495eec, lpm_bank_route.rst) changed the
 bank's stream, netlist and timing views; the top's configuration now reads
 the bank's final views. ``make gds-lpm_top`` merged the new bank stream
 (every other top stage was up to date), then ``signoff run -j 12 --record
