@@ -1,6 +1,7 @@
 # lpm_top fix stage: the finish stage's final database, edited and routed
-# again (flow/common/backend_fix.tcl). Each edit answers a miss of the
-# whole sign-off run on the finish stage's database.
+# again (flow/common/backend_fix.tcl). Each edit is chosen by query from the
+# stage's own timing; the notes give the misses that the first routed top
+# showed in sign-off.
 source flow/common/platform.tcl
 source flow/common/backend_reports.tcl
 source flow/common/backend_mend.tcl
@@ -32,7 +33,11 @@ fix_resume $build_dir/fix_branch.spef
 # between the registers. Endpoints under 3 ps get a slow buffer beside the
 # register, where they keep 50 ps of setup slack: a first pass at 1 ps left
 # ingress scan endpoints at 0.2 to 2.7 ps after its reroute.
-fix_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]]
+set added [fix_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R]
+if {$hold_misses && !$added} {
+  error "fix: $hold_misses hold endpoints under 0 ps and no buffer placed"
+}
 
 # Slew, as sign-off measured it on the finish stage's database:
 # - out_tag[15], [11], [14] and [6] (up to 560 ps at the slow corner): the
@@ -53,26 +58,42 @@ fix_hold_buffers 3.0 50 BUFx2_ASAP7_75t_R
 # slew through the first pass's reroute, so nets over 315 ps are mended
 # here: two scan-enable drivers cloned beside themselves, and the
 # inverter into bank 0 in SLVT.
+set slew_pins [llength [slew_violator_pins]]
 repeat_result_ports BUFx4_ASAP7_75t_L
-fix_repeat_long_nets
-fix_mend_slew 315 16 3
+set repeated [fix_repeat_long_nets]
+set mended [fix_mend_slew 315 16 3]
+utl::report "fix: $slew_pins pins over the slew limit, $repeated nets repeated, $mended mended"
+if {$slew_pins && !($repeated || $mended) && [llength [slew_violator_pins]]} {
+  error "fix: $slew_pins pins over the slew limit and no net selected for a repeater or a clone"
+}
 
-# Setup from scan_in[18] into bank 3's scan input in the functional mode:
-# sign-off read +18.3 ps on the bank's view and flat timing -8.0 ps, since
-# the view folds the bank's own clock and data paths into its setup arc,
-# where the 5% derate never reaches them. The repeaters on that net, round
-# the notch, are RVT. They go to LVT, which keeps every footprint and wire,
-# and gained 47 ps in a trial on the previous closing database. A repeater
-# where the wire turns the notch's corner gained only 2.6 ps.
-foreach pin [[[lindex [find_timing_paths -path_delay max -from [get_ports {scan_in[18]}]] 0] path] pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^BUF.*_R$} $master]} {
-    $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
-    utl::report "fix: [$inst getName] from $master to LVT"
+# Setup from the scan inputs into the partitions' chains, in the func mode
+# Sign-off times these on the partitions' views, which fold a partition's
+# own clock and data paths into its setup arc, where the 5% derate never
+# reaches them: on the first routed top, scan_in[18] into bank 3 read
+# +18.3 ps there and -8.0 ps in flat timing. So every scan input path under
+# 30 ps of setup has the RVT repeaters on it taken to LVT, which keeps every
+# footprint and wire (47 ps on that path, where a repeater at the notch's
+# corner gained 2.6 ps).
+set short 0
+set swapped 0
+foreach port [get_ports scan_in*] {
+  set ends [find_timing_paths -path_delay max -from $port -group_path_count 1]
+  if {![llength $ends] || [sta::time_sta_ui [[lindex $ends 0] slack]] >= 30.0} continue
+  incr short
+  utl::report [format "fix: setup from %s %.1f ps" [get_name $port] [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  foreach pin [[[lindex $ends 0] path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF.*_R$} [[$inst getMaster] getName]]} {
+      incr swapped [swap_to_vt $inst L]
+    }
   }
+}
+utl::report "fix: $short scan input paths under 30 ps of setup, $swapped repeaters to LVT"
+if {$short && !$swapped} {
+  error "fix: $short scan input paths under 30 ps of setup and no RVT repeater on them"
 }
 
 fix_route
