@@ -235,3 +235,6 @@ ci-place:
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(PARTITIONS) lpm_top) $(CI_ROOT)
+
+# Hand-off sets of both revisions (flow/handoff/handoff.mk): make handoff
+-include flow/handoff/handoff.mk

@@ -2,7 +2,7 @@
 # Check of the top's hand-off abstract, and its failure on broken abstracts
 # usage: flow/handoff/check_lef.sh [--bad] LEF [STOCK_LEF]
 # With --bad it passes only if the check passes LEF and fails on the stock
-# abstract (STOCK_LEF) and on three broken copies of LEF, each for the fault
+# abstract (STOCK_LEF) and on four broken copies of LEF, each for the fault
 # put in.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -29,8 +29,8 @@ run_check() {
 if [ $bad -eq 0 ]; then
     output=$(run_check "$lef")
     status=$?
-    grep -v '^\[WARNING ODB-0176\] error: undefined layer (OVERLAP <<< "$output")'
-    if [ $status -ne 0 ] || ! grep -q '^PASS lef:'; then <<< "$output"
+    grep -v '^\[WARNING ODB-0176\] error: undefined layer (OVERLAP)' <<< "$output"
+    if [ $status -ne 0 ] || ! grep -q '^PASS lef:' <<< "$output"; then
         exit 1
     fi
     exit 0
@@ -43,7 +43,7 @@ if ! grep -q '^PASS lef:' <<< "$(run_check "$lef")"; then
 fi
 
 # Broken inputs: an obstruction in the notch, an obstruction over the
-# result pin out_valid on its layer, and no OVERLAP outline
+# result pin out_valid on its layer, no OVERLAP outline and no M5 obstruction
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 read -r pin_layer pin_rect < <(awk '
@@ -58,8 +58,10 @@ awk '{ print } $0 == "  OBS" { print "    LAYER M3 ;"; print "     RECT  300 300
 awk -v layer="$pin_layer" -v rect="$pin_rect" \
     '{ print } $0 == "  OBS" { print "    LAYER " layer " ;"; print "     RECT  " rect " ;" }' "$lef" > "$work/pin.lef"
 awk '$0 == "    LAYER OVERLAP ;" { skip = 1; next } skip && $1 == "POLYGON" { next } { skip = 0; print }' "$lef" > "$work/overlap.lef"
+awk '$0 == "  OBS" { obs = 1 } obs && $1 == "LAYER" { skip = ($2 == "M5") } obs && skip { next } { print }' "$lef" > "$work/hole.lef"
 
-cases=("notch.lef:notch: obstruction on M3" "pin.lef:pin out_valid " "overlap.lef:overlap: no OVERLAP")
+cases=("notch.lef:notch: obstruction on M3" "pin.lef:pin out_valid " "overlap.lef:overlap: no OVERLAP"
+       "hole.lef:coverage: the obstructions on M5")
 if [ -n "$stock" ]; then
     cp "$stock" "$work/stock.lef"
     cases+=("stock.lef:notch: obstruction on M7|pin out_valid |overlap: no OVERLAP")
@@ -76,14 +78,14 @@ for entry in "${cases[@]}"; do
     fi
     IFS='|' read -ra expected <<< "${entry#*:}"
     for expect in "${expected[@]}"; do
-        if grep -q "^FAIL lef: $expect"; then <<< "$output"
+        if grep -q "^FAIL lef: $expect" <<< "$output"; then
             echo "lef-bad: $file fails as it must: $(grep -m1 "^FAIL lef: $expect" <<< "$output")"
         else
             echo "FAIL lef-bad: the check failed $file without naming '$expect'"
             missed=1
         fi
     done
-    echo "lef-bad: $file: $(grep '^FAIL lef: .*faults' | sed 's|^FAIL lef: [^,]*, ||' <<< "$output")"
+    echo "lef-bad: $file: $(grep '^FAIL lef: .*faults' <<< "$output" | sed 's|^FAIL lef: [^,]*, ||')"
 done
 if [ -z "$stock" ]; then
     echo "lef-bad: no stock abstract given, so only the broken copies were checked"

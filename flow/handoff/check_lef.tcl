@@ -12,6 +12,17 @@ proc fault {message} {
 }
 
 # Shapes
+proc rectilinear {values} {
+  set points [llength $values]
+  for {set i 0} {$i < $points} {incr i 2} {
+    set j [expr {($i + 2) % $points}]
+    if {[lindex $values $i] != [lindex $values $j] && [lindex $values $i+1] != [lindex $values $j+1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A rectilinear polygon as rectangles, by horizontal slabs
 proc polygon_rects {values} {
   set points {}
@@ -132,12 +143,14 @@ while {[gets $stream line] >= 0} {
     }
     pin,PORT {
       set section port
+      set layer ""
     }
     pin,END {
       set section macro
     }
     macro,OBS {
       set section obs
+      set layer ""
     }
     obs,END {
       set section macro
@@ -149,11 +162,17 @@ while {[gets $stream line] >= 0} {
       set layer [lindex $words 1]
     }
     port,RECT - port,POLYGON - obs,RECT - obs,POLYGON {
-      if {[lindex $words end] ne ";" || $layer eq ""} {
+      set count [expr {[llength $words] - 2}]
+      set whole [expr {$keyword eq "RECT" ? $count == 4 : $count >= 8 && $count % 2 == 0}]
+      if {[lindex $words end] ne ";" || $layer eq "" || !$whole} {
         fault "line $number is not one whole shape: $line"
         continue
       }
       set values [lmap value [lrange $words 1 end-1] {expr {round($value * $dbu)}}]
+      if {$keyword eq "POLYGON" && ![rectilinear $values]} {
+        fault "line $number is not a rectilinear polygon: $line"
+        continue
+      }
       if {$keyword eq "RECT"} {
         lassign $values x1 y1 x2 y2
         set rects [list [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]]
@@ -193,6 +212,9 @@ set edges [list \
   [list notch_wall $notch_x $notch_y $notch_x $height] \
   [list north $notch_x $height 0 $height] \
   [list west 0 $height 0 0]]
+if {![info exists macro] || $macro ne $level} {
+  fault "the file holds no macro $level"
+}
 if {$size ne [list $width $height]} {
   fault "macro size [lmap value $size {microns $value}] is not the die $die_width x $die_height"
 }
@@ -226,6 +248,38 @@ if {![dict exists $obstructions OVERLAP]} {
   set inside [union_area [concat $overlap $ell]]
   if {[union_area $overlap] != $ell_area || $inside != $ell_area} {
     fault "overlap: the OVERLAP outline is not the L"
+  }
+}
+
+# Coverage
+# Every metal layer is blocked over the whole L, except within 1 um of a
+# signal pin on that layer, so that no chip-level wire crosses the block.
+set allowance [expr {round(1.0 * $dbu)}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+  dict for {pin data} $pins {
+    if {[dict get $data use] in {POWER GROUND}} {
+      continue
+    }
+    foreach shape [dict get $data shapes] {
+      lassign $shape pin_layer rect
+      if {$pin_layer ne $layer} {
+        continue
+      }
+      lassign $rect x1 y1 x2 y2
+      foreach arm $ell {
+        lassign $arm ax1 ay1 ax2 ay2
+        set clipped [list [expr {max($x1 - $allowance, $ax1)}] [expr {max($y1 - $allowance, $ay1)}] \
+          [expr {min($x2 + $allowance, $ax2)}] [expr {min($y2 + $allowance, $ay2)}]]
+        if {[lindex $clipped 0] < [lindex $clipped 2] && [lindex $clipped 1] < [lindex $clipped 3]} {
+          lappend rects $clipped
+        }
+      }
+    }
+  }
+  set inside [expr {[union_area $rects] + $ell_area - [union_area [concat $rects $ell]]}]
+  if {$inside != $ell_area} {
+    fault "coverage: the obstructions on $layer leave part of the L open"
   }
 }
 

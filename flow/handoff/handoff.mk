@@ -1,7 +1,7 @@
-# Hand-off sets of both revisions, from the signed-off builds: per level a
-# stream, netlist, LEF abstract, Liberty model and SPEF per corner, the func
-# and shift SDC and the pin-order file, under $(BUILD_ROOT)/handoff/REVISION/LEVEL.
-# Nothing here builds a stage. Run make signoff (and the ECO stage) first.
+# Hand-off sets of both revisions, packed from the signed-off builds
+
+# These rules build no flow stage. make signoff, and for the ECO revision its
+# own stage, must have written every source first.
 
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff
 HANDOFF_LEVELS := lpm_bank lpm_result lpm_top
@@ -15,7 +15,9 @@ handoff_openroad = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 # database, the stream and final_views/ (netlist, Liberty and SPEF per
 # corner, and the func SDC as written on the final layout). The shift SDC is
 # read from the revision's mode SDC folder. The ECO revision edits the top
-# only, so its other levels are the base's files.
+# only, so its other levels are the base's files. Its stage must leave in
+# $(HANDOFF_SOURCE_eco)/lpm_top: 8_eco.odb, 8_eco.gds, final_views/ with
+# the base's file names, and shift.sdc.
 HANDOFF_SOURCE_base ?= $(BUILD_ROOT)
 HANDOFF_DB_base ?= 7_fix.odb
 HANDOFF_GDS_base ?= 6_final.gds
@@ -92,7 +94,7 @@ endef
 # A level that the revision leaves as in the base
 define handoff_base_level
 $(foreach file,$(call handoff_files,$(2)),\
-  $(eval $(call handoff_copy_rule,$(HANDOFF_ROOT)/$(1)/$(2)/$(file),$(HANDOFF_ROOT)/base/$(2)/$(file),the base revision's file (level not edited))))
+  $(eval $(call handoff_copy_rule,$(HANDOFF_ROOT)/$(1)/$(2)/$(file),$(HANDOFF_ROOT)/base/$(2)/$(file),copy of $(HANDOFF_ROOT)/base/$(2)/$(file) (level not edited in this revision))))
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
@@ -117,8 +119,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_manifest_rule,$(re
 define handoff_check_rule
 .PHONY: handoff-check-$(1)
 handoff-check-$(1): $(HANDOFF_ROOT)/$(1)/lpm_top/lpm_top.lef
-	flow/handoff/check_lef.sh $(HANDOFF_ROOT)/$(1)/lpm_top/lpm_top.lef
-	flow/handoff/check_lef.sh --bad $(HANDOFF_ROOT)/$(1)/lpm_top/lpm_top.lef $(call handoff_work,$(1))/lpm_top_stock.lef
+	flow/handoff/check_lef.sh $(HANDOFF_ROOT)/$(1)/lpm_top/lpm_top.lef | tee $(call handoff_work,$(1))/lef_check.log
+	flow/handoff/check_lef.sh --bad $(HANDOFF_ROOT)/$(1)/lpm_top/lpm_top.lef $(call handoff_work,$(1))/lpm_top_stock.lef \
+	  | tee $(call handoff_work,$(1))/lef_check_bad.log
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rule,$(revision))))
 

@@ -6,7 +6,6 @@ set build_dir [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "bui
 source flow/$level/settings.tcl
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 
 # Stock abstract
@@ -46,8 +45,9 @@ set ell [list [list 0 0 $width $notch_y] [list 0 $notch_y $notch_x $height]]
 # Pin openings
 # Each signal pin is cut out of its layer's obstruction together with one
 # spacing of that layer on every side, so a wire can land on the pin's
-# outer face. Every pin lies on the outline, so that face looks out of the
-# block, and for the ECO revision's result pins into the notch.
+# outer face. The pins lie on the outline, so that face looks out of the
+# block, and for the ECO revision's result pins into the notch. The supply
+# straps on M9 stay under the obstruction, as in the stock abstract.
 set cuts [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
