@@ -142,9 +142,12 @@ final-views-%: fix-% FORCE
 	  $(MAKE) --no-print-directory routed-views-$*; \
 	fi
 
-# Sign-off of one level, on what the stages above built
+# Sign-off of one level, on what the stages above built. Each whole run
+# writes its figures to runs/signoff.csv, which the next run's record check
+# compares with.
+SIGNOFF_JOBS ?= 6
 signoff-%: gds-% final-views-% FORCE
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
 
 # Every level to GDS and its whole sign-off run, then the project's own
 # checks. Each part runs even when an earlier one fails, and the target
