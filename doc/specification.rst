@@ -407,8 +407,10 @@ where the candidates of banks 2 and 3 run west, is 10 um wide like the other
 channels, and a 7.5 um strip lies between the banks and the south edge.
 
 In the base revision the result bus runs 181 um from T2 down to its pins.
-The router finds no room for it on M7 over the banks and takes it down the
-channels beside them on M3, where a bit reached its pin at up to 1 ns of
+OpenROAD's global router copies a block's obstructions on the layer under
+the top routing layer onto the top layer, so it reads M7 over the banks as
+full (runs/lpm_top_m7.rst) and takes the bus down the channels beside them on
+M3, where a bit reached its pin at up to 1 ns of
 slew. Each result port over the 320 ps limit therefore has two repeaters in
 the nearest bank channel, a third and two thirds of the way down the banks.
 The ECO revision, which moves the bus beside T2, takes them out again.

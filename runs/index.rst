@@ -271,6 +271,19 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes
      - 1,706 (top's own cells)
      - lpm_top_signoff.rst
+   * - M7 over the banks, global route probes
+     - lpm_top
+     - global route only, on copies of the clock-tree and route databases of commit 634dad4
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - lpm_top_m7.rst
+
+The closing stage was called eco in the commits before cef6830. These
+records call it the fix stage, its database 7_fix.odb, throughout.
 
 Placement slack is with ideal clocks and estimated wires; the overflow
 column of a placed run is the global-route estimate taken at placement. The

@@ -52,7 +52,7 @@ the banks' edges on M3, and the detailed router into the channels. Its grid
 reads every M7 track over a bank as used, although the bank's abstract
 blocks only M1 to M6, and it still does with the top's M7 straps taken out
 (a probe session on the clock-stage database). Over the result partition,
-whose abstract blocks M1 to M5, M7 reads free. The cause was not found. ``out_adjacency[22]`` then measures 8.1 kohm and 56 fF. The
+whose abstract blocks M1 to M5, M7 reads free. The cause, found later, is a rule of the router that copies a block's obstruction of M6 onto the top routing layer (lpm_top_m7.rst). ``out_adjacency[22]`` then measures 8.1 kohm and 56 fF. The
 placement and route estimates, on M5's figures, read a third of that, so
 no repair buffered the bus, and ``repair_design`` leaves nets that end on
 a port in any case.
