@@ -150,14 +150,16 @@ signoff-%: gds-% final-views-% FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
 
 # Every level to GDS and its whole sign-off run, then the project's own
-# checks. Each part runs even when an earlier one fails, and the target
-# fails at the end if any did, naming them.
+# checks, then the ECO revision with its sign-off and checks, and the
+# hand-off sets of both revisions. Each part runs even when an earlier one
+# fails, and the target fails at the end if any did, naming them.
 OWN_CHECKS := flat_timing slvt_share utilization clock_tree eco_whatif
 .PHONY: signoff checks checks-fail
 signoff:
 	@failed=""; \
 	for target in signoff-lpm_bank signoff-lpm_result signoff-lpm_top \
-	    scan-lpm_bank scan-lpm_result scan-lpm_top checks checks-fail; do \
+	    scan-lpm_bank scan-lpm_result scan-lpm_top checks checks-fail \
+	    eco-lpm_top handoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	tests/fourstate/run.sh || failed="$$failed four-state"; \
@@ -239,5 +241,7 @@ ci-place:
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(PARTITIONS) lpm_top) $(CI_ROOT)
 
-# Hand-off sets of both revisions (flow/handoff/handoff.mk): make handoff
+# The ECO revision (eco/eco.mk), made on the base's final databases, and the
+# hand-off sets of both revisions (flow/handoff/handoff.mk)
+-include eco/eco.mk
 -include flow/handoff/handoff.mk

@@ -15,9 +15,9 @@ handoff_openroad = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 # database, the stream and final_views/ (netlist, Liberty and SPEF per
 # corner, and the func SDC as written on the final layout). The shift SDC is
 # read from the revision's mode SDC folder. The ECO revision edits the top
-# only, so its other levels are the base's files. Its stage must leave in
-# $(HANDOFF_SOURCE_eco)/lpm_top: 8_eco.odb, 8_eco.gds, final_views/ with
-# the base's file names, and shift.sdc.
+# only, so its other levels are the base's files. Its stages (eco/eco.mk)
+# leave in $(HANDOFF_SOURCE_eco)/lpm_top 3_final.odb, final.gds and
+# final_views/ with the base's file names; its mode SDCs are eco/constraints.
 HANDOFF_SOURCE_base ?= $(BUILD_ROOT)
 HANDOFF_DB_base ?= 7_fix.odb
 HANDOFF_GDS_base ?= 6_final.gds
@@ -25,9 +25,9 @@ handoff_sdc_base = constraints/$(1)
 HANDOFF_EDITED_base := $(HANDOFF_LEVELS)
 
 HANDOFF_SOURCE_eco ?= $(BUILD_ROOT)/eco
-HANDOFF_DB_eco ?= 8_eco.odb
-HANDOFF_GDS_eco ?= 8_eco.gds
-handoff_sdc_eco = $(HANDOFF_SOURCE_eco)/$(1)
+HANDOFF_DB_eco ?= 3_final.odb
+HANDOFF_GDS_eco ?= final.gds
+handoff_sdc_eco = eco/constraints
 HANDOFF_EDITED_eco ?= lpm_top
 
 handoff_files = $(1).gds $(1).v $(1).lef \

@@ -1,0 +1,73 @@
+# lpm_top ECO revision: timing of the routed result on its own extraction
+# at every corner, mended by threshold voltage where it misses, and the
+# final database
+source flow/common/platform.tcl
+source flow/common/backend_reports.tcl
+source flow/common/backend_mend.tcl
+source flow/common/backend_fix.tcl
+source flow/lpm_top/fix_vt.tcl
+open_stage 2_route
+set ::clock_tree_built 1
+set reports $build_dir/reports
+file mkdir $reports
+
+# Parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/2_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/2_route.spef
+}
+
+proc eco_figures {mode} {
+  return [format "%s: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" $mode \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
+
+# Functional mode with the ECO revision's port budgets
+# Only this mode is timed here: a second read_sdc adds to the first, so
+# the shift mode, whose tester budgets the ECO leaves alone, is judged by
+# sign-off, one mode a session.
+read_sdc eco/constraints/func.sdc
+derate_single_view_partitions
+set func_before [eco_figures func]
+utl::report "eco: before the mends, $func_before"
+
+# Mends
+# Setup misses take SLVT on their paths and hold misses a slower threshold
+# voltage, both with the same outline and pins, so no wire changes. Any
+# other mend (a data buffer or a larger size) needs a route of its own, so
+# the stage reports what is left, and sign-off fails on it.
+set swaps {}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  dict for {name master} [mend_setup_vt 0 4] {
+    lappend swaps [list $name $master]
+  }
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  lappend swaps {*}[fix_hold_vt 0.5 20]
+}
+set func_after [eco_figures func]
+utl::report "eco: after [llength $swaps] swaps, $func_after"
+
+# Final database: the routed one, with the swaps written onto it
+file copy -force $build_dir/2_route.odb $build_dir/3_final.odb
+file copy -force $build_dir/2_route.def $build_dir/3_final.def
+if {[llength $swaps]} {
+  fix_write_swaps $swaps 3_final
+}
+stage_report eco_final
+set summary [open $reports/eco_final_summary.txt w]
+puts $summary "before the mends, $func_before"
+puts $summary "threshold voltage swaps: [llength $swaps]"
+foreach swap $swaps {
+  puts $summary "  [lindex $swap 0] to [lindex $swap 1]"
+}
+puts $summary "final, $func_after"
+close $summary
+puts [exec cat $reports/eco_final_summary.txt]
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0
+    || [sta::max_slew_violation_count] > 0} {
+  utl::report "eco: misses left after the mends, which sign-off will judge: $func_after"
+}
