@@ -30,13 +30,16 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the port registers. Sign-off
-holds each port register within 30 ps of that mean at every corner.
+holds each port register within 30 ps of that mean at every corner. The
+ECO revision tightens the key and index inputs and the result outputs only,
+and in_ready stays on the west edge with its base budget.
 
 ======================  ==============  ==============  =========================
 Ports                   Base revision   ECO revision    Reference
 ======================  ==============  ==============  =========================
 in_* inputs             450 ps          550 ps          core_clk
-in_ready, out_*         400 ps          500 ps          core_clk
+in_ready                400 ps          400 ps          core_clk
+out_*                   400 ps          500 ps          core_clk
 ring_* (and ring_node)  1.6 ns          1.6 ns          ring_clk
 scan ports (shift)      4.0 ns          4.0 ns          the 10 ns shift clocks
 ======================  ==============  ==============  =========================
