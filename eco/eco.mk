@@ -25,10 +25,11 @@ eco-links-lpm_top: eco-base-lpm_top
 	@ln -sfn ../../lpm_bank/final_views $(ECO_ROOT)/lpm_bank/views
 	@ln -sfn ../../lpm_result/final_views $(ECO_ROOT)/lpm_result/views
 
-# Pins, repeaters out and the moved nets' global route
+# Pins, the bank-channel repeaters out, repeaters on the long bits and
+# the moved nets' global route
 eco-groute-lpm_top: eco-links-lpm_top
 	@$(call eco_stage,groute) $(ECO_ROOT)/lpm_top/1_groute.odb \
-	  "$(call eco_sources,eco/groute.tcl) $(BUILD_ROOT)/lpm_top/7_fix.odb $(eco_partition_views)" \
+	  "$(call eco_sources,eco/groute.tcl) eco/constraints/func.sdc $(BUILD_ROOT)/lpm_top/7_fix.odb $(eco_partition_views)" \
 	  $(eco_env) ECO_START=$(BUILD_ROOT)/lpm_top/7_fix.odb $(ECO_OPENROAD) eco/groute.tcl
 
 # Detailed route of the moved nets, fill

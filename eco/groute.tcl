@@ -3,6 +3,9 @@
 source flow/common/platform.tcl
 read_db $::env(ECO_START)
 prepare_design
+# The fill comes out for the detailed route, as in the base's fix stage,
+# and the route stage fills the rows again
+remove_fillers
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -201,8 +204,175 @@ foreach bterm $ports {
   $bterm disconnect
   $bterm connect $net
 }
+
+set strip_west_um [expr {double([[[$block findInst u_result] getBBox] xMax]) / $dbu}]
+
+# Nets on bar pins beside the bus
+# Some pins join two M1 fingers by an M2 bar (SDFHx1 SE, XNOR2x1 A), and
+# the base's wiring may meet such a pin on its bar, away from the access
+# points at the fingers. The ECO's detailed route rips nets up beside the
+# bus, and where a router window's edge then passes between that contact
+# and the fingers, the window holds the contact and no access point, and
+# the router stops (DRT-1231). It did so in its third round on an SE pin
+# of T2 whose wire ends on the bar at a gcell edge, with the fill in and
+# out, and on an XNOR2 A pin in the strip. Every signal net with such a pin
+# in the bus's area therefore loses its wires, and the detailed router
+# routes it afresh on its base guides (the incremental global route
+# leaves it alone), so that its wires end on access points. Clock nets
+# keep their wires.
+set bus_box [list [expr {$strip_west_um - 5.0}] 176.0 245.0 $die_height]
+set bar_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  lassign [$inst getLocation] x y
+  if {$x < [lindex $bus_box 0] * $dbu || $x > [lindex $bus_box 2] * $dbu || $y < [lindex $bus_box 1] * $dbu} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $moved_nets $net] >= 0} continue
+    set bar 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { set bar 1 }
+      }
+    }
+    if {$bar} { dict set bar_nets [$net getName] $net }
+  }
+}
+set afresh 0
+dict for {name net} $bar_nets {
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getInst] getName]]} { set clocked 1 }
+  }
+  if {$clocked} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr afresh
+}
+note "$afresh nets with an M2 bar pin in x [lindex $bus_box 0] to [lindex $bus_box 2] um, y above [lindex $bus_box 1] um, routed afresh"
 global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion.rpt -verbose
+
+# Result port slew
+# Ports whose slew at SS reads over slew_bound get a repeater half way
+# along the bus. The bound leaves 30 ps under the 320 ps limit. The
+# estimate is the placement one, whose two-pin net is the bus's own path
+# (west under the notch's corner, then north), with the wire RC of the
+# bus's extraction on the previous prototype (out_tag[12], 238 um of wire
+# at 3.9 kohm and 55 fF). On that prototype the extracted slew of the bus
+# read up to 1.67 times this estimate (out_adjacency[104], 361 ps against
+# 216), so the estimate is taken 1.7 times. The global route's own
+# estimate was no use here: after -end_incremental it missed the wires of
+# part of the bus (out_tag[12] read 31 ps, its pins alone).
+set slew_bound 290.0
+set estimate_scale 1.7
+set_wire_rc -signal -resistance 0.0165 -capacitance 0.231
+read_sdc eco/constraints/func.sdc
+derate_single_view_partitions
+estimate_parasitics -placement
+proc port_slews {ports} {
+  set slews {}
+  foreach bterm $ports {
+    set port [get_ports [$bterm getName]]
+    lappend slews [list [$bterm getName] [expr {[get_property $port slew_max] * $::estimate_scale}]]
+  }
+  return $slews
+}
+set over {}
+foreach entry [port_slews $ports] {
+  lassign $entry name slew
+  puts $record [format "slew before the repeaters %s %.1f ps" $name $slew]
+  if {$slew > $slew_bound} { lappend over $name }
+}
+note "[llength $over] result ports over $slew_bound ps on the estimate at SS"
+
+# Repeaters
+# Each selected net gets an LVT BUFx4 at the middle of its run north, in
+# the strip of rows between u_result and the notch wall, and the rest of
+# the net becomes a net of its own to the port.
+set strip_west [expr {([[[$block findInst u_result] getBBox] xMax] + 1.5 * $dbu)}]
+set strip_east [expr {$edge_x - 1.5 * $dbu}]
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set selected {}
+foreach bterm $ports {
+  if {[$bterm getName] ni $over} continue
+  set net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lappend selected [list $bterm $net [$driver getInst]]
+}
+if {[llength $over] && ![llength $selected]} {
+  error "eco: [llength $over] result ports over $slew_bound ps, and none has a port buffer to repeat"
+}
+set old_insts [dict create]
+foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
+set_routing_layers -signal M6-M7 -clock $clock_layers
+global_route -start_incremental
+set repeaters {}
+foreach entry $selected {
+  lassign $entry bterm net buffer
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  set x [expr {min(max($buffer_x, $strip_west), $strip_east)}]
+  set y [expr {($buffer_y + $pin_y) / 2}]
+  set name eco_repeater_[llength $repeaters]
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set port_net [odb::dbNet_create $block eco_repeater_net_[llength $repeaters]]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $port_net
+  $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+  $repeater setPlacementStatus PLACED
+  $repeater setSourceType TIMING
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend repeaters $repeater
+  lappend moved_nets $port_net
+}
+
+# Repeaters onto the rows, every other cell held where it is
+join_regions
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach repeater $repeaters {
+  lassign [$repeater getLocation] x y
+  if {$x < $strip_west - 2 * $dbu || $x > $edge_x} {
+    error "eco: [$repeater getName] landed at x = [expr {double($x) / $dbu}] um, outside the strip"
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_groute_repeaters_congestion.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
+note "[llength $repeaters] repeaters (BUFx4, LVT) on [llength $over] ports over $slew_bound ps"
+
+estimate_parasitics -placement
+set worst 0.0
+set still_over {}
+foreach entry [port_slews $ports] {
+  lassign $entry name slew
+  puts $record [format "slew after the repeaters %s %.1f ps" $name $slew]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $slew_bound} { lappend still_over $name }
+}
+note [format "worst result port slew after the repeaters %.1f ps, %d over %.0f ps: %s" $worst [llength $still_over] $slew_bound $still_over]
 
 # Guides of the moved nets by layer
 set layer_lengths [dict create]

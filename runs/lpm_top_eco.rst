@@ -5,15 +5,22 @@ The ECO revision moves the 146 result pins from the south edge to the
 notch's east-facing edge and times the top with 550 ps of input delay on
 the key and index bus and 500 ps of output delay on the result bus. It is
 made by the stages under eco/ (eco/eco.mk) on the base's final database.
-This record is the first run of those stages, on the base build of commit
-634dad4, whose closing database (then named 7_eco.odb) stood in for
-7_fix.odb, with its partitions' final views and streams. The stages ran
-one by one at 4 threads, as ``eco-groute-lpm_top``, ``eco-route-lpm_top``,
-``eco-final-lpm_top``, ``eco-gds-lpm_top`` and ``eco-views-lpm_top`` do,
-in a build root of its own (ROOT below); the detailed route ran from a
-scratch copy of its stage, as told below. The banks and the result
-partition are not edited, so their ECO views and streams are the base's
-files.
+Both runs below started from the base build of commit 634dad4, whose
+closing database (then named 7_eco.odb) stood in for 7_fix.odb, with its
+partitions' final views and streams. The stages ran one by one at 4
+threads, as ``eco-groute-lpm_top`` and ``eco-route-lpm_top`` do, each in a
+build root of its own:
+
+- run A, the first prototype: the bus rerouted with one port buffer a
+  bit, its detailed route stopped early by hand, then final, gds, views,
+  a partial sign-off and the own checks.
+- run B, this record's run: the bus with repeaters on its long bits, the
+  fill out and the nets on bar pins beside the bus routed afresh. Its
+  detailed route was still running when this record was written, so no
+  stage after it ran on run B.
+
+The banks and the result partition are not edited, so their ECO views and
+streams are the base's files.
 
 Pins and global route
 ---------------------
@@ -21,11 +28,11 @@ Pins and global route
 The repeaters come out first. Walking back from each result port along
 its single-load buffer chain, the stage keeps the buffer that the output
 register's inverter drives, beside the register in T2, and removes every
-buffer after it. That took out 284 repeaters, two on each of 142 ports;
+buffer after it. That takes out 284 repeaters, two on each of 142 ports;
 ``out_adjacency[84]``, ``out_length[4]``, ``out_tag[5]`` and ``out_tag[7]``
 had none, since the base's closing stage repeated only ports over the
-slew limit. All 284 stood in the bank channels, below the
-notch, which the stage checks.
+slew limit. All 284 stood in the bank channels, below the notch, which
+the stage checks.
 
 The inner edge has 1,292 free M6 tracks between y = 192 and 378 um, once
 the tracks that meet the grid's M6 via pads within 5 um of the edge are
@@ -51,80 +58,143 @@ and counts no existing wire. Two of its habits needed a setting:
   the notch's edges are still touched, where the detailed router keeps to
   the obstruction. The stage fails if a guide lies more than 1 um inside.
 
-==================================  ================================
-Global route of the moved nets      figure
-==================================  ================================
-nets                                146
-wire length                         20,024 um
-guides on M7 / M6                   15,023 / 3,318 um
-guides on M4 / M5                   1,288 / 1,132 um, none north of
-                                    y = 236 um
-longest net's guides                372 um
-guides more than 1 um in the notch  0
-run time                            25 s
-==================================  ================================
+After each incremental round the stage sets the base's layers again
+(signal M2 to M7, clock M4 to M7), and the database carries them: read
+back, 1_groute.odb gives a minimum routing layer of 2 and a maximum of 7.
 
-Congestion was judged on the base's own wiring, since this router counts
-none of it. In the base DEF, M7 carries at most 15 signal wires across
-y = 220, 260, 300 and 340 um in any 10 um column between x = 150 and
-240 um (156 tracks each), and M6 crosses x = 199 um with 71 wires at
-y 180 to 200 um and one or two in every 20 um above. The bus's run north
-therefore meets almost empty M6 and M7 over u_result's east side and at
-the notch's corner.
+=====================================  ================  ================
+Global route of the moved nets         run A             run B
+=====================================  ================  ================
+nets                                   146               146 + 56
+guides on M7 / M6                      15,023 /          14,989 /
+                                       3,318 um          3,996 um
+guides on M4 / M5                      1,288 / 1,132 um  567 / 724 um
+northmost guide below M6               y = 236 um        y = 280 um
+longest net's guides                   372 um            178 um
+guides more than 1 um in the notch     0                 0
+=====================================  ================  ================
 
-Detailed route
---------------
+In run B the guides below M6 north of T2 are the short legs down to the
+repeaters, which stand at y 244 to 280 um. The long runs stay on M7 and
+M6.
+
+Result port slew
+----------------
+
+In run A, 41 result ports missed the 320 ps slew limit at SS, the worst
+``out_tag[12]`` at 537 ps in sign-off. Each port is driven by one BUFx4
+beside its output register in T2, at x 171 to 240 um and y 181 to
+200 um, through up to 240 um of M7 and M6 to its pin on the notch wall.
+Extracted, ``out_tag[12]`` has 238 um of wire at 3.9 kohm and 55 fF. The
+plan (design review E3) took the kit's M7 figures, 2.9 kohm and 34 fF,
+and expected about 280 ps.
+
+The global route stage now mends this with data buffers only. It times
+the bus with the ECO's constraints on a placement estimate, whose
+two-pin net follows the bus's own path (west under the notch's corner,
+then north), with the wire RC of run A's extraction (16.5 ohm and
+0.231 fF per um). That estimate still reads low. On run A's routes the
+extracted slew was up to 1.67 times the estimate (``out_adjacency[104]``,
+361 ps against 216 ps), so the stage takes the estimate 1.7 times and
+repeats every port that then reads over 290 ps, 30 ps under the limit.
+This selects all 41 ports over 290 ps in run A's extraction, and 15 more.
+The incremental global route's own estimate was dropped: after
+``-end_incremental`` it missed the wires of part of the bus
+(``out_tag[12]`` read 31 ps, its pins alone).
+
+Each selected port gets a BUFx4 LVT repeater half way up, in the rows
+between u_result's east edge and the notch wall. The legalizer places the
+repeaters with every other cell locked, and they moved at most 0.3 um, to
+x 198.3 to 198.5 um and y 244 to 280 um. The stage stops if a port is over the bound and no
+port buffer can be repeated. In run B:
+
+=========================================  ==============================
+Result ports, stage report                 run B
+=========================================  ==============================
+over 290 ps, before the repeaters          56, worst ``out_tag[15]``
+                                           607.7 ps
+repeaters added                            56 (BUFx4, LVT)
+worst after the repeaters                  289.5 ps, ``out_adjacency[88]``,
+                                           not repeated
+over 290 ps after the repeaters            0
+=========================================  ==============================
+
+These figures are estimates. The extracted slew of run B is not known
+yet.
+
+Detailed route and DRT-1231
+---------------------------
 
 The detailed route keeps every other net's wires, but still sweeps the
-whole die in its first two rounds, about 18 minutes each at 4 threads
-with 16 GB resident (16.8 GB peak). It did not finish in either attempt:
-
-======================  ================  ===============================
-Round                   attempt 1         attempt 2 (T2's nets afresh)
-======================  ================  ===============================
-0                       877 violations    4,555 violations
-1                       237               701
-2                       stopped at 20%    stopped at 40%
-wall time               38 min            38 min
-======================  ================  ===============================
-
-Each attempt stopped with DRT-1231::
+whole die in its first two rounds, about 16 to 18 minutes each at
+4 threads with 15 to 16 GB resident. Each attempt before B2 stopped in
+its third round (round 2) with DRT-1231, a pin without an access point,
+on a net that no edit touched::
 
   [ERROR DRT-1231] Pin u_output/out_adjacency\[103\]$_DFF_P_/SE does not have access point
   [ERROR DRT-1231] Pin u_update/u_encode_narrow/_079_/A does not have access point
 
-Both pins belong to nets that no edit touched: the scan enable of an output
-register in T2, where the bus starts, and a gate of the update engine
-under the bus's run north. A repair beside a moved net ripped such a net
-up, and the router had no access point for its pin. The second attempt
-routed every net of T2's cells from scratch first, which did not give the
-router access to the pins (it analysed the same 430 cell patterns and
-3,047 pins) and left five times as many violations in the first round, so
-it was dropped. The route stage now runs the remedy that ``signoff help
-closing`` gives for ECOs: it reads the pins that DRT-1231 names from its
-log, takes the wires off their nets and routes again, at most three
-times. That path has not run yet, since a third attempt would not have
-finished in time for this record.
+====================  ==========  ==========  ==========  ==================
+Attempt               A1          A2          B1          B2
+====================  ==========  ==========  ==========  ==================
+fill                  in          in          out         out
+nets routed afresh    0           2,038 (T2)  0           1,400 (bar pins)
+violations, round 0   877         4,555       509         3,353
+violations, round 1   237         701         132         476
+round 2               stopped,    stopped,    stopped,    353 violations,
+                      SE pin      XNOR2 A     SE pin      no stop
+====================  ==========  ==========  ==========  ==================
 
-To get the timing, slew and sign-off figures of the moved bus, a scratch
-copy of the stage stopped the router after its second round
-(``-droute_end_iter 1``, 237 violations, 36 minutes) and the later stages
-ran on that database. Sign-off's routing and lvs checks therefore fail on
-this run by construction.
+B1 stopped 17 seconds into round 2. B2 finished that round without a
+DRT-1231 and was in round 3 when this record was written.
+
+Two suspected causes were ruled out:
+
+- The layer range. ``set_routing_layers -signal M6-M7`` was thought to
+  stay in force into the detailed route, so that the router could not
+  reach the M1 pins of the nets that it ripped up. It did not: the stage
+  set M2 to M7 again after the incremental route, 1_groute.odb carries
+  M2 to M7, the route stage sets them again, and the router's pin access
+  found access points for every pin (``#stdCellPinNoAp = 0``).
+- The fill. The base's fix stage routed this top with the fill out, on
+  20,881 instances and cleanly; run A's route had 1,236,536 with the
+  fill in. Attempt B1, with the fill out, stopped on the same pin in the
+  same round.
+
+Both pins are of a kind whose M1 fingers are joined by an M2 bar: SE of
+SDFHx1 (bar 1 um long) and A of XNOR2x1. The base's wire of the SE net
+(``eco_clone_net4432``) meets the pin on the bar at its west end, x 208.620
+to 208.629 um, which is a gcell edge (366 x 0.57 um), while the pin's
+preferred access point in the database is on the east finger, at
+x = 209.601 um. The
+router throws DRT-1231 when a net in its window has a pin but no access
+point of that pin lies inside the window. We take this to be the cause:
+a window whose edge passes between the contact on the bar and the
+fingers holds the contact and no access point. This has not been seen in
+the router's own debug output. A2 agrees with it: with every net of
+T2's cells routed afresh, T2's SE pin passed and the route stopped at the
+next such pin, in the strip west of the notch wall (x = 172 um).
+
+The route stage therefore no longer retries with the failing pins' nets
+unrouted, which cost about 35 minutes an attempt. Instead, the global
+route stage takes the wires off every signal net that has a pin with an
+M2 bar in the bus's area (x 165 to 245 um, y above 176 um), 1,400 nets,
+and the detailed router routes them afresh on their base guides, so
+that their wires end on access points. Clock nets keep their wires.
+Attempt B2 runs this, and passed round 2. Its later rounds had not run,
+so the fix is not yet proven on a whole route.
 
 Timing, slew and sign-off
 -------------------------
 
-The final stage extracts the routed database and times it in the
-functional mode with the ECO's budgets, at SS, TT and FF in one session,
-the partitions by their final views. Setup and hold need no mend: the
-bus's new paths are shorter than the base's, which ran down the bank
-channels. The figures below are the stage's reports; the base column is
-the same session on the base's final database with the ECO's
-constraints.
+No final database of run B exists yet, so the figures below are run A's.
+Its final stage ran on a database whose router was stopped after its
+second round (``-droute_end_iter 1``, 237 violations), so sign-off's
+routing and lvs checks failed there by construction. The base column is
+the base's final database timed with the ECO's constraints.
 
 ===================================  ==================  ==================
-Figure (stage report)                base, 550/500 ps    ECO revision
+Figure (final stage)                 base, 550/500 ps    run A
 ===================================  ==================  ==================
 setup, SS / TT / FF                  +45.2 / +142.6 /    +57.1 / +154.5 /
                                      +197.9 ps           +216.9 ps
@@ -133,33 +203,10 @@ hold, SS / TT / FF                   +3.0 / +6.1 /       +3.2 / +6.3 /
 pins over the 320 ps slew limit      0                   41
 worst slew                           under 320 ps        537 ps
                                                          (``out_tag[12]``)
-router violations                    0                   237 (two rounds)
-repeaters removed / fillers added                        284 / 1,020
 ===================================  ==================  ==================
 
-The slew misses are all result ports: every one from
-``out_adjacency[102]`` north (y above about 320 um) but
-``out_adjacency[107]`` and ``out_length[4]``, where the wire from the
-port buffer in T2 is longest. The detailed router kept the bus on the top layers (14,864 um
-on M7, 2,600 on M6, about 1,000 on M4 and M5, mostly beside the pins and
-the buffers), so the layer choice held, but the slew does not follow the
-plan's estimate: ``out_tag[12]`` has 238 um of wire, 186 um of it on M7,
-from one BUFx4, and reads 537 ps, where the plan (design review E3)
-expected about 280 ps for 230 um of M7. Every port north of about
-y = 320 um needs a repeater half way (a data buffer, 41 of them, 0.4% of
-the top) or a stronger port buffer, and either needs a route of its own.
-The final stage reports these misses and goes on, so that the views,
-the stream and sign-off follow; sign-off's electrical check fails on
-them.
-
-Sign-off
---------
-
 ``signoff run signoff/lpm_top_eco.toml -D build=ROOT -j 3 --only
-lock,design,bench,gatesim,logic,timing,layout,project,lvs`` on this
-database, its stream and its final views (so no sign-off: drc, coverage
-and mutants were left out, and the router's violations fail routing and
-lvs by construction). Its lines::
+lock,design,bench,gatesim,logic,timing,layout,project,lvs`` on run A::
 
   PASS  frozen       3 of 3 items passed, 142 s
   PASS  equiv        6 of 6 items passed, 75 s
@@ -167,46 +214,34 @@ lvs by construction). Its lines::
   PASS  slack        36 of 36 items passed, 458 s
   FAIL  electrical   7 of 13 items passed, 458 s
           fail slew/func/SS: 41 pins over; worst out_tag[12] 0.537 ns (at most 0.32), out_tag[5] 0.5277 ns (at most 0.32)
-          fail slew/func/FF: 25 pins over; worst out_tag[5] 0.4794 ns (at most 0.32), out_tag[12] 0.4741 ns (at most 0.32)
-  PASS  clocks       16 of 16 items passed, 550 s
-  PASS  sdc          21 of 21 items passed, 551 s
   FAIL  lvs          6 of 7 items passed, 401 s
-          fail shorts: 3 shorts: VDD to VSS to out_adjacency[118] to out_adjacency[13], net5729 to net7324 to out_adjacency[100] to out_tag[3], net7283 to out_tag[12]
   FAIL  routing      4 of 22 items passed, 1244 s
-  ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for lpm_top_eco: run once with --record, and commit it
   SIGNOFF FAIL lpm_top_eco (not signed off): 24 passed; failed: routing, lvs, electrical, record; not applicable: antenna, rebuilt, faults; not run: coverage, mutants, drc
 
-levels passed on the partitions' own base runs, and goals, power, ir,
-placement, grid, crossings, rtl and structure passed. The sign-off
-figures, against the base's whole run on the same database:
+=========================  ==================  ==================  ==================
+Figure                     base (450/400 ps)   run A (550/500 ps)  run B
+=========================  ==================  ==================  ==================
+setup SS / TT / FF         +56.6 / +154.1 /    +56.7 / +154.1 /    not run
+                           +216.9 ps           +217.0 ps
+hold SS / TT / FF          +3.2 / +5.6 /       +3.3 / +5.8 /       not run
+                           +2.2 ps             +2.2 ps
+result ports over slew     0                   41                  0 on the estimate
+instances added / moved    -                   0 / 0               56 / 0 (stage)
+instances removed          -                   284                 284 (stage)
+router violations          0                   164 (stopped)       route running
+sign-off verdict           -                   FAIL                not run
+=========================  ==================  ==================  ==================
 
-=========================  ====================  ====================
-Figure (sign-off)          base (450/400 ps)     ECO (550/500 ps)
-=========================  ====================  ====================
-setup SS / TT / FF         +56.6 / +154.1 /      +56.7 / +154.1 /
-                           +216.9 ps             +217.0 ps
-hold SS / TT / FF          +3.2 / +5.6 / +2.2    +3.3 / +5.8 / +2.2
-                           ps                    ps
-port skew                  60.2 ps               60.2 ps
-cells added / moved        -                     0 / 0
-cells removed / resized    -                     284 / 0
-nets rerouted              -                     446
-placed cells               10,689                10,405
-router violations          0                     164
-=========================  ====================  ====================
-
-The sdc check took the two port entries (550 ps on the key and index
-bus, 500 ps on the result bus), and slack met them in both modes at SS,
-TT and FF. frozen kept the clock tree, the logic and the outline with
-nothing under except: the 284 repeaters are data buffers, which logic
-allows, and they show in cells_removed.
-
+Run A's setup and hold are sign-off's, at 550 and 500 ps. In run B the
+56 repeaters and no moved cell are 0.54% of the top's 10,405 instances,
+against the 2%. They are data buffers, so no kept [frozen] item reports
+them and frozen.except stays empty (design review E1). They add no SLVT
+cell.
 
 Own checks
 ----------
 
-``eco/checks/run.sh`` on this run, and with ``--bad``:
+``eco/checks/run.sh`` and its ``--bad`` mode ran on run A only:
 
 ===========  ========================================  ======================================
 Check        result                                    with --bad
@@ -228,25 +263,30 @@ clock_tree   pass: 348 core_clk port registers within  fails: a 5 ps port bound 
              ps; every partition within 70 ps
 ===========  ========================================  ======================================
 
-The pin-order files of both revisions came from a short query of the
-two databases in the prototype's scratch folder, in the hand-off's
-format, since the hand-off's own writer was not there yet. The base's
-final views with the ECO's constraints read the same flat timing
-(+7.6 ps at SS, +1.5 ps hold at FF), so the move costs no slack across
-the levels; flat timing judges setup and hold only, not slew.
-
 Not done
 --------
 
-- The detailed route has not finished on the committed stage. Its retry
-  on DRT-1231 is untested, and each attempt costs about 40 minutes.
-- The 41 slew misses need repeaters or stronger port buffers, and a route
-  for them. The plan's slew estimate for M7 (design review E3) is about
-  half of what sign-off reads.
-- drc, coverage and mutants were not run. A whole run without ``--only``
-  and a row in runs/signoff.csv (``--record``) are still to come.
+- Run B's detailed route (B2) has not finished, so the DRT-1231 fix is
+  shown only through round 2, and final, gds, views, sign-off and the own checks have not
+  run on the repeated bus. The extracted slew of the repeated ports,
+  their setup and hold at every corner, and the router's violations after
+  the route are not known.
+- The plan routes again only the nets whose pins moved. Run B also takes
+  the wires off the 1,400 nets with M2-bar pins in the bus's area, so
+  that the router does not stop, which departs from the plan. The cause
+  lies in the router, and a way that keeps those nets' wires is still
+  open.
+- Routing 1,400 nets afresh left 3,353 violations after round 0, six
+  times B1's, 476 after round 1 and 353 after round 2. Whether the later
+  rounds clear them is not known.
+- The slew selection rests on an estimate scaled by a ratio taken from
+  run A's routes. A port left unrepeated near the bound
+  (``out_adjacency[88]``, 289.5 ps on the estimate) may read over 290 ps
+  once extracted, though under the 320 ps limit if the ratio holds.
+- drc, coverage and mutants have not run on either run, and no run has a
+  row in runs/signoff.csv (``--record``).
 - The ECO revision's abstract is still written with
   ``-bloat_occupied_layers``, which blocks the new pins (design review
-  E2); the hand-off's own abstract is to replace it.
-- The shift mode is timed only by sign-off (it passed here), since one
-  session cannot time two modes.
+  E2). The hand-off's own abstract is to replace it.
+- The shift mode is timed only by sign-off, since one session cannot
+  time two modes.

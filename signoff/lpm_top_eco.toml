@@ -54,8 +54,9 @@ name = ["out_valid", "out_adjacency*", "out_length*", "out_default", "out_tag*"]
 modes = ["func"]
 output_ns = [0.0, 0.50]
 
-# The base's final database. The result repeaters that come out are data
-# buffers, which logic allows, and show only in cells_removed.
+# The base's final database. The bank-channel repeaters that come out and
+# the bus repeaters that go in are data buffers, which logic allows, so they
+# show only in cells_removed and cells_added.
 [frozen]
 start = "$build/lpm_top/7_fix.odb"
 keep = ["clock_tree", "logic", "outline"]
