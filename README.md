@@ -31,12 +31,16 @@ the partitions read changed after it (runs/clean_signoff.rst).
   on the stage-by-stage build of commit 4e26c64, whose fix stage has since
   changed (the scan-input swap is found by query), so it does not stand for
   this commit.
-- **The ECO revision** is written (eco/, signoff/lpm_top_eco.toml) and was
-  run on the previous build's base. It does not pass yet: the detailed
-  route stopped on a pin without an access point, and 41 result ports stay
-  over the slew limit on their 240 um run north (runs/lpm_top_eco.rst).
-  Setup and hold with the 550 ps and 500 ps budgets are met at every
-  corner there, no instance was added or moved, and its own checks pass.
+- **The ECO revision** is written (eco/, signoff/lpm_top_eco.toml) and is
+  being run on the previous build's base. It does not pass yet. A first
+  run met setup and hold with the 550 ps and 500 ps budgets at every
+  corner, with no instance added or moved, and its own checks passed. But
+  its detailed route stopped on a pin without an access point, and 41
+  result ports stayed over the slew limit on their 240 um run north. The
+  stages now put one repeater on each long result net (56 added, 0.54% of
+  the top) and route the nets with M2-bar pins beside the bus afresh,
+  which departs from the plan's "moved nets only". That route had not
+  finished at this commit (runs/lpm_top_eco.rst).
 - **Hand-off:** `make handoff` packs both revisions. It ran for the base
   revision on the previous build, with the top's L-shaped abstract, whose
   check fails the stock abstract (576 faults) and passes this one.
@@ -48,7 +52,7 @@ What is closed and what is open:
 | lpm_bank | **SIGNOFF PASS**, 28 checks, clean build: setup +2.4 ps, hold +1.59 ps, power 18.8 mW (runs/clean_signoff.rst) |
 | lpm_result | **SIGNOFF PASS**, 28 checks, clean build: setup +7.64 ps, hold +0.78 ps, power 27.6 mW (runs/clean_signoff.rst) |
 | lpm_top | open: clean build in progress; last pass on the earlier build (runs/lpm_top_signoff.rst) |
-| ECO revision | open: routing and 41 ports over the slew limit on the prototype (runs/lpm_top_eco.rst) |
+| ECO revision | open: repeaters and the route's workaround in place, route unfinished, not signed off (runs/lpm_top_eco.rst) |
 | Hand-off (`make handoff`) | base revision made on the previous build; ECO revision only on a stand-in |
 | Specification, interface, integration notes, review table | written (doc/) |
 | RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the synthesized and final netlists (gatesim) |
@@ -83,7 +87,7 @@ in its commit message.
 | Static IR drop, partitions | 0.8% | bank and result pass sign-off's ir check (clean build) | sign-off |
 | Static IR drop, top | 1.2% | passed sign-off's ir check on the earlier build | runs/lpm_top_signoff.rst |
 | Input / output delay | 450 / 400 ps | met at every port on the earlier build | runs/lpm_top_signoff.rst |
-| ECO port delays | 550 / 500 ps | met at every corner on the ECO prototype (setup +56.7 ps at SS, hold +2.2 ps), slew not yet | runs/lpm_top_eco.rst |
+| ECO port delays | 550 / 500 ps | met at every corner on the first ECO prototype (setup +56.7 ps at SS, hold +2.2 ps), before the repeaters; slew not yet | runs/lpm_top_eco.rst |
 | Line and branch coverage | 90% | 100% / 100% | tests/coverage |
 | Cells | plan 48,000 unique | 19,700 unique after synthesis (plan corrected, nothing padded) | first_synthesis |
 
