@@ -64,8 +64,20 @@ broken copy, as it must.
 Top
 ---
 
-The top's stages up to the clock tree took 10 minutes. The route, finish and
-fix stages (about 107, 150 and 110 minutes in the stage-by-stage build) were
-still to run when this record was written, so the top's sign-off, the scan
-simulation at the top and the project's checks across the levels are not
-in this record yet. They stay open in the README.
+The top's stages up to the clock tree took 10 minutes, the route 76 and the
+finish stage 86 (8 threads). The finish stage's database is the
+stage-by-stage build's, byte for byte in its DEF, and its reports read the
+same (setup +9.7 ps and hold -3.2 ps after the SLVT mend, which the fix
+stage answers). In the fix stage the new scan-input query selected the one
+path that the earlier edit had named:
+
+.. code-block:: text
+
+   fix: setup from scan_in[18] 25.4 ps
+   fix: 1 scan input paths under 30 ps of setup, 4 repeaters to LVT
+   fix: 38 new cells, 36 nets unrouted for the reroute
+
+The fix stage (about 110 minutes) was still running when this record was
+written, so the top's sign-off, the scan simulation at the top and the
+project's checks across the levels are not in this record yet. They stay
+open in the README.
