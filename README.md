@@ -26,7 +26,8 @@ the partitions read changed after it (runs/clean_signoff.rst).
   selected the same ten registers, five clock buffers and three hold
   buffers that a probe had chosen by hand.
 - **lpm_top** is not signed off on this commit. Its clean build had routed
-  (76 minutes) and was in its finish stage when this commit was made. The
+  (76 minutes) and finished (86 minutes, with a database identical to the
+  earlier build's), and was in its fix stage when this commit was made. The
   top's last `SIGNOFF PASS` (29 checks, setup +56.6 ps, hold +2.23 ps) was
   on the stage-by-stage build of commit 4e26c64, whose fix stage has since
   changed (the scan-input swap is found by query), so it does not stand for
@@ -134,4 +135,4 @@ THREADS_lpm_result, THREADS_lpm_top) and in eco/eco.mk (ECO_THREADS), and
 each stage's digest includes its count, since detailed routing repeats
 exactly only at the same count. A clean `make signoff` takes about 40
 minutes for the bank and 70 for the result partition at 4 threads; the top
-takes about six hours at 8.
+takes about five hours at 8, of which routing, finish and fix are most.
