@@ -168,6 +168,20 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
+# Release: each configuration again with the release bars, after make
+# signoff has recorded its figures (a release run compares with the record
+# and cannot write it)
+RELEASE_CONFIGS := lpm_bank lpm_result lpm_top lpm_top_eco
+.PHONY: release
+release:
+	@failed=""; \
+	for name in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD_ROOT)/signoff/$${name}_release \
+	    || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
+	echo "make release: every configuration passed with the release bars"
+
 # The project's own checks on the final databases and views, and each
 # check's failure on a broken input
 checks:

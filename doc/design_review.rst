@@ -4,7 +4,8 @@ Design review
 The first plan was reviewed by readers who had only the requirements and the
 plan, and who worked concrete cases through it. A second reading of the plan
 and the requirements added three cases (S1 to S3), and writing the
-specification added one more (P1). Every row below is a case that failed on
+specification added one more (P1). The ECO revision's plan was read in the
+same way, with the base's documents and records, and gave E1 to E4. Every row below is a case that failed on
 the plan as it stood, with the fix now in the specification and the test or
 run that shows it. "Bench" names a run of the top-level testbench
 (``+test=NAME``).
@@ -120,3 +121,48 @@ run that shows it. "Bench" names a run of the top-level testbench
      - The minimum core reset is 32 core cycles, and the core raises an
        acknowledge only while the request is still high.
      - bench ``both_resets`` and ``ack_reset`` at the minimum length
+   * - E1
+     - The ECO's frozen check keeps clock_tree, logic and outline. The
+       bank-channel repeaters that come out are data buffers, which no kept
+       item reports, and a name under ``except`` that matches no change
+       fails the check, so the top could never sign off.
+     - high
+     - Only what a kept item reports is listed under ``except``. The removed
+       repeaters are counted from the ``cells_removed`` figure.
+     - sign-off run of the ECO revision (signoff/lpm_top_eco.toml, frozen),
+       and the ECO's ``disturbance`` check
+   * - E2
+     - The views were written with ``-bloat_occupied_layers``, which blocks
+       M1 to M9 over the whole 400 x 380 um rectangle. A result pin on M6 at
+       x = 200 um lies inside that obstruction, and nothing could be placed
+       in the notch.
+     - high
+     - The top's abstract in the hand-off set has its obstructions and
+       OVERLAP outline over the L only, leaves the notch open on every layer
+       and leaves each pin open towards its edge. Both revisions get it.
+     - ``make handoff``: flow/handoff/check_lef.sh on the abstract of both
+       revisions, and its failure on the stock abstract
+   * - E3
+     - On M5, the moved bit farthest from its port buffer has about 230 um
+       of wire (4.4 kohm, 40 fF with its load) and reaches about 400 ps of
+       slew against the 320 ps limit. Two repeaters a port would take the
+       ECO over its 2% of instances.
+     - medium
+     - The pins go on M6 and the moved nets are held to M6 and M7. Ports
+       whose estimated slew is still high get one repeater at the middle of
+       the bus, and the ECO's final stage stops if the extracted slew of any
+       result port is over 320 ps.
+     - ECO final stage (reports/eco_port_slew.txt), sign-off ``electrical``
+       and ``slack`` of the ECO revision at every corner, and the
+       ``disturbance`` check
+   * - E4
+     - The result partition has no ``in_`` or ``out_`` ports, so the ECO's
+       550 ps and 500 ps port entries match nothing there and fail. An
+       unedited partition with an ECO configuration fails ``frozen``, and
+       without one the disturbance count has nothing to read.
+     - medium
+     - The port entries are in the top's ECO configuration only. An
+       unedited level has no ECO configuration, and the disturbance check
+       counts zero for it from files equal to the base's.
+     - ECO ``disturbance`` check, and its failure on a copy with an edited
+       result database and no ECO run

@@ -51,6 +51,33 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
 set func_after [eco_figures func]
 utl::report "eco: after [llength $swaps] swaps, $func_after"
 
+# Result port slew on the extraction
+# The groute stage chose its repeaters on a scaled placement estimate, so
+# the extracted slew decides here. Every result port is written with its
+# worst slew over the corners, and the stage stops if one is over the limit.
+set slew_limit 320.0
+set slew_file [open $reports/eco_port_slew.txt w]
+set worst_port_slew 0.0
+set ports_over {}
+set port_count 0
+foreach port [get_ports {out_valid out_adjacency* out_length* out_default out_tag*}] {
+  set slew [get_property $port slew_max]
+  puts $slew_file [format "%s %.1f" [get_full_name $port] $slew]
+  incr port_count
+  set worst_port_slew [expr {max($worst_port_slew, $slew)}]
+  if {$slew > $slew_limit} { lappend ports_over [get_full_name $port] }
+}
+close $slew_file
+set port_slew_line [format "result ports: %d, worst extracted slew %.1f ps, %d over %.0f ps" \
+  $port_count $worst_port_slew [llength $ports_over] $slew_limit]
+utl::report "eco: $port_slew_line"
+if {$port_count != 146} {
+  error "eco: $port_count result ports found, not 146"
+}
+if {[llength $ports_over]} {
+  error "eco: [llength $ports_over] result ports over $slew_limit ps on the extraction: $ports_over"
+}
+
 # Final database: the routed one, with the swaps written onto it
 file copy -force $build_dir/2_route.odb $build_dir/3_final.odb
 file copy -force $build_dir/2_route.def $build_dir/3_final.def
@@ -65,6 +92,7 @@ foreach swap $swaps {
   puts $summary "  [lindex $swap 0] to [lindex $swap 1]"
 }
 puts $summary "final, $func_after"
+puts $summary $port_slew_line
 close $summary
 puts [exec cat $reports/eco_final_summary.txt]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0

@@ -240,6 +240,7 @@ foreach inst [$block getInsts] {
   }
 }
 set afresh 0
+set afresh_file [open $reports/eco_afresh_nets.txt w]
 dict for {name net} $bar_nets {
   set clocked 0
   foreach iterm [$net getITerms] {
@@ -252,8 +253,10 @@ dict for {name net} $bar_nets {
   set iterm [lindex [$net getITerms] 0]
   $iterm disconnect
   $iterm connect $net
+  puts $afresh_file $name
   incr afresh
 }
+close $afresh_file
 note "$afresh nets with an M2 bar pin in x [lindex $bus_box 0] to [lindex $bus_box 2] um, y above [lindex $bus_box 1] um, routed afresh"
 global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion.rpt -verbose
 
@@ -408,6 +411,12 @@ if {$in_notch} {
 }
 note "guide length of the moved nets by layer, um: [dict map {layer length} $layer_lengths {format %.0f $length}]"
 note [format "longest moved net's guides %.1f um" $longest]
+set moved_file [open $reports/eco_moved_nets.txt w]
+foreach net $moved_nets {
+  puts $moved_file [$net getName]
+}
+close $moved_file
+note "nets routed again: [llength $moved_nets] moved (the result bus and its repeaters), $afresh routed afresh (eco_afresh_nets.txt)"
 close $record
 
 write_db $build_dir/1_groute.odb

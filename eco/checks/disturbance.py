@@ -4,7 +4,8 @@ usage: disturbance.py BUILD_ROOT SIGNOFF_DIR LEVEL...
 
 An edited level has its own ECO sign-off run, SIGNOFF_DIR/LEVEL_eco, whose
 [frozen] figures give the cells added and moved; the level's instance
-count is that run's placed cells. A level that the ECO leaves alone has no
+count is that run's placed cells. Its nets routed again, moved and unmoved,
+are counted from the global route stage's lists, which must exist. A level that the ECO leaves alone has no
 such run: its ECO files, BUILD_ROOT/eco/LEVEL, must then be the base's
 files, byte for byte, which counts zero. A level with files of its own and
 no run fails.
@@ -36,7 +37,17 @@ def base_file(build_root, level, name):
     return os.path.join(build_root, level, "final_views", name)
 
 
-def edited_level(level, report_path):
+def rerouted_nets(build_root, level):
+    """The nets that the ECO's global route stage routed again, from its lists."""
+    reports = os.path.join(build_root, "eco", level, "reports")
+    counts = []
+    for name in ("eco_moved_nets.txt", "eco_afresh_nets.txt"):
+        with open(os.path.join(reports, name)) as text:
+            counts.append(sum(1 for line in text if line.strip()))
+    return counts
+
+
+def edited_level(build_root, level, report_path):
     with open(report_path) as text:
         report = json.load(text)
     figures = report.get("figures", {})
@@ -50,8 +61,10 @@ def edited_level(level, report_path):
     verdict = "PASS" if share <= LIMIT else "FAIL"
     removed = figures.get("cells_removed", "-")
     resized = figures.get("cells_resized", "-")
+    moved_nets, afresh_nets = rerouted_nets(build_root, level)
     return [f"CHECK {verdict} {level}: {added} added and {moved} moved of {cells} instances, "
-            f"{100 * share:.2f}%, limit {100 * LIMIT:.0f}% ({removed} removed, {resized} resized; {report_path})"]
+            f"{100 * share:.2f}%, limit {100 * LIMIT:.0f}% ({removed} removed, {resized} resized; "
+            f"nets routed again: {moved_nets} moved, {afresh_nets} unmoved routed afresh; {report_path})"]
 
 
 def unedited_level(build_root, level):
@@ -61,7 +74,7 @@ def unedited_level(build_root, level):
     compared = 0
     for root, _, names in os.walk(folder, followlinks=True):
         for name in sorted(names):
-            if name.endswith(".digest"):
+            if name.endswith((".digest", ".seconds")):
                 continue
             path = os.path.join(root, name)
             base = base_file(build_root, level, name)
@@ -80,7 +93,7 @@ def main():
     for level in sys.argv[3:]:
         report = os.path.join(signoff_dir, f"{level}_eco", "report.json")
         try:
-            lines = edited_level(level, report) if os.path.exists(report) else unedited_level(build_root, level)
+            lines = edited_level(build_root, level, report) if os.path.exists(report) else unedited_level(build_root, level)
         except (OSError, ValueError) as error:
             lines = [f"CHECK FAIL {level}: {error}"]
         for line in lines:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Run one flow stage unless the content of its inputs is unchanged.
 # usage: stage.sh OUTPUT "INPUT..." COMMAND...
-# The digest of the inputs (and of STAGE_SETTINGS) is kept in OUTPUT.digest.
+# The digest of the inputs (and of STAGE_SETTINGS) is kept in OUTPUT.digest,
+# and the stage's wall time in seconds in OUTPUT.seconds.
 # The command's output goes to $LOG when it is set.
 set -euo pipefail
 
@@ -43,4 +44,6 @@ if [ ! -f "$output" ]; then
   exit 1
 fi
 echo "$digest" > "$record"
-echo "stage: $output done in $(( $(date +%s) - start )) s"
+seconds=$(( $(date +%s) - start ))
+echo "$seconds" > "$output.seconds"
+echo "stage: $output done in $seconds s"

@@ -102,13 +102,14 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
     $(call handoff_built_level,$(revision),$(level)),\
     $(call handoff_base_level,$(revision),$(level)))))
 
-# Manifest: every file with its SHA-256 and its source
+# Manifest: every file with its size, SHA-256 and source
 define handoff_manifest_rule
 $(HANDOFF_ROOT)/$(1)/manifest.txt: $(call handoff_paths,$(1))
-	@{ echo "Hand-off set of the $(1) revision (level, file, SHA-256, source)"; \
+	@{ echo "Hand-off set of the $(1) revision, written by make handoff (flow/handoff/handoff.mk)"; \
+	  echo "level file bytes sha256 source"; \
 	  $(foreach path,$(call handoff_paths,$(1)),\
-	    printf '%s %s %s %s\n' $(notdir $(patsubst %/,%,$(dir $(path)))) $(notdir $(path)) \
-	      "$$$$(sha256sum < $(path) | cut -c1-64)" "$(handoff_from.$(path))";) \
+	    printf '%s %s %s %s %s\n' $(notdir $(patsubst %/,%,$(dir $(path)))) $(notdir $(path)) \
+	      "$$$$(stat -c %s $(path))" "$$$$(sha256sum < $(path) | cut -c1-64)" "$(handoff_from.$(path))";) \
 	} > $$@.partial && mv -f $$@.partial $$@
 	@echo "handoff: $(1) revision in $(HANDOFF_ROOT)/$(1), manifest $$@"
 endef
