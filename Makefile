@@ -238,6 +238,16 @@ runs-%: place-% FORCE
 	} > runs/$*_place.txt
 	@echo "runs: runs/$*_place.png runs/$*_place.txt"
 
+# Pictures of the routed top for runs/, from the final DEF of each revision
+top_image_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef) \
+  $(BUILD_ROOT)/lpm_bank/final_views/lpm_bank.lef $(BUILD_ROOT)/lpm_result/final_views/lpm_result.lef
+.PHONY: pictures-lpm_top
+pictures-lpm_top:
+	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py $(BUILD_ROOT)/lpm_top/7_fix.def runs/lpm_top_final.png 1600 $(top_image_lefs)
+	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --eco $(BUILD_ROOT)/eco/lpm_top/3_final.def runs/lpm_top_eco.png 1600 $(top_image_lefs)
+
 # Continuous integration: the bank from a clean build (under build/ci)
 # through global placement, held to its constraints, macro legality,
 # supplies and the floorplan and scan targets

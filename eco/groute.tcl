@@ -210,12 +210,12 @@ set strip_west_um [expr {double([[[$block findInst u_result] getBBox] xMax]) / $
 # Nets on bar pins beside the bus
 # Some pins join two M1 fingers by an M2 bar (SDFHx1 SE, XNOR2x1 A), and
 # the base's wiring may meet such a pin on its bar, away from the access
-# points at the fingers. The ECO's detailed route rips nets up beside the
-# bus, and where a router window's edge then passes between that contact
-# and the fingers, the window holds the contact and no access point, and
-# the router stops (DRT-1231). It did so in its third round on an SE pin
-# of T2 whose wire ends on the bar at a gcell edge, with the fill in and
-# out, and on an XNOR2 A pin in the strip. Every signal net with such a pin
+# points at the fingers. The ECO's detailed route stopped with DRT-1231 in
+# its third round on an SE pin of T2 whose wire ends on the bar at a gcell
+# edge, with the fill in and out, and on an XNOR2 A pin in the strip. The
+# cause is a hypothesis that the router's output does not show: a router
+# window whose edge passes between that contact and the fingers holds the
+# contact and no access point. Every signal net with such a pin
 # in the bus's area therefore loses its wires, and the detailed router
 # routes it afresh on its base guides (the incremental global route
 # leaves it alone), so that its wires end on access points. Clock nets
