@@ -295,8 +295,11 @@ note "[llength $over] result ports over $slew_bound ps on the estimate at SS"
 
 # Repeaters
 # Each selected net gets an LVT BUFx4 at the middle of its run north, in
-# the strip of rows between u_result and the notch wall, and the rest of
-# the net becomes a net of its own to the port.
+# the strip of rows between u_result and the notch wall. The port keeps its
+# net, and the driver side becomes the new net. The port's net carries the
+# port's name, and write_verilog names such a net by the port, so a port
+# moved onto a new net left the old net under the port's name, which joined
+# the repeater's input to its own output in the written netlist.
 set strip_west [expr {([[[$block findInst u_result] getBBox] xMax] + 1.5 * $dbu)}]
 set strip_east [expr {$edge_x - 1.5 * $dbu}]
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -327,11 +330,13 @@ foreach entry $selected {
   set y [expr {($buffer_y + $pin_y) / 2}]
   set name eco_repeater_[llength $repeaters]
   set repeater [odb::dbInst_create $block $repeater_master $name]
-  set port_net [odb::dbNet_create $block eco_repeater_net_[llength $repeaters]]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $port_net
+  set driver_net [odb::dbNet_create $block eco_repeater_net_[llength $repeaters]]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  [$repeater findITerm A] connect $driver_net
+  [$repeater findITerm Y] connect $net
   $repeater setLocation [expr {round($x)}] [expr {round($y)}]
   $repeater setPlacementStatus PLACED
   $repeater setSourceType TIMING
@@ -339,7 +344,7 @@ foreach entry $selected {
     odb::dbWire_destroy [$net getWire]
   }
   lappend repeaters $repeater
-  lappend moved_nets $port_net
+  lappend moved_nets $driver_net
 }
 
 # Repeaters onto the rows, every other cell held where it is
