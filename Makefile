@@ -242,7 +242,7 @@ runs-%: place-% FORCE
 top_image_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef) \
-  $(BUILD_ROOT)/lpm_bank/final_views/lpm_bank.lef $(BUILD_ROOT)/lpm_result/final_views/lpm_result.lef
+  $(abspath $(BUILD_ROOT)/lpm_bank/final_views/lpm_bank.lef $(BUILD_ROOT)/lpm_result/final_views/lpm_result.lef)
 .PHONY: pictures-lpm_top
 pictures-lpm_top:
 	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py $(BUILD_ROOT)/lpm_top/7_fix.def runs/lpm_top_final.png 1600 $(top_image_lefs)

@@ -93,7 +93,7 @@ Both revisions are handed off as sets of the same files for each of
 ``lpm_top``, ``lpm_bank`` and ``lpm_result``. ``make handoff`` writes them to
 ``build/handoff/base/LEVEL/`` and ``build/handoff/eco/LEVEL/`` from the
 signed-off builds, together with a ``manifest.txt`` per revision that gives
-every file's SHA-256 and source. It builds no flow stage itself, so
+every file's size, SHA-256 and source. It builds no flow stage itself, so
 ``make signoff`` (and for the ECO revision its own stage) must have run
 first, and a missing source stops it.
 
@@ -130,10 +130,11 @@ the same way, and the two writers give identical functional files.
 The ECO revision edits ``lpm_top`` only. Its ``lpm_bank`` and ``lpm_result``
 files are copies of the base revision's, and the manifest says so for each
 file. The top's files come from the ECO stage's build folder
-``build/eco/lpm_top``, which must hold ``8_eco.odb`` (the final database),
-``8_eco.gds``, ``final_views/`` with the same file names as the base's
+``build/eco/lpm_top``, which must hold ``3_final.odb`` (the final database),
+``final.gds``, ``final_views/`` with the same file names as the base's
 (netlist, the three Liberty models and SPEF files, and ``lpm_top.sdc``
-written from the ECO's functional SDC) and the ECO's ``shift.sdc``.
+written from the ECO's functional SDC). The shift SDC is written from
+``eco/constraints/shift.sdc``.
 
 Pin order
 ~~~~~~~~~

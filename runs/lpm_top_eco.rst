@@ -184,6 +184,54 @@ that their wires end on access points. Clock nets keep their wires.
 Attempt B2 runs this, and passed round 2. Its later rounds had not run,
 so the fix is not yet proven on a whole route.
 
+Run B2 to the end
+-----------------
+
+B2 was started again from its global route database and ran to the end
+at 4 threads, in 54 minutes and 18.7 GB at most. The router reached zero
+violations in its twelfth round, with no DRT-1231:
+
+=====  ===========  =====  ===========  =====  ===========
+Round  Violations   Round  Violations   Round  Violations
+=====  ===========  =====  ===========  =====  ===========
+0      3,353        4      9            8      1
+1      476          5      8            9      1
+2      353          6      8            10     1
+3      97           7      1            11     0
+=====  ===========  =====  ===========  =====  ===========
+
+So routing the 1,400 bar-pin nets afresh lets the route converge, and the
+hypothesis about the router's windows stands unrefuted, though still
+unshown. The final stage then timed the routed top on its own extraction
+with the ECO's budgets (``func: setup 56.8 ps, hold 1.9 ps, 0 pins over
+the slew limit``, worst over the three corners) and wrote every result
+port's extracted slew. The worst was 228.4 ps (``out_adjacency[85]``),
+against the 320 ps limit and the estimate's bound of 290 ps, so the
+scaled estimate erred on the safe side here.
+
+Sign-off on B2 (``-D build=ROOT -j 6``, whole run, 25 minutes) passed
+routing, drc, lvs, slack, electrical, clocks, macros, grid, placement,
+mutants and 13 more. It failed on a fault in the stage, not in the
+layout::
+
+  FAIL  structure    4 of 6 items passed, 38 s
+          fail loop: 56 combinational loops not listed under [[allow]] what = "loop": (eco_repeater_0), ...
+  FAIL  equiv        5 of 7 items passed, 51 s
+          fail outputs: 56 of 212 outputs differ from the synthesised netlist: ...
+  ERROR gatesim      11 of 12 items passed, 114 s
+          error final/build: ... Wire inputs its own output, creating circular logic (wire x=x)
+
+The stage had moved each repeated port onto a new net and left the old
+net, which carries the port's name, on the port buffer. OpenROAD's
+``write_verilog`` names a port's net by the port, so in the written
+netlist the old net became the port, the repeater's input was tied to its
+own output and the port had two drivers. The database itself was right,
+which is why the final stage's timing saw nothing. The project's flat
+timing check also caught it, as an infinite delay through
+``eco_repeater_4``. The stage now keeps the port on its net and gives the
+new net to the driver side. frozen (logic), power and ir failed on the
+same loops, and record had no row yet.
+
 Timing, slew and sign-off
 -------------------------
 
