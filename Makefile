@@ -248,6 +248,10 @@ pictures-lpm_top:
 	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py $(BUILD_ROOT)/lpm_top/7_fix.def runs/lpm_top_final.png 1600 $(top_image_lefs)
 	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --eco $(BUILD_ROOT)/eco/lpm_top/3_final.def runs/lpm_top_eco.png 1600 $(top_image_lefs)
 
+# Worst setup and hold paths of a level's last sign-off run, for runs/
+paths-%: FORCE
+	python3 flow/common/path_excerpt.py $(BUILD_ROOT)/signoff/$* runs/$*_paths.txt
+
 # Continuous integration: the bank from a clean build (under build/ci)
 # through global placement, held to its constraints, macro legality,
 # supplies and the floorplan and scan targets

@@ -64,20 +64,108 @@ broken copy, as it must.
 Top
 ---
 
-The top's stages up to the clock tree took 10 minutes, the route 76 and the
-finish stage 86 (8 threads). The finish stage's database is the
-stage-by-stage build's, byte for byte in its DEF, and its reports read the
-same (setup +9.7 ps and hold -3.2 ps after the SLVT mend, which the fix
-stage answers). In the fix stage the new scan-input query selected the one
-path that the earlier edit had named:
+The top was built on the partitions' routed views at 8 threads. Its fix
+stage was stopped at the end of one session and ran again from the start
+on commit df51971, with the scan-input query of a7866de. The stages
+before it read the same scripts on both commits. Sign-off, the scan run and the checks ran on commit 7cd9725. Its
+finish stage's database is the stage-by-stage build's, byte for byte in
+its DEF. The fix stage then ran from that database (setup +9.7 ps and
+hold -3.2 ps after the SLVT mend) and closed it:
 
 .. code-block:: text
 
+   fix: before the edits, setup 9.7 ps, hold -3.2 ps, 17 pins over the slew limit
+   fix: branch routed, setup 25.4 ps, hold -7.4 ps, 18 pins over the slew limit
+   fix: 18 pins over the slew limit, 1 nets repeated, 3 mended
    fix: setup from scan_in[18] 25.4 ps
    fix: 1 scan input paths under 30 ps of setup, 4 repeaters to LVT
    fix: 38 new cells, 36 nets unrouted for the reroute
+   fix: 0 router violations
+   fix: after the reroute, setup 60.9 ps, hold -0.6 ps, 0 pins over the slew limit
+   fix: 7 swaps written to 7_fix.odb and its DEF
+   fix: closing figures, setup 59.3 ps, hold 2.2 ps, 0 pins over the slew limit
 
-The fix stage (about 110 minutes) was still running when this record was
-written, so the top's sign-off, the scan simulation at the top and the
-project's checks across the levels are not in this record yet. They stay
-open in the README.
+Between its two routes the stage put 27 hold buffers on the port
+registers that the new branch had moved, cloned the drivers of two wide
+nets and repeated one long net. The scan-input query selected the one
+path that the earlier hand edit had named. After the reroute, seven
+threshold-voltage swaps took hold from -0.6 ps to +2.2 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure that ``--record`` wrote for the top equals the stage-by-stage
+build's, so runs/signoff.csv did not change. The worst paths are in
+runs/lpm_top_paths.txt (``make paths-lpm_top``), and the picture of the
+routed top is runs/lpm_top_final.png (``make pictures-lpm_top``).
+
+===================================  ==========================================
+Figure (sign-off, lpm_top)           Clean build
+===================================  ==========================================
+setup, func, SS / TT / FF            +56.6 / +154.1 / +216.9 ps
+hold, func, SS / TT / FF             +3.2 / +5.6 / +2.2 ps
+setup, shift, SS                     +666.0 ps
+power (TT, workload)                 110.5 mW, of which macros 106.2 mW
+static IR drop                       1.105% against 1.2%
+DRC violations, router violations    0, 0
+placed cells, utilization            10,689, 49.8%
+wire length                          293,362 um
+===================================  ==========================================
+
+The project's own checks then ran on the rebuilt views of every level, and
+each failed on its broken input, as it must:
+
+.. code-block:: text
+
+   PASS flat_timing: slow setup wns 7.6 ps tns 0.0 ps, worst path from u_result/stage11_hash[8]$_DFF_P_/QN to u_result/stage12_scaled[8]$_DFF_P_/D; fast hold wns 1.5 ps tns 0.0 ps
+   PASS slvt_share: lpm_bank 13.3%, lpm_result 26.1%, lpm_top 29.1%, chip 10439 SLVT of 56075 cells, 18.6%, limit 32.0%
+   PASS utilization: lpm_bank start utilization 52.0%, lpm_result 51.9%, target 52.0% within 1.0 point
+   PASS clock_tree: lpm_top slow core_clk port registers (348) within 14.3 ps of their mean 503.9, limit 30.0
+   PASS eco_whatif: slow setup inputs wns 78.6 ps, slow setup outputs wns 44.8 ps, fast hold all wns 2.2 ps
+
+At the top the clock_tree check reads 14.3, 14.9 and 14.8 ps for core_clk
+(SS, FF, TT) and 25.8, 20.4 and 22.5 ps for ring_clk, so its pending row
+was removed. The scan simulation shifted through all 35 chains of the
+top's final netlist (7,679 flops, 592 shift cycles) and failed on its
+broken copy (chains 26 and 27). The four-state run and coverage passed.
+
+Release runs
+------------
+
+With the record written, ``signoff run --release`` ran on each level in a
+folder of its own (``make release``). lpm_bank and lpm_result gave
+``SIGNOFF PASS`` with 29 checks, the record among them.
+
+Wall time
+---------
+
+Stage times are those that ``flow/common/stage.sh`` printed. The bank and
+the result partition were built side by side at 4 threads each, and the
+top after them at 8. Sign-off ran with 6 jobs.
+
+==============================  =========  ===========  =========
+Stage                           lpm_bank   lpm_result   lpm_top
+==============================  =========  ===========  =========
+synth                           38 s       30 s         31 s
+floorplan, pdn                  40 s       42 s         159 s
+gplace, place                   73 s       173 s        323 s
+cts                             53 s       57 s         106 s
+route                           708 s      1,556 s      4,562 s
+finish                          737 s      1,051 s      5,185 s
+routed views                    49 s       64 s         -
+fix                             495 s      1,122 s      6,085 s
+GDS, final views                50 s       57 s         191 s
+**build**                       **37 min** **69 min**   **278 min**
+sign-off run                    10 min     8 min        25 min
+scan, own checks                2 min      2 min        14 min
+==============================  =========  ===========  =========
+
+The partitions overlap, so the base takes about 70 minutes for them and
+about 5.3 hours for the top with its sign-off and checks, 6.5 hours in
+all. Route, finish and fix of the top are 4.4 hours of that. The router
+runs over the whole top four times (once in route and finish, twice in
+fix), and the reroutes in finish and fix spend most of their time on a
+die where few nets changed. An incremental route that sweeps only the edited
+windows, or one finish-and-fix session in place of two, would shorten it
+most.

@@ -281,6 +281,51 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 
      - 
      - lpm_top_m7.rst
+   * - clean build, bank
+     - lpm_bank
+     - make from an empty build folder to GDS and final views, whole sign-off (SIGNOFF PASS, 28 checks), release run (29)
+     - +2.4
+     - 0
+     - +1.6
+     - 0
+     - 0 (router), drc passes
+     - 1,254
+     - clean_signoff.rst
+   * - clean build, result
+     - lpm_result
+     - as for the bank (SIGNOFF PASS, 28 checks), release run (29)
+     - +7.6
+     - 0
+     - +0.8
+     - 0
+     - 0 (router), drc passes
+     - 1,527
+     - clean_signoff.rst
+   * - clean build, top
+     - lpm_top
+     - as for the bank (SIGNOFF PASS, 29 checks), scan through 35 chains, own checks across the levels
+     - +56.6
+     - 0
+     - +2.2
+     - 0
+     - 0 (router), drc passes
+     - 1,706 (top's own cells)
+     - clean_signoff.rst
+   * - ECO run B2, previous base
+     - lpm_top (ECO)
+     - route to zero violations, final stage, whole sign-off: SIGNOFF FAIL on the repeaters' netlist (loops), layout checks pass
+     - +56.8 (stage)
+     - 0
+     - +1.9 (stage)
+     - 0
+     - 0 (router), drc passes
+     - 1,683
+     - lpm_top_eco.rst
+
+The clean-build rows are the build of commit cef6830 from an empty build
+folder; the top's fix stage ran again on commit df51971 and its sign-off
+on 7cd9725. The ECO run B2 is
+described in lpm_top_eco.rst.
 
 The closing stage was called eco in the commits before cef6830. These
 records call it the fix stage, its database 7_fix.odb, throughout.
