@@ -48,6 +48,40 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   lappend swaps {*}[fix_hold_vt 0.5 20]
 }
+
+# Slew misses take a faster threshold voltage on their net's driver, RVT to
+# LVT and then SLVT, again with the same outline and pins. A swap that
+# takes hold through the driver under 0 is undone. The rerouted neighbours
+# of the bus can carry a few fF more than in the base (counts0[24], an
+# INVx1 with 87 um of wire, read 341 ps).
+set vt_faster {R L L SL}
+for {set round 0} {$round < 2} {incr round} {
+  set progress 0
+  foreach name [slew_violator_pins] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [llength [get_ports -quiet -of_objects $net]]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [sta::is_clock $driver]
+        || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} continue
+    set twin [[ord::get_db] findMaster $stem[dict get $vt_faster $vt]]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    set hold [fix_hold_through $driver]
+    if {$hold < 0} {
+      $inst swapMaster $master
+      utl::report [format "eco: %s left over the slew limit, its driver in %s took hold to %.1f ps" $name [$twin getName] $hold]
+      continue
+    }
+    utl::report [format "eco: slew at %s, driver %s from %s to %s, hold through it %.1f ps" \
+      $name [$inst getName] [$master getName] [$twin getName] $hold]
+    lappend swaps [list [$inst getName] [$twin getName]]
+    set progress 1
+  }
+  if {!$progress} break
+}
 set func_after [eco_figures func]
 utl::report "eco: after [llength $swaps] swaps, $func_after"
 

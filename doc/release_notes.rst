@@ -1,0 +1,85 @@
+Release notes, Ostracod-LPM 1.0
+===============================
+
+Release 1.0 hands off two revisions of the block. The base revision has
+its result bus on the south edge and port budgets of 450 ps in and 400 ps
+out. The ECO revision moves the result bus, in the same order, to the
+notch's east-facing inner edge and is timed with 550 ps in and 500 ps out.
+Both are built by ``make signoff`` from one checkout and packed by
+``make handoff``. The figures of both revisions are in the README, and the
+runs that made them are recorded under runs/.
+
+Hand-off files
+--------------
+
+Each revision has a folder per level (``lpm_top``, ``lpm_bank``,
+``lpm_result``) under ``build/handoff/REVISION/``, with a ``manifest.txt``
+that gives every file's size, SHA-256 and source. The manifests of this
+release are committed as runs/handoff_base_manifest.txt and
+runs/handoff_eco_manifest.txt.
+
+=======================  ==================================================
+File                     Contents
+=======================  ==================================================
+``LEVEL.gds``            stream, with the partitions merged in at the top
+``LEVEL.v``              netlist without fill and tap cells
+``LEVEL.lef``            abstract; at the top the L-shaped abstract with
+                         the notch open on every layer
+``LEVEL_CORNER.lib``     timing model at slow, typical and fast
+``LEVEL_CORNER.spef``    extracted parasitics at the same three corners
+``LEVEL_func.sdc``       functional mode on the final layout
+``LEVEL_shift.sdc``      scan shift mode on the final layout
+``LEVEL.pins``           pin order by edge
+=======================  ==================================================
+
+The ECO revision edits only the top, so its partition files are the base
+revision's, byte for byte. The integration notes describe the pin-order
+format, the abstract and the SDCs.
+
+Sign-off
+--------
+
+The release runs (``make release``) apply the release bars to each
+configuration after ``make signoff`` has recorded its figures in
+runs/signoff.csv.
+
+RELEASE_TABLE
+
+Known weaknesses
+----------------
+
+- **Route workaround in the ECO revision.** Besides the 202 nets of the
+  moved bus and its repeaters, the ECO's global route stage takes the
+  wires off the 1,400 signal nets that have a pin with an M2 bar in the
+  bus's area, so that the detailed router routes them afresh. Without it
+  the router stopped with DRT-1231 on pins of nets that no edit touched.
+  This departs from routing only the moved nets. The cause, a router
+  window that holds the contact on the bar and no access point, is a
+  hypothesis that the router's own output has not shown.
+- **Repeater selection by estimate.** The ECO's repeaters are chosen on a
+  placement estimate taken 1.7 times, a ratio from an earlier route. The
+  final stage reads the extracted slew of every result port and stops if
+  one is over 320 ps, so the estimate never stands for the figure.
+- **M7 over the banks.** OpenROAD's global router copies a block's M6
+  obstruction onto M7 and halves a transition layer's capacity over a
+  block, so the top routes almost nothing on M7 over the banks. The result
+  partition's M5 over its SRAMs is cut by the same rule. Neither is needed
+  by the present routes, and the workaround that was tried was not taken.
+- **Port clock branch by instance name.** The top's fix stage finds the
+  two clock gates and three flags of the port-register branch by their
+  RTL instance names. A renamed instance stops the stage.
+- **Shift mode in the ECO's final stage.** The ECO's final stage times the
+  functional mode only, since a second SDC in one session adds to the
+  first. The shift mode of the ECO revision is judged by sign-off alone.
+- **SRAM models.** The SRAMs have typical-only timing views and no power
+  model beyond their Liberty, so paths through them, the power and the IR
+  drop are estimates, as sign-off notes.
+- **Hierarchical timing.** Sign-off times the top on the partitions'
+  Liberty views. The project's flat timing check times every level's
+  cells and wires together and is the reference for paths that cross a
+  partition's edge.
+
+Open items
+----------
+
+signoff/pending holds no row at this release.
