@@ -21,7 +21,7 @@ west                                   in_* (key and index bus)                M
 west, at the arms' boundary            core_clk, core_rst_n                    M4, y about 190 um
 south                                  out_* (base revision), in bus order     M7, x 164 to 236 um
 north edge of the west arm             ring_*, scan_*, scan_en, test_mode      M5, x 0 to 200 um
-notch's east-facing edge (x = 200 um)  out_* (ECO revision, same order)        M6, not built yet
+notch's east-facing edge (x = 200 um)  out_* (ECO revision, same order)        M6, y 193 to 377 um
 =====================================  ======================================  ========================
 
 The supply pins are the M9 straps of the top's mesh.

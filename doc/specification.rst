@@ -413,7 +413,13 @@ full (runs/lpm_top_m7.rst) and takes the bus down the channels beside them on
 M3, where a bit reached its pin at up to 1 ns of
 slew. Each result port over the 320 ps limit therefore has two repeaters in
 the nearest bank channel, a third and two thirds of the way down the banks.
-The ECO revision, which moves the bus beside T2, takes them out again.
+The ECO revision, which moves the bus beside T2, takes them out again. Its
+pins stand on M6 on the notch wall, one every 8.8 tracks from y = 192.6 to
+377.4 um, and its nets run north on M6 and M7. On that run the farther
+bits still need one repeater each, half way up in the rows between
+u_result and the notch wall (56 of the 146 in the ECO revision). The
+ECO's final stage reads every result port's extracted slew and stops if
+one is over 320 ps.
 
 Inside a bank the four macros stand in two columns that face a central logic
 spine, the left column mirrored so that its pins face east, so the 480-bit

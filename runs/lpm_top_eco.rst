@@ -1,26 +1,92 @@
-lpm_top: ECO revision, prototype on the previous base
-=====================================================
+lpm_top: ECO revision
+=====================
 
 The ECO revision moves the 146 result pins from the south edge to the
 notch's east-facing edge and times the top with 550 ps of input delay on
 the key and index bus and 500 ps of output delay on the result bus. It is
-made by the stages under eco/ (eco/eco.mk) on the base's final database.
-Both runs below started from the base build of commit 634dad4, whose
-closing database (then named 7_eco.odb) stood in for 7_fix.odb, with its
-partitions' final views and streams. The stages ran one by one at 4
-threads, as ``eco-groute-lpm_top`` and ``eco-route-lpm_top`` do, each in a
-build root of its own:
+made by the stages under eco/ (eco/eco.mk) on the base's final database
+at 4 threads. The banks and the result partition are not edited, so their
+ECO views and streams are the base's files.
+
+The signed-off run is the one on the clean build's base (7_fix.odb of
+runs/clean_signoff.rst), made by ``make eco-lpm_top`` on commits 7cd9725
+(global route and route) and 5aef651 (final stage onwards). Before it, two
+prototypes ran on the base build of commit 634dad4, whose closing database
+(then named 7_eco.odb) stood in for 7_fix.odb:
 
 - run A, the first prototype: the bus rerouted with one port buffer a
-  bit, its detailed route stopped early by hand, then final, gds, views,
-  a partial sign-off and the own checks.
-- run B, this record's run: the bus with repeaters on its long bits, the
-  fill out and the nets on bar pins beside the bus routed afresh. Its
-  detailed route was still running when this record was written, so no
-  stage after it ran on run B.
+  bit, its detailed route stopped early by hand.
+- run B: repeaters on the long bits, the fill out and the nets on bar
+  pins beside the bus routed afresh. Its second attempt, B2, routed to
+  the end.
 
-The banks and the result partition are not edited, so their ECO views and
-streams are the base's files.
+Clean base run
+--------------
+
+The global route stage took 29 seconds, the detailed route 64 minutes
+(zero violations after its eleventh round, no DRT-1231), the final stage
+one minute, the stream and the views three. The stage reports:
+
+.. code-block:: text
+
+   284 repeaters removed from the bank channels, ports by repeaters removed: 2 142 0 4
+   1400 nets with an M2 bar pin in x 165.004 to 245.0 um, y above 176.0 um, routed afresh
+   56 repeaters (BUFx4, LVT) on 56 ports over 290.0 ps
+   nets routed again: 202 moved (the result bus and its repeaters), 1400 routed afresh (eco_afresh_nets.txt)
+   router violations after the ECO route: 0
+   eco: slew at u_update/_1688_/B, driver u_output/_0925_ from INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L, hold through it 72.0 ps
+   eco: after 1 swaps, func: setup 58.2 ps, hold 1.9 ps, 0 pins over the slew limit
+   eco: result ports: 146, worst extracted slew 236.9 ps, 0 over 320 ps
+
+The first final stage found one pin over the slew limit that is not a
+result port. ``counts0[24]`` runs 87 um from an INVx1 in u_output up to
+u_update and is not one of the moved or afresh nets, but the router moved
+it beside the bus, and its wire grew from 16.1 to 18.2 fF (341 ps at
+``u_update/_1688_/B``). The final stage now mends such a pin by moving
+the net's driver to a faster threshold voltage, which keeps its outline
+and wires. Sign-off counts that cell as resized.
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==============================  ======================  ======================
+Figure (sign-off)               base, 450 / 400 ps      ECO, 550 / 500 ps
+==============================  ======================  ======================
+setup, func, SS / TT / FF       +56.6 / +154.1 /        +57.2 / +154.5 /
+                                +216.9 ps               +216.4 ps
+hold, func, SS / TT / FF        +3.2 / +5.6 / +2.2 ps   +3.6 / +5.4 / +1.9 ps
+setup, shift, SS                +666.0 ps               +666.0 ps
+worst result-port slew          under 320 ps            236.9 ps
+router violations, DRC          0, 0                    0, 0
+power, IR drop                  110.5 mW, 1.105%        110.4 mW, 1.105%
+placed cells                    10,689                  10,461
+cells added / moved             -                       56 / 0
+cells removed / resized         -                       284 / 1
+nets rerouted (sign-off)        -                       1,714
+SLVT share of the top           29.1%                   29.7%
+==============================  ======================  ======================
+
+The 56 added cells are 0.54% of the top's 10,461 instances, against the
+2%. Of the 1,714 nets that sign-off counts as rerouted, 202 are the moved
+bus and its repeaters, 1,400 the bar-pin nets routed afresh, and the rest
+the router's own rip-ups beside them.
+
+The ECO revision's own checks (``make eco-checks eco-checks-fail``) passed,
+and each failed on its broken input:
+
+.. code-block:: text
+
+   PASS eco pin_order: pin order: 146 result pins on notch_wall (M6, x = 200.0 um, y 192.592 to 377.36 um) in the base's south-edge order, 414 other pins unchanged
+   PASS eco disturbance: lpm_top: 56 added and 0 moved of 10461 instances, 0.54%, limit 2% (284 removed, 1 resized; nets routed again: 202 moved, 1400 unmoved routed afresh)
+   PASS eco flat_timing: slow setup wns 7.6 ps; slow hold wns 3.6 ps; fast setup wns 208.4 ps; fast hold wns 1.5 ps; typical setup wns 149.4 ps; typical hold wns 5.4 ps
+   PASS eco clock_tree: lpm_top slow core_clk port registers (348) within 14.2 ps of their mean 503.9, limit 30.0
+
+The ring_clk port registers are within 25.7 ps of their mean at SS. The
+hand-off set of the ECO revision was made by ``make handoff``, and its
+L-shaped abstract passes the abstract check (560 signal pins open, the
+notch clear), which fails the stock abstract. The picture of the routed
+ECO revision is runs/lpm_top_eco.png.
 
 Pins and global route
 ---------------------
@@ -119,8 +185,8 @@ worst after the repeaters                  289.5 ps, ``out_adjacency[88]``,
 over 290 ps after the repeaters            0
 =========================================  ==============================
 
-These figures are estimates. The extracted slew of run B is not known
-yet.
+These figures are estimates. Extracted, B2's worst result port read
+228.4 ps and the clean base run's 236.9 ps (below).
 
 Detailed route and DRT-1231
 ---------------------------
@@ -232,11 +298,10 @@ timing check also caught it, as an infinite delay through
 new net to the driver side. frozen (logic), power and ir failed on the
 same loops, and record had no row yet.
 
-Timing, slew and sign-off
--------------------------
+Run A: timing, slew and sign-off
+--------------------------------
 
-No final database of run B exists yet, so the figures below are run A's.
-Its final stage ran on a database whose router was stopped after its
+Run A's final stage ran on a database whose router was stopped after its
 second round (``-droute_end_iter 1``, 237 violations), so sign-off's
 routing and lvs checks failed there by construction. The base column is
 the base's final database timed with the ECO's constraints.
@@ -267,29 +332,29 @@ lock,design,bench,gatesim,logic,timing,layout,project,lvs`` on run A::
   SIGNOFF FAIL lpm_top_eco (not signed off): 24 passed; failed: routing, lvs, electrical, record; not applicable: antenna, rebuilt, faults; not run: coverage, mutants, drc
 
 =========================  ==================  ==================  ==================
-Figure                     base (450/400 ps)   run A (550/500 ps)  run B
+Figure                     base (450/400 ps)   run A (550/500 ps)  run B2 (550/500 ps)
 =========================  ==================  ==================  ==================
-setup SS / TT / FF         +56.6 / +154.1 /    +56.7 / +154.1 /    not run
-                           +216.9 ps           +217.0 ps
-hold SS / TT / FF          +3.2 / +5.6 /       +3.3 / +5.8 /       not run
-                           +2.2 ps             +2.2 ps
-result ports over slew     0                   41                  0 on the estimate
+setup SS / TT / FF         +56.6 / +154.1 /    +56.7 / +154.1 /    +56.8 ps (final
+                           +216.9 ps           +217.0 ps           stage, worst)
+hold SS / TT / FF          +3.2 / +5.6 /       +3.3 / +5.8 /       +1.9 ps (final
+                           +2.2 ps             +2.2 ps             stage, worst)
+result ports over slew     0                   41                  0 (worst 228.4 ps)
 instances added / moved    -                   0 / 0               56 / 0 (stage)
 instances removed          -                   284                 284 (stage)
-router violations          0                   164 (stopped)       route running
-sign-off verdict           -                   FAIL                not run
+router violations          0                   164 (stopped)       0
+sign-off verdict           -                   FAIL                FAIL (netlist loops)
 =========================  ==================  ==================  ==================
 
 Run A's setup and hold are sign-off's, at 550 and 500 ps. In run B the
-56 repeaters and no moved cell are 0.54% of the top's 10,405 instances,
+56 repeaters and no moved cell are 0.54% of the top's instances,
 against the 2%. They are data buffers, so no kept [frozen] item reports
 them and frozen.except stays empty (design review E1). They add no SLVT
 cell.
 
-Own checks
-----------
+Run A: own checks
+-----------------
 
-``eco/checks/run.sh`` and its ``--bad`` mode ran on run A only:
+``eco/checks/run.sh`` and its ``--bad`` mode on run A:
 
 ===========  ========================================  ======================================
 Check        result                                    with --bad
@@ -311,30 +376,14 @@ clock_tree   pass: 348 core_clk port registers within  fails: a 5 ps port bound 
              ps; every partition within 70 ps
 ===========  ========================================  ======================================
 
-Not done
---------
+Open points
+-----------
 
-- Run B's detailed route (B2) has not finished, so the DRT-1231 fix is
-  shown only through round 2, and final, gds, views, sign-off and the own checks have not
-  run on the repeated bus. The extracted slew of the repeated ports,
-  their setup and hold at every corner, and the router's violations after
-  the route are not known.
-- The plan routes again only the nets whose pins moved. Run B also takes
-  the wires off the 1,400 nets with M2-bar pins in the bus's area, so
-  that the router does not stop, which departs from the plan. The cause
-  lies in the router, and a way that keeps those nets' wires is still
-  open.
-- Routing 1,400 nets afresh left 3,353 violations after round 0, six
-  times B1's, 476 after round 1 and 353 after round 2. Whether the later
-  rounds clear them is not known.
-- The slew selection rests on an estimate scaled by a ratio taken from
-  run A's routes. A port left unrepeated near the bound
-  (``out_adjacency[88]``, 289.5 ps on the estimate) may read over 290 ps
-  once extracted, though under the 320 ps limit if the ratio holds.
-- drc, coverage and mutants have not run on either run, and no run has a
-  row in runs/signoff.csv (``--record``).
-- The ECO revision's abstract is still written with
-  ``-bloat_occupied_layers``, which blocks the new pins (design review
-  E2). The hand-off's own abstract is to replace it.
-- The shift mode is timed only by sign-off, since one session cannot
-  time two modes.
+- The route workaround routes 1,400 unmoved nets afresh, which departs
+  from the plan's "moved nets only". The DRT-1231 cause behind it is a
+  hypothesis that the router's output has not shown.
+- The repeater selection rests on an estimate scaled by a ratio from run
+  A. The final stage's check of the extracted slew is what holds the
+  limit.
+- The final stage times the func mode only. The shift mode of the ECO
+  revision is judged by sign-off alone.

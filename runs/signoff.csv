@@ -51,3 +51,21 @@ lpm_top,setup_slack_ns,0.056636
 lpm_top,synth_cells,6543
 lpm_top,timed_endpoints,9864
 lpm_top,wire_length_um,293362
+lpm_top_eco,bench_cycles,18545
+lpm_top_eco,bench_glookups_per_s,1
+lpm_top_eco,bench_latency_cycles,18
+lpm_top_eco,bench_workload_end_ns,18517
+lpm_top_eco,bench_workload_start_ns,14517
+lpm_top_eco,cell_area_um2,1683.04
+lpm_top_eco,core_area_um2,151516
+lpm_top_eco,die_area_um2,152000
+lpm_top_eco,excepted_endpoints,876
+lpm_top_eco,exceptions,14
+lpm_top_eco,hold_slack_ns,0.001941
+lpm_top_eco,max_delays_ns,1
+lpm_top_eco,period_ns,1
+lpm_top_eco,power_mw,110.434
+lpm_top_eco,setup_slack_ns,0.057242
+lpm_top_eco,synth_cells,6543
+lpm_top_eco,timed_endpoints,9864
+lpm_top_eco,wire_length_um,276983
