@@ -43,7 +43,21 @@ The release runs (``make release``) apply the release bars to each
 configuration after ``make signoff`` has recorded its figures in
 runs/signoff.csv.
 
-RELEASE_TABLE
+===============  ===========================  ================================
+Configuration    Release run                  Sign-off run with ``--record``
+===============  ===========================  ================================
+lpm_bank         SIGNOFF PASS, 29 checks      SIGNOFF PASS, 28 checks
+lpm_result       SIGNOFF PASS, 29 checks      SIGNOFF PASS, 28 checks
+lpm_top          SIGNOFF PASS, 30 checks      SIGNOFF PASS, 29 checks
+lpm_top_eco      SIGNOFF PASS, 31 checks      SIGNOFF PASS, 30 checks
+===============  ===========================  ================================
+
+The release runs add the record check, which compares each figure with
+runs/signoff.csv. The project's own checks (flat timing, SLVT share,
+utilization and channels, clock tree, ECO what-if, the ECO's pin order,
+disturbance, flat timing and port registers), the scan shift simulation
+through every chain, the four-state run and coverage passed on the same
+build, and each failed on its broken input.
 
 Known weaknesses
 ----------------
@@ -71,6 +85,17 @@ Known weaknesses
 - **Shift mode in the ECO's final stage.** The ECO's final stage times the
   functional mode only, since a second SDC in one session adds to the
   first. The shift mode of the ECO revision is judged by sign-off alone.
+- **Router rip-ups beside the bus.** Sign-off counts 1,714 nets rerouted
+  in the ECO revision: the 202 moved, the 1,400 routed afresh and about
+  110 that the detailed router took up on its own. One of those,
+  ``counts0[24]``, came out over the slew limit and is mended by a faster
+  threshold voltage on its driver, which sign-off counts as one resized
+  cell.
+- **The clean build was run in parts.** The partitions were built side by
+  side, then the top, then the ECO revision, each by the committed make
+  targets from an empty build folder. One ``make signoff`` runs the same
+  parts one after another, and its length (about 9.3 hours) is the sum of
+  the parts' times, not a measured run.
 - **SRAM models.** The SRAMs have typical-only timing views and no power
   model beyond their Liberty, so paths through them, the power and the IR
   drop are estimates, as sign-off notes.

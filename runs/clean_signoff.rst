@@ -133,9 +133,19 @@ broken copy (chains 26 and 27). The four-state run and coverage passed.
 Release runs
 ------------
 
-With the record written, ``signoff run --release`` ran on each level in a
-folder of its own (``make release``). lpm_bank and lpm_result gave
-``SIGNOFF PASS`` with 29 checks, the record among them.
+With the record written, ``signoff run --release`` ran on each
+configuration in a folder of its own, as ``make release`` runs it:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_result: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lpm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partitions' release runs were made on commit df51971, the top's on
+6c631c9 and the ECO revision's on 5aef651, on the build that the sections
+above describe.
 
 Wall time
 ---------

@@ -12,56 +12,69 @@ result partition and an L-shaped top.
 
 ## Status
 
-The design is being signed off from one clean build. Every level is built
-again from an empty build folder by `make`, at the thread counts that the
-Makefile pins (lpm_bank and lpm_result 4 threads, lpm_top 8, the ECO
-revision 4), which are hashed with every stage's inputs, so the build
-repeats exactly. The build started on commit cef6830, and no script that
-the partitions read changed after it (runs/clean_signoff.rst).
-
-- **lpm_bank and lpm_result** have `SIGNOFF PASS` (28 checks each) from
-  the clean build, with every figure that sign-off records in
-  runs/signoff.csv the same as in the stage-by-stage build before it. The
-  bank's fix stage now selects its closing edits from its own timing, and
-  selected the same ten registers, five clock buffers and three hold
-  buffers that a probe had chosen by hand.
-- **lpm_top** is not signed off on this commit. Its clean build had routed
-  (76 minutes) and finished (86 minutes, with a database identical to the
-  earlier build's), and was in its fix stage when this commit was made. The
-  top's last `SIGNOFF PASS` (29 checks, setup +56.6 ps, hold +2.23 ps) was
-  on the stage-by-stage build of commit 4e26c64, whose fix stage has since
-  changed (the scan-input swap is found by query), so it does not stand for
-  this commit.
-- **The ECO revision** is written (eco/, signoff/lpm_top_eco.toml) and is
-  being run on the previous build's base. It does not pass yet. A first
-  run met setup and hold with the 550 ps and 500 ps budgets at every
-  corner, with no instance added or moved, and its own checks passed. But
-  its detailed route stopped on a pin without an access point, and 41
-  result ports stayed over the slew limit on their 240 um run north. The
-  stages now put one repeater on each long result net (56 added, 0.54% of
-  the top) and route the nets with M2-bar pins beside the bus afresh,
-  which departs from the plan's "moved nets only". That route had not
-  finished at this commit (runs/lpm_top_eco.rst).
-- **Hand-off:** `make handoff` packs both revisions. It ran for the base
-  revision on the previous build, with the top's L-shaped abstract, whose
-  check fails the stock abstract (576 faults) and passes this one.
-
-What is closed and what is open:
+**Release 1.0** is the commit that adds its notes (doc/release_notes.rst).
+Every level and both revisions have `SIGNOFF PASS` from one clean build:
+every level was built from an empty build folder by `make`, at the thread
+counts that the Makefile pins (lpm_bank and lpm_result 4 threads, lpm_top
+8, the ECO revision 4), which are hashed with every stage's inputs, so the
+build repeats exactly. The figures below come from that build
+(runs/clean_signoff.rst, runs/lpm_top_eco.rst). The partitions and the
+top's stages up to finish were built on commit cef6830, the top's fix
+stage on df51971, its sign-off on 7cd9725, and the ECO revision on
+7cd9725 (global route and route) and 5aef651 (final stage, views, sign-off).
 
 | Item | State |
 |---|---|
-| lpm_bank | **SIGNOFF PASS**, 28 checks, clean build: setup +2.4 ps, hold +1.59 ps, power 18.8 mW (runs/clean_signoff.rst) |
-| lpm_result | **SIGNOFF PASS**, 28 checks, clean build: setup +7.64 ps, hold +0.78 ps, power 27.6 mW (runs/clean_signoff.rst) |
-| lpm_top | open: clean build in progress; last pass on the earlier build (runs/lpm_top_signoff.rst) |
-| ECO revision | open: repeaters and the route's workaround in place, route unfinished, not signed off (runs/lpm_top_eco.rst) |
-| Hand-off (`make handoff`) | base revision made on the previous build; ECO revision only on a stand-in |
-| Specification, interface, integration notes, review table | written (doc/) |
-| RTL of every level, reference model, top-level bench (11 runs) | passes at every level under `signoff --only bench`, and on the synthesized and final netlists (gatesim) |
-| Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt); in CI with its failure on too few runs |
-| Scan shift simulation | every chain passes on the clean build's bank (5) and result (6) netlists, each failing on its broken copy; 35 chains at the top on the earlier build |
-| Project checks (checks/run.sh) | each seen to fail on a broken input; `clock_tree` and `slvt_share` pass on the clean build's partitions; across the levels they wait for the top (signoff/pending) |
-| M7 over the banks | cause found: two rules of OpenROAD's global router; a workaround was tried at global route and not adopted (runs/lpm_top_m7.rst) |
+| lpm_bank | **SIGNOFF PASS**, 28 checks; release run 29 |
+| lpm_result | **SIGNOFF PASS**, 28 checks; release run 29 |
+| lpm_top, base revision | **SIGNOFF PASS**, 29 checks; release run 30 |
+| lpm_top, ECO revision | **SIGNOFF PASS**, 30 checks; release run 31 |
+| Project checks across the levels | flat timing, SLVT share, utilization and channels, clock tree, ECO what-if pass; each fails on its broken input |
+| ECO revision's own checks | pin order, disturbance, flat timing, port registers pass; each fails on its broken input |
+| Scan shift simulation | every chain passes: bank 5, result 6, top 35; each fails on its broken copy |
+| Hand-off (`make handoff`) | both revisions made; the top's L-shaped abstract passes its check in both and the stock abstract fails it; manifests in runs/handoff_base_manifest.txt and runs/handoff_eco_manifest.txt |
+| signoff/pending | empty |
+| Specification, interface, integration notes, review table, release notes | written (doc/) |
+| RTL of every level, reference model, top-level bench (11 runs) | passes at every level, and on the synthesized and final netlists (gatesim) |
+| Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt) |
 | Mutants | pass the bars at every level; the listed survivors are in runs/mutants.rst |
+
+Known weaknesses are listed in the release notes. The main ones: the ECO's
+detailed route needs the 1,400 nets with M2-bar pins beside the bus routed
+afresh (the router stopped with DRT-1231 otherwise, for a reason that is
+still a hypothesis), OpenROAD's global router leaves M7 over the banks
+nearly unused (runs/lpm_top_m7.rst), and the top's fix stage finds the port
+clock branch by RTL instance names.
+
+Pictures of the routed top at 1600 px, of the base revision
+(runs/lpm_top_final.png) and of the ECO revision (runs/lpm_top_eco.png, with the moved pins on the notch wall and
+the 56 repeaters marked) show the partitions, the notch and the result bus.
+
+## Results by revision
+
+| Figure | Base revision | ECO revision |
+|---|---|---|
+| Port budgets in / out | 450 / 400 ps | 550 / 500 ps (in_ready 400 ps) |
+| Top setup, func, SS / TT / FF | +56.6 / +154.1 / +216.9 ps | +57.2 / +154.5 / +216.4 ps |
+| Top hold, func, SS / TT / FF | +3.2 / +5.6 / +2.2 ps | +3.6 / +5.4 / +1.9 ps |
+| Top setup, shift, SS | +666.0 ps | +666.0 ps |
+| Flat timing across the levels, SS setup / FF hold | +7.6 / +1.5 ps | +7.6 / +1.5 ps |
+| Result-port slew, worst | under the 320 ps limit | 236.9 ps |
+| Power, top with partitions (TT workload) | 110.5 mW | 110.4 mW |
+| Static IR drop, top | 1.105% (limit 1.2%) | 1.105% |
+| SLVT share, top / chip | 29.1% / 18.6% | 29.7% / 18.7% |
+| Top's placed cells, utilization | 10,689, 49.8% | 10,461, 49.8% |
+| Disturbance (added + moved) | - | 56 + 0 of 10,461, 0.54% (284 removed, 1 resized) |
+| Router violations, DRC | 0, 0 | 0, 0 |
+
+| Partition | Setup SS | Hold (worst corner) | Power | IR drop | Cells | SLVT |
+|---|---|---|---|---|---|---|
+| lpm_bank | +2.4 ps | +1.6 ps (FF) | 18.8 mW | 0.30% | 8,828 | 13.3% |
+| lpm_result | +7.6 ps | +0.8 ps (FF) | 27.6 mW | 0.45% | 10,075 | 26.1% |
+
+The ECO revision edits only the top, so its partitions are the base's.
+Paths through the SRAMs rest on their typical-only timing views, and their
+power on the Liberty alone, so those figures are estimates.
 
 ## RTL freeze
 
@@ -73,22 +86,23 @@ in its commit message.
 
 ## Targets against measured results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (clean build) | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +2.4 ps, result +7.6 ps (clean build); top +56.6 ps and flat +7.6 ps on the earlier build | runs/clean_signoff.rst, runs/lpm_top_signoff.rst |
-| Hold at SS and FF | 0 ps | bank +1.6 ps, result +0.8 ps (clean build); top +2.2 ps and flat +1.5 ps on the earlier build | as above |
+| Core clock, setup at SS with 5% OCV | 1.0 ns | bank +2.4 ps, result +7.6 ps, top +56.6 ps (ECO +57.2 ps), flat +7.6 ps | runs/clean_signoff.rst, runs/lpm_top_eco.rst |
+| Hold at SS, TT and FF | 0 ps | bank +1.6 ps, result +0.8 ps, top +2.2 ps (ECO +1.9 ps), flat +1.5 ps | as above |
 | Throughput | 1.0 G lookups/s | 1.0 (bench workload run) | bench |
 | Latency | at most 22 cycles | 18 cycles | bench |
 | Scan chains | at most 250 flip-flops | 35 chains, longest 248, every chain shifts in simulation | place runs, tests/scan |
-| SLVT share | at most 32% | bank 13.3%, result 26.1% (clean build); top 29.1%, chip 18.6% on the earlier build | checks/run.sh slvt_share |
+| SLVT share | at most 32% | bank 13.3%, result 26.1%, top 29.1% (ECO 29.7%), chip 18.6% | checks/run.sh slvt_share |
 | Start utilization | 52% | bank 52.0%, result 51.9% | floorplan |
-| Outline at RTL freeze | bank 13,520, result 19,005, top 152,000 um2 | bank 13,518.4 and result 19,002.5 um2 pass sign-off's goals (clean build); the top's 400 x 380 um rectangle is 152,000 um2, not yet judged by sign-off | sign-off goals |
+| Outline at RTL freeze | bank 13,520, result 19,005, top 152,000 um2 | bank 13,518.4, result 19,002.5, top 152,000 um2, each passing sign-off's goals | sign-off goals |
 | Channels between partitions | at most 12 um | 10.0 um between partitions and under the notch, 7.47 um south of the banks | checks/run.sh utilization |
-| Port registers about their mean (func mode, functional ports) | 30 ps | bank 23.6 ps, result 21.8 ps (clean build); top 14.3 ps core_clk and 25.8 ps ring_clk at SS on the earlier build's views | checks/run.sh clock_tree |
-| Static IR drop, partitions | 0.8% | bank and result pass sign-off's ir check (clean build) | sign-off |
-| Static IR drop, top | 1.2% | passed sign-off's ir check on the earlier build | runs/lpm_top_signoff.rst |
-| Input / output delay | 450 / 400 ps | met at every port on the earlier build | runs/lpm_top_signoff.rst |
-| ECO port delays | 550 / 500 ps | met at every corner on the first ECO prototype (setup +56.7 ps at SS, hold +2.2 ps), before the repeaters; slew not yet | runs/lpm_top_eco.rst |
+| Port registers about their mean (func mode, functional ports) | 30 ps | bank 23.6 ps, result 21.8 ps, top 14.3 ps core_clk and 25.8 ps ring_clk at SS (ECO 14.2 and 25.7 ps) | checks/run.sh clock_tree, eco/checks/run.sh |
+| Static IR drop, partitions | 0.8% | bank 0.30%, result 0.45% | sign-off |
+| Static IR drop, top | 1.2% | 1.105% (both revisions) | sign-off |
+| Input / output delay | 450 / 400 ps | met at every port and corner, setup +56.6 ps | sign-off |
+| ECO port delays | 550 / 500 ps | met at every port and corner, setup +57.2 ps, hold +1.9 ps, result-port slew 236.9 ps | sign-off of the ECO revision |
+| ECO disturbance | at most 2% added or moved | 0.54% (56 added, 0 moved) | eco/checks/run.sh disturbance |
 | Line and branch coverage | 90% | 100% / 100% | tests/coverage |
 | Cells | plan 48,000 unique | 19,700 unique after synthesis (plan corrected, nothing padded) | first_synthesis |
 
@@ -125,6 +139,8 @@ machine's `signoff` command, which is the project's sign-off. Only
 | `make eco-lpm_top` | the ECO revision on the base's final databases, its sign-off and its own checks |
 | `make handoff` | the hand-off sets of both revisions (GDS, netlist, LEF, Liberty and SPEF per corner, SDC by mode, pin order) |
 | `make signoff` | every level from a clean checkout, the sign-off command and the project's own checks, then the ECO revision and the hand-off |
+| `make release` | every configuration again with the release bars, after `make signoff` has recorded its figures |
+| `make pictures-lpm_top`, `make paths-LEVEL` | the pictures of the routed top of both revisions, and a level's worst sign-off paths, for runs/ |
 | `tests/fourstate/run.sh` | the four-state Icarus run |
 | `tests/scan/run.sh LEVEL` | scan shift simulation through every chain of a level's final netlist |
 | `tests/coverage/run.sh` | line and branch coverage of the RTL from the bench |
@@ -133,6 +149,18 @@ machine's `signoff` command, which is the project's sign-off. Only
 The thread counts are fixed in the Makefile (THREADS_lpm_bank,
 THREADS_lpm_result, THREADS_lpm_top) and in eco/eco.mk (ECO_THREADS), and
 each stage's digest includes its count, since detailed routing repeats
-exactly only at the same count. A clean `make signoff` takes about 40
-minutes for the bank and 70 for the result partition at 4 threads; the top
-takes about five hours at 8, of which routing, finish and fix are most.
+exactly only at the same count.
+
+The clean build was run in parts (the partitions side by side, then the
+top, then the ECO revision), and its stage and sign-off times add up to
+the length of one `make signoff` from an empty build folder, which runs
+the same parts one after another: about 9.3 hours on this machine. The
+bank takes about 50 minutes with its sign-off and scan run (9%), the
+result partition 80 (14%), the top 5.3 hours with its sign-off, scan run
+and checks (57%), the ECO revision 1.7 hours with its sign-off and checks
+(19%), and the hand-off and the last checks about 10 minutes. The top's
+route, finish and fix stages are 4.4 hours of it, since the router sweeps
+the whole top four times, three of them for reroutes that touch few nets
+(runs/clean_signoff.rst, wall time). Building the two partitions side by
+side, as the clean build did, would save about 50 minutes, and a reroute
+confined to the edited windows would save the most.
