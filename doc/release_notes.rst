@@ -1,7 +1,7 @@
 Release notes, Ostracod-LPM 1.0
 ===============================
 
-Release 1.0 hands off two revisions of the block. The base revision has
+Release 1.0 (commit 7fd621e) hands off two revisions of the block. The base revision has
 its result bus on the south edge and port budgets of 450 ps in and 400 ps
 out. The ECO revision moves the result bus, in the same order, to the
 notch's east-facing inner edge and is timed with 550 ps in and 500 ps out.

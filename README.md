@@ -12,7 +12,7 @@ result partition and an L-shaped top.
 
 ## Status
 
-**Release 1.0** is the commit that adds its notes (doc/release_notes.rst).
+**Release 1.0** is commit 7fd621e, with its notes in doc/release_notes.rst.
 Every level and both revisions have `SIGNOFF PASS` from one clean build:
 every level was built from an empty build folder by `make`, at the thread
 counts that the Makefile pins (lpm_bank and lpm_result 4 threads, lpm_top
