@@ -68,7 +68,8 @@ SLVT share of the top           29.1%                   29.7%
 ==============================  ======================  ======================
 
 The 56 added cells are 0.54% of the top's 10,461 instances, against the
-2%. Of the 1,714 nets that sign-off counts as rerouted, 202 are the moved
+2%. The 1,400 nets routed afresh are listed by name in
+lpm_top_eco_afresh_nets.txt. Of the 1,714 nets that sign-off counts as rerouted, 202 are the moved
 bus and its repeaters, 1,400 the bar-pin nets routed afresh, and the rest
 the router's own rip-ups beside them.
 
