@@ -272,4 +272,5 @@ clean:
 # The ECO revision (eco/eco.mk), made on the base's final databases, and the
 # hand-off sets of both revisions (flow/handoff/handoff.mk)
 -include eco/eco.mk
+-include eco/seed/seed.mk
 -include flow/handoff/handoff.mk

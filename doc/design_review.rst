@@ -10,6 +10,14 @@ the plan as it stood, with the fix now in the specification and the test or
 run that shows it. "Bench" names a run of the top-level testbench
 (``+test=NAME``).
 
+The plan of revision 1.1, the member seed (specification, Member seed), was
+read in the same way, with the landed specification, interface, RTL, bench,
+ECO stages and ECO sign-off configuration and record, and the sign-off
+command's documentation. Each of F1 to F5 was shown by reading, against that
+documentation or a line of the landed RTL or bench. Their last column names
+what will cover the fault in the seed revisions' sign-off, and the results
+will go in the run records.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -166,3 +174,59 @@ run that shows it. "Bench" names a run of the top-level testbench
        counts zero for it from files equal to the base's.
      - ECO ``disturbance`` check, and its failure on a copy with an edited
        result database and no ECO run
+   * - F1
+     - The seed revisions keep their parent's clock tree under ``frozen``,
+       and a kept clock_tree counts an added flip-flop as a change. The 16
+       seed flip-flops are 16 new sinks, so ``frozen`` would fail in both
+       seed configurations.
+     - high
+     - clock_tree and outline stay kept, and exactly the 16 seed registers
+       (``u_ingress.member_seed_q[0]`` to ``[15]``) are listed under
+       ``except``, with the reason.
+     - the whole sign-off run of both seed configurations
+       (signoff/lpm_top_seed.toml and signoff/lpm_top_eco_seed.toml), whose
+       ``frozen`` keeps clock_tree with exactly those 16 names excepted
+   * - F2
+     - ``equiv`` compares the final netlist with the synthesized netlist
+       (``files.synth``), and ``gatesim`` runs the bench on it. With the
+       base's netlist the seed registers and the 16 changed side-band hash
+       bits fail ``equiv``, and the seed run fails ``gatesim``.
+     - high
+     - make synthesizes the patched RTL copy with the top's settings and
+       pinned threads. That netlist is ``files.synth`` of both seed
+       configurations, and the seed revisions' ECO stage copies the changed
+       registers' fan-in cones from it, so that register names match.
+     - ``equiv``, ``rtl`` and ``gatesim`` in the sign-off runs of both seed
+       configurations, against the patched RTL and its synthesized netlist
+   * - F3
+     - About 1,450 of the top's 1,555 core flip-flops sit behind its 15 clock
+       gates. On a delay-line leaf the core reset holds the gate's enable at
+       0, so the seed would keep its value through the reset. On the update
+       engine's word leaf the gate opens only for capture, coding or a
+       counter read, so a seed write would never load.
+     - medium
+     - The seed is a plain register with a synchronous reset and an enable,
+       on a ``core_clk`` leaf that is reached from the root through no clock
+       gate, chosen by query.
+     - bench ``seed``, core-reset case (the first lookup accepted after the
+       reset uses seed 0), on the RTL and on both final netlists; ``equiv``
+       of both seed configurations
+   * - F4
+     - The 1.0 ring run stages all four parts and expects ERROR for targets
+       22 to 31, and the model refuses 22 as well. On the patched RTL target
+       22 answers OK and starts a seed write, target 23 then meets a busy
+       node and gets RETRY, and the run fails with a nonzero seed left
+       behind.
+     - medium
+     - The bench and model patches start the refused range at 23. Every
+       other 1.0 run must pass on the patched RTL unchanged.
+     - every bench run on the patched RTL, ``ring`` included, in the seed
+       revisions' sign-off
+   * - F5
+     - The bench has 11 runs and the sign-off command allows 12, so separate
+       seed runs would fail the design check in CI and in both seed
+       configurations, and each run adds to the bench's time.
+     - medium
+     - One run (``+test=seed``) holds every seed case.
+     - the design and bench checks in CI on the patched copy, and in the
+       seed revisions' sign-off

@@ -4,7 +4,9 @@ Ostracod-LPM interface
 This page gives what is seen at the ports of each level and at the ring
 registers, fully enough to build a testbench from. Formats of buckets, result
 words and default words, the matching rule and the exception rule are in the
-specification.
+specification. Revision 1.1 adds the member seed (specification, Member
+seed). Rows and sentences that differ in 1.1 say so, and the rest holds for
+both.
 
 Conventions
 -----------
@@ -65,7 +67,8 @@ leave in the order in which the lookups were accepted, exactly one for each.
 ``in_ready`` is low:
 
 * while the core is in reset, and in the first cycle after it;
-* in the one cycle in which the update engine takes a slot for a table write.
+* in the one cycle in which the update engine takes a slot for a table write
+  (or, in 1.1, a seed write).
 
 It is high in every other cycle, so the block sustains one lookup per cycle.
 
@@ -122,6 +125,21 @@ and read 0 after a ring reset until the next one. A write to STATUS, COUNTS0
 or COUNTS1, and any access to another address, is answered with ERROR and
 changes nothing.
 
+The core registers below have no ring address and are reached through
+COMMAND.
+
+=============================  ====  =========  ======================  ============================
+Register                       Bits  Targets    Reset                   Read back
+=============================  ====  =========  ======================  ============================
+exception adjacency            120   19         kept through every      no
+                                                reset
+error counters and last error  62    20 read,   cleared by a core       COUNTS0 and COUNTS1, after a
+                                     21 clear   reset                   counter-read command
+MEMBER_SEED (1.1)              16    22         0 after a core reset,   no
+                                                kept through a ring
+                                                reset
+=============================  ====  =========  ======================  ============================
+
 COMMAND word:
 
 =======  ==========  ================================================================
@@ -130,7 +148,8 @@ Bits     Field       Meaning
 9:0      index       bucket index (7:0), result index, member index (8:0) or VRF (7:0)
 14:10    target      0 to 15 bucket word (bank and macro word below),
                      16 result, 17 member, 18 default, 19 exception adjacency,
-                     20 counter read, 21 counter clear; 22 to 31 are refused
+                     20 counter read, 21 counter clear, 22 member seed (1.1);
+                     23 to 31 are refused (22 to 31 in 1.0)
 15       reserved    0
 22:16    flip bit    data bit to invert after the check bits are computed
 23       flip        1 inverts the data bit named by bits 22:16
@@ -144,6 +163,12 @@ applied, so one flipped bit plants a correctable error and two plant an
 uncorrectable one. Flip fields are ignored for the exception adjacency and the
 counter commands. A flip bit number above 119 (above 26 for a default) flips
 nothing.
+
+In 1.1, target 22 writes STAGE0 bits 15:0 into MEMBER_SEED. It needs all
+four parts staged, like target 19, and is refused with ERROR otherwise. The
+index field, the flip fields and the other staged bits are ignored. The
+write takes one write slot and is acknowledged like every other core write.
+MEMBER_SEED itself cannot be read over the ring.
 
 Ring node behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -160,9 +185,10 @@ write STAGEn, node busy            RETRY; nothing stored, and every staged bit i
 read STAGEn, COMMAND, STATUS,      OK with the value, in any state
 COUNTS0, COUNTS1
 write COMMAND, node busy           RETRY; nothing changes
-write COMMAND, target 0 to 19,     ERROR; nothing changes (restage the word)
-staged bits not all set
-write COMMAND, target 22 to 31     ERROR; nothing changes
+write COMMAND, target 0 to 19 or   ERROR; nothing changes (restage the word)
+22 (1.1), staged bits not all set
+write COMMAND, target 23 to 31     ERROR; nothing changes
+(22 to 31 in 1.0)
 write COMMAND, otherwise           OK; the request is raised and the node is busy
 other address, or a write to a     ERROR; nothing changes
 read-only register
@@ -201,6 +227,8 @@ core reset between command capture and acknowledge           the request stays h
 ring reset while a command is in the core                    the command completes without an acknowledge, or
                                                              is dropped; the node is busy until any old
                                                              acknowledge has fallen
+seed write and lookups, or a reset around one (1.1)          given in the specification (Member seed,
+                                                             Ordering and resets)
 uncorrectable error in a used word                           exception adjacency, out_length 0, out_default 0,
                                                              UNCORRECTABLE + 1, last error updated
 single error in a used word                                  corrected result, CORRECTED + 1
@@ -248,40 +276,40 @@ Result partition ports (lpm_result)
 Inputs are registered at edge 8 and outputs leave the register of edge 16.
 ``candK_`` are bank K's ``cand_`` ports.
 
-======================  ===  ====  ============================================================
-Port                    Dir  Bits  Function
-======================  ===  ====  ============================================================
-core_clk                in   1     core clock
-core_rst_n              in   1     synchronous reset from a top register
-scan_en                 in   1     scan enable, clock gates' SE
-scan_in                 in   6     scan chain inputs
-scan_out                out  6     scan chain outputs
-cand0_hit .. cand3_*    in   28 x4 the four banks' candidates
-slot_valid              in   1     a lookup is in this slot
-slot_write              in   1     this slot writes the result or member table
-slot_hash               in   16    in_hash
-slot_tag                in   16    in_tag
-slot_bucket             in   32    in_bucket, for the last error's index
-slot_vrf                in   8     in_vrf, for the last error's index
-slot_default_valid      in   1     default word's valid bit
-slot_default_group      in   1     default word's group bit
-slot_default_index      in   10    default word's index
-slot_default_corrected  in   1     the default word had a corrected error
-slot_default_error      in   1     the default word was uncorrectable
-slot_target             in   1     write target: 0 result, 1 member
-slot_write_index        in   10    write index
-slot_data               in   128   coded write word
-res_valid               out  1     a lookup's result
-res_adjacency           out  120   adjacency record
-res_length              out  8     matched length, 0 for a default or exception
-res_default             out  1     the result came from the VRF default
-res_tag                 out  16    tag
-res_exception           out  1     the top must return the exception adjacency
-res_uncorrectable       out  1     the exception came from an uncorrectable error
-res_corrected           out  1     a used word had a corrected error
-res_error_table         out  3     lowest table code with an uncorrectable error
-res_error_index         out  10    its index
-======================  ===  ====  ============================================================
+======================  ===  =====  ============================================================
+Port                    Dir  Bits   Function
+======================  ===  =====  ============================================================
+core_clk                in   1      core clock
+core_rst_n              in   1      synchronous reset from a top register
+scan_en                 in   1      scan enable, clock gates' SE
+scan_in                 in   6      scan chain inputs
+scan_out                out  6      scan chain outputs
+cand0_hit .. cand3_*    in   28 x4  the four banks' candidates
+slot_valid              in   1      a lookup is in this slot
+slot_write              in   1      this slot writes the result or member table
+slot_hash               in   16     in_hash (in_hash XOR MEMBER_SEED in 1.1)
+slot_tag                in   16     in_tag
+slot_bucket             in   32     in_bucket, for the last error's index
+slot_vrf                in   8      in_vrf, for the last error's index
+slot_default_valid      in   1      default word's valid bit
+slot_default_group      in   1      default word's group bit
+slot_default_index      in   10     default word's index
+slot_default_corrected  in   1      the default word had a corrected error
+slot_default_error      in   1      the default word was uncorrectable
+slot_target             in   1      write target: 0 result, 1 member
+slot_write_index        in   10     write index
+slot_data               in   128    coded write word
+res_valid               out  1      a lookup's result
+res_adjacency           out  120    adjacency record
+res_length              out  8      matched length, 0 for a default or exception
+res_default             out  1      the result came from the VRF default
+res_tag                 out  16     tag
+res_exception           out  1      the top must return the exception adjacency
+res_uncorrectable       out  1      the exception came from an uncorrectable error
+res_corrected           out  1      a used word had a corrected error
+res_error_table         out  3      lowest table code with an uncorrectable error
+res_error_index         out  10     its index
+======================  ===  =====  ============================================================
 
 ``slot_target``, ``slot_write_index`` and ``slot_data`` are valid in the cycle
 in which ``slot_write`` is high; the top holds them for the whole access.

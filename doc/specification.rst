@@ -12,6 +12,9 @@ arrive over a 250 MHz register ring and take one lookup slot each.
 The block is built in ASAP7 at 1.0 GHz as two hardened partitions and a top.
 Port and register details are in the interface description; this page gives
 the function, the formats, the pipeline, the clocking and the physical plan.
+Revision 1.1 adds a 16-bit member seed to the choice of an ECMP member
+(Member seed) and is otherwise release 1.0. Where the two differ, the text
+says so.
 
 Levels
 ------
@@ -112,7 +115,8 @@ chosen result index then reads the result table.
 * For an entry of type 2 (or a default marked as a group), the result word is
   a group descriptor. Its member index is
   (member base + ((hash x count) >> 16)) mod 512, and the member word's 120
-  data bits are the adjacency record.
+  data bits are the adjacency record. In revision 1.1 the hash is first
+  XORed with the member seed (Member seed).
 
 Group descriptor (result word data bits):
 
@@ -291,6 +295,132 @@ A bucket spans four writes, so software writes a spare bucket and then moves
 the pivot stage to it. Tables cannot be read back over the ring; the counters
 and the last error can.
 
+Member seed (revision 1.1)
+--------------------------
+
+The pivot stage hashes a flow the same way in every router, so the routers
+along a path choose the same ECMP member for it and their links are loaded
+unevenly. Revision 1.1 folds a 16-bit seed, set for each chip over the ring,
+into the flow hash before the member index is formed. The member index
+becomes (member base + (((hash XOR seed) x count) >> 16)) mod 512, where hash
+is the lookup's ``in_hash`` and seed is the value of MEMBER_SEED. Seed 0
+gives release 1.0's selection. For example, a group with member base 100 and
+count 3 and a lookup with hash 0x8000 get member 101 with seed 0, and member
+102 with seed 0x4000 (0xC000 x 3 = 0x24000).
+
+Nothing else in the lookup changes. Matching, the choice of result,
+exceptions and counters are those of release 1.0, the latency stays 18
+cycles, and the block still takes one lookup every cycle. A seed write takes
+one write slot, like every other core write.
+
+===========  ====  =======================  =============================  =========
+Register     Bits  Written by               Reset                          Read back
+===========  ====  =======================  =============================  =========
+MEMBER_SEED  16    COMMAND target 22, with  0 after a core reset, kept     no
+                   STAGE0 bits 15:0         through a ring reset
+===========  ====  =======================  =============================  =========
+
+MEMBER_SEED is a core register (``u_ingress.member_seed_q``), and the
+interface description gives the command. It is a plain register with a
+synchronous reset and an enable, clocked from a ``core_clk`` leaf that no
+clock gate feeds. The top's clock gates open only for their own stage, so a
+seed behind one of them would miss either the core reset or the write.
+
+Where the seed is applied
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The XOR is applied once, in the top, at edge 2. There the side-band hash
+register beside the fan-out register takes the slot register's hash XOR
+MEMBER_SEED. The result partition receives the seeded hash on ``slot_hash``
+and forms the index as in release 1.0, so neither partition changes and
+every lookup uses exactly one seed value.
+
+MEMBER_SEED loads at edge 1 of the seed write's own slot, the edge at which
+the write enters the slot register. That edge follows from the write slot's
+timing (Table writes). The update engine holds ``in_ready`` low for one
+cycle, so no lookup is accepted at the slot's edge 0, and the nearest
+lookups on either side can be accepted at its edges -1 and 1. The table counts
+edges from the seed write's slot, with lookup A accepted just before the
+slot and lookup B just after it.
+
+=========  ===================================  ========================================
+Slot edge  Seed write                           Lookups
+=========  ===================================  ========================================
+-1                                              A accepted (A's edge 0)
+0          ``in_ready`` low, no lookup          A's edge 1
+           accepted
+1          write enters the slot register,      A's edge 2 takes the old seed, and B
+           MEMBER_SEED loads the new seed       is accepted (B's edge 0)
+2                                               B's edge 1
+3                                               B's edge 2 takes the new seed
+=========  ===================================  ========================================
+
+At the slot's edge 1, A's side-band register and MEMBER_SEED are clocked
+together, so A takes the value that MEMBER_SEED held before that edge, the
+old seed. Any lookup accepted earlier reaches its edge 2 earlier still. B
+reaches its edge 2 two edges after the seed has loaded, and later lookups
+later still. A lookup accepted before the seed write's slot therefore uses
+the old seed and one accepted after it uses the new seed, which is the rule
+that every table write follows.
+
+Ordering and resets
+~~~~~~~~~~~~~~~~~~~
+
+===========================================================  ==============================================
+Case                                                         Outcome
+===========================================================  ==============================================
+lookup accepted before the seed write's slot                 uses the old seed
+lookup accepted after the seed write's slot                  uses the new seed
+seed write in mid-traffic                                    ``in_ready`` is low for the write's own slot
+                                                             only. Every lookup is accepted before or after
+                                                             that slot, gets one result and uses the old or
+                                                             the new seed as in the two rows above.
+core reset                                                   MEMBER_SEED is 0 from the reset on, so lookups
+                                                             accepted after it get release 1.0's selection
+                                                             until software writes the seed again.
+core reset between a seed command's capture and acknowledge  The update engine and MEMBER_SEED are reset,
+                                                             whether or not the slot had reached edge 1.
+                                                             The request is still high, so the engine
+                                                             captures the same command in the first cycle
+                                                             after the reset and writes the seed in a new
+                                                             slot two cycles later. Only a lookup accepted
+                                                             in the second cycle after the reset, the first
+                                                             in which ``in_ready`` is high, comes before
+                                                             that slot, and it uses seed 0. Every later
+                                                             lookup uses the new seed. The acknowledge
+                                                             rises 18 cycles after the new slot.
+ring reset                                                   MEMBER_SEED keeps its value.
+ring reset while a seed command is in the core               As for any command (Table writes), the seed is
+                                                             written without an acknowledge or the command
+                                                             is dropped, and software repeats it.
+===========================================================  ==============================================
+
+How revision 1.1 is made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.1 is made as an ECO on both signed-off revisions of release 1.0.
+The base revision's final database gives the base seed revision, and the ECO
+revision's final database gives the ECO seed revision. The RTL of revision
+1.1 is the 1.0 RTL with ``eco/seed/rtl.patch`` applied, which make does on a
+copy. The patch adds the seed register and the XOR to ``lpm_ingress`` and
+target 22 to the ring node's command check. The update engine carries
+target 22 like any other target and is unchanged. The 1.0 RTL, constraints
+and scripts are not edited, so make still builds both 1.0 revisions.
+
+No tool computes a functional patch, so make synthesizes the patched copy
+with the top's own settings, and the seed revisions' ECO stage copies the
+changed registers' fan-in cones from that netlist into each parent
+database, where register names match. The new cells (16 seed flip-flops, the XORs, the
+target decode and the write enable) are placed in free sites near the logic
+that they join. No existing instance moves, and no clock cell is added,
+moved or resized. The seed flip-flops hang on an ungated ``core_clk`` leaf,
+chosen by query, and join one of the top's core scan chains, which stays
+under 250 flip-flops (about 223 + 16 = 239). Each seed revision meets its
+parent's limits and port budgets (450 and 400 ps for the base, 550 and
+500 ps for the ECO revision). At most 2% of the top's instances may be
+added, moved or resized, and about 60 cells are expected. The partitions,
+the partition pins and the top's pins do not change.
+
 Clocks, resets and modes
 ------------------------
 
@@ -325,7 +455,8 @@ Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
 A core reset alone drops every lookup in flight, holds ``in_ready`` and
-``out_valid`` low, clears the counters and leaves the ring running. Ring
+``out_valid`` low, clears the counters and leaves the ring running. In
+revision 1.1 it also sets MEMBER_SEED to 0. Ring
 requests are still answered. A command accepted during the core reset waits
 until the core leaves reset.
 

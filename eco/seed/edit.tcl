@@ -1,0 +1,454 @@
+# Member seed (revision 1.1): the cone plan applied to a signed-off final
+# database, the new cells placed beside the logic they join, the seed
+# flip-flops on an ungated core_clk leaf and in a core scan chain, and the
+# touched nets routed again globally
+source flow/common/platform.tcl
+read_db $::env(SEED_START)
+prepare_design
+remove_fillers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+set record [open $reports/seed_edit.txt w]
+proc note {text} {
+  puts $::record $text
+  puts "seed: $text"
+}
+source $::env(SEED_PLAN)
+
+set old_insts [dict create]
+foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "seed: no instance $name in the start database" }
+  return $inst
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "seed_eco_[string map {/ _ \\ {} [ _ ] _ $ _} [$inst getName]]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# An input port reaches the core through its port buffer where it has one
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { error "seed: no port $name" }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [output_net $inst Y]
+    }
+  }
+  return $net
+}
+
+set new_nets [dict create]
+set ties {}
+proc resolve {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      if {![dict exists $::new_nets $name]} {
+        dict set ::new_nets $name [odb::dbNet_create $::block $name]
+      }
+      return [dict get $::new_nets $name]
+    }
+    register { return [output_net [find_inst $name] QN] }
+    pin { return [output_net [find_inst $name] $pin] }
+    port { return [port_net $name] }
+    constant {
+      set master [$::db findMaster [expr {$name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
+      set tie [odb::dbInst_create $::block $master seed_eco_tie_[llength $::ties]]
+      set net [odb::dbNet_create $::block seed_eco_tie_net_[llength $::ties]]
+      [$tie findITerm [expr {$name ? "H" : "L"}]] connect $net
+      lappend ::ties $tie
+      return $net
+    }
+  }
+  error "seed: unknown reference $reference"
+}
+
+global_route -start_incremental
+
+# Seed flip-flops
+# Each is the scan twin of the netlist's flop, with its test enable on
+# scan_en. Clock and scan input are joined below.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set seed_flops {}
+foreach entry $plan_registers {
+  lassign $entry kind name master
+  if {$kind ne "new"} continue
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+    error "seed: register $name is a $master, which has no scan twin here"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  [$flop findITerm SE] connect $scan_enable
+  lappend seed_flops $flop
+}
+note "[llength $seed_flops] seed flip-flops created"
+
+# Copied gates
+set copied {}
+foreach entry $plan_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach pair $pins {
+    lassign $pair pin reference
+    set net [resolve $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend copied $inst
+}
+note "[llength $copied] gates copied from the patched netlist"
+
+# Rectification points: an old net takes the new source as its driver, and
+# its old driver is left without a load
+set emptied {}
+foreach entry $plan_drives {
+  lassign $entry name pin reference
+  set driver [[find_inst $name] findITerm $pin]
+  set net [$driver getNet]
+  set source [resolve $reference]
+  $driver disconnect
+  lappend emptied [$driver getInst]
+  foreach iterm [$source getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$source getBTerms] {
+    error "seed: the rectification source [$source getName] is a port net"
+  }
+  dict for {key value} $new_nets {
+    if {$value eq $source} { dict set new_nets $key $net }
+  }
+  dict unset touched [$source getName]
+  odb::dbNet_destroy $source
+  touch $net
+  note "rectification point [$net getName] now driven by [[lindex [lmap i [$net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getInst] getName]"
+}
+
+# Registers: a changed register's D pin moves to its new cone
+set released {}
+foreach entry $plan_registers {
+  lassign $entry kind name master reference
+  set flop [find_inst $name]
+  set d [$flop findITerm D]
+  set old [$d getNet]
+  if {$kind eq "changed"} {
+    $d disconnect
+    lappend released $old
+    touch $old
+  }
+  set net [resolve $reference]
+  $d connect $net
+  touch $net
+}
+
+# Sweep: gates that drive nothing any more go, back through their inputs.
+# Registers, clock cells, blocks and tie cells of the start stay.
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+set removed {}
+set work $emptied
+foreach net $released {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend work [$iterm getInst] }
+  }
+}
+while {[llength $work]} {
+  set inst [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {[lsearch -exact $removed [$inst getName]] >= 0} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]] || ![drives_nothing $inst]} continue
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+  }
+  if {$clocked || [$inst isDoNotTouch]} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isInputSignal]} { lappend inputs $net }
+    touch $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend work [$iterm getInst] }
+    }
+  }
+}
+note "[llength $removed] gates swept that drove nothing after the change"
+foreach name $removed { puts $record "  removed $name" }
+
+# Places
+# Each new cell starts at the mean of the placed cells and pins that it
+# connects to; the legalizer then moves only the new cells.
+set new_insts [concat $seed_flops $copied $ties]
+proc pin_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $scan_enable} continue
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner eq $inst || ![$owner isPlaced]} continue
+        lassign [pin_center $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {![$inst isPlaced]} { error "seed: [$inst getName] has no placed neighbour" }
+}
+
+# Clock of the seed flip-flops
+# The leaf is a core_clk net that drives flip-flops and is reached from the
+# port through buffers and inverters only, never through a clock gate, so a
+# core reset and a seed write reach the seed in any cycle. Of those the
+# leaf whose driver stands nearest the seed flip-flops is taken.
+proc mean_center {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+lassign [mean_center $seed_flops] seed_x seed_y
+set leaves {}
+set gated 0
+set core_nets [dict create]
+set work [list [list [[$block findBTerm core_clk] getNet] 0]]
+while {[llength $work]} {
+  lassign [lindex $work 0] net behind_gate
+  set work [lrange $work 1 end]
+  if {[dict exists $core_nets [$net getName]]} continue
+  dict set core_nets [$net getName] 1
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set through [regexp {^(BUF|INV|CKINV|HB)} $master]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr gated
+      set through 1
+    }
+    if {$through} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend work [list [$output getNet] [expr {$behind_gate || [string match ICG* $master]}]]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    }
+  }
+  if {$flops && !$behind_gate} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [mean_center [list $driver]] x y
+    lappend leaves [list $net [expr {hypot($x - $seed_x, $y - $seed_y) / $dbu}] $flops [$driver getName]]
+  }
+}
+if {![llength $leaves]} { error "seed: no ungated core_clk leaf found" }
+set leaves [lsort -real -index 1 $leaves]
+lassign [lindex $leaves 0] leaf distance leaf_flops leaf_driver
+note [format "core_clk: %d ungated leaves with flip-flops, %d clock gates passed by; leaf %s (driver %s, %d flip-flops) taken, its driver %.1f um from the seed flip-flops" \
+  [llength $leaves] $gated [$leaf getName] $leaf_driver $leaf_flops $distance]
+foreach entry [lrange $leaves 0 4] {
+  lassign $entry net far flops driver
+  puts $record [format "  leaf %s driver %s flip-flops %d distance %.1f um" [$net getName] $driver $flops $far]
+}
+foreach flop $seed_flops {
+  [$flop findITerm CLK] connect $leaf
+}
+touch $leaf
+
+# Scan chain
+# The seed flip-flops go into the top's core chain that passes nearest to
+# them, after its flip-flop nearest to them; the chain stays within its
+# length limit.
+proc scan_successor {net} {
+  set work [list $net]
+  set found {}
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set flops {}
+  set net [$bterm getNet]
+  while 1 {
+    set next [scan_successor $net]
+    if {[llength $next] != 1} break
+    set flop [[lindex $next 0] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {![llength $flops]} continue
+  set clock_net [[[lindex $flops 0] findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![dict exists $core_nets [$clock_net getName]]} continue
+  lappend chains [list $index $flops]
+}
+set best {}
+foreach chain $chains {
+  lassign $chain index flops
+  if {[llength $flops] + [llength $seed_flops] > $chain_length_limit} continue
+  set position 0
+  foreach flop $flops {
+    lassign [mean_center [list $flop]] x y
+    set far [expr {hypot($x - $seed_x, $y - $seed_y) / $dbu}]
+    if {![llength $best] || $far < [lindex $best 2]} {
+      set best [list $index $position $far $flops]
+    }
+    incr position
+  }
+}
+if {![llength $best]} { error "seed: no scan chain has room for [llength $seed_flops] flip-flops" }
+lassign $best chain_index position far chain_flops
+set after [lindex $chain_flops $position]
+set successor [scan_successor [[$after findITerm QN] getNet]]
+if {[llength $successor] != 1} { error "seed: the chain after [$after getName] does not continue to one scan input" }
+set successor [lindex $successor 0]
+set entry_net [$successor getNet]
+$successor disconnect
+touch $entry_net
+set order {}
+set rest $seed_flops
+lassign [mean_center [list $after]] x y
+while {[llength $rest]} {
+  set nearest [lindex [lsort -real -index 1 [lmap flop $rest {
+    lassign [mean_center [list $flop]] fx fy
+    list $flop [expr {hypot($fx - $x, $fy - $y)}]
+  }]] 0 0]
+  lappend order $nearest
+  set rest [lsearch -all -inline -not -exact $rest $nearest]
+  lassign [mean_center [list $nearest]] x y
+}
+set net $entry_net
+foreach flop $order {
+  [$flop findITerm SI] connect $net
+  touch $net
+  set net [[$flop findITerm QN] getNet]
+}
+$successor connect $net
+touch $net
+note [format "scan: chain %s, %d flip-flops, takes the seed flip-flops after %s (%.1f um from them), %d flip-flops now" \
+  $chain_index [llength $chain_flops] [$after getName] $far [expr {[llength $chain_flops] + [llength $seed_flops]}]]
+
+# Legalization: every cell of the start stays where it is
+join_regions
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  puts $record [format "  placed %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Global route of the touched nets
+# Each touched net loses its wires and is routed again in full.
+set routed {}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend routed $name
+}
+global_route -end_incremental -congestion_report_file $reports/seed_groute_congestion.rpt -verbose
+set routed_file [open $reports/seed_routed_nets.txt w]
+foreach name [lsort $routed] { puts $routed_file $name }
+close $routed_file
+note "nets routed again: [llength $routed] (seed_routed_nets.txt)"
+note "cells added: [llength $new_insts] ([llength $seed_flops] flip-flops, [llength $copied] gates, [llength $ties] ties), removed: [llength $removed]"
+close $record
+write_db $build_dir/1_edit.odb

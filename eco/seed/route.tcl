@@ -1,0 +1,51 @@
+# Member seed: detailed route of the touched nets on the edit stage's guides,
+# then fill and supplies
+source flow/common/platform.tcl
+open_stage 1_edit
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+set summary [open $reports/seed_route.txt w]
+set dbu [$block getDbUnitsPerMicron]
+
+# Detailed route
+# The signal layers are the base's, as the global route stage left them
+# in the database: the moved nets keep their M6 and M7 guides, and the
+# nets that the router rips up beside them reach their M1 pins.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports/seed_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts $summary "router violations after the seed route: $violations"
+
+# Fill
+# Fillers of every Vt, under a prefix of their own
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix SEED_FILLER_ $fillers
+check_placement -verbose
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set empty [expr {($row_area - $cell_area) / ($dbu * $dbu)}]
+puts $summary [format "row area left empty after fill: %.3f um2" $empty]
+close $summary
+if {$empty > 0.001} {
+  error "seed: rows are not filled, $empty um2 left"
+}
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches
+global_connect
+save_stage 2_route
+write_def $build_dir/2_route.def

@@ -1,0 +1,95 @@
+# lpm_top, ECO seed revision (1.1): the member seed made as an ECO on the
+# ECO revision's final database
+include = "signoff/lpm_top.limits.toml"
+design = "designs/lpm_top_seed.json"
+patience = 4
+
+[vars]
+build = "build"
+
+# The patched RTL's netlist, synthesized with the top's settings
+[files]
+synth = "$build/seed/lpm_top/synth.v"
+odb = "$build/seed/eco/lpm_top/3_final.odb"
+gds = "$build/seed/eco/lpm_top/final.gds"
+
+# Only the top is edited: the partitions are the base's, views and streams
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "lpm_bank"
+lef = "$build/lpm_bank/final_views/lpm_bank.lef"
+gds = "$build/lpm_bank/6_final.gds"
+lib = { slow = "$build/lpm_bank/final_views/lpm_bank_slow.lib", fast = "$build/lpm_bank/final_views/lpm_bank_fast.lib", typical = "$build/lpm_bank/final_views/lpm_bank_typical.lib" }
+report = "$build/signoff/lpm_bank/report.json"
+
+[[macro]]
+name = "lpm_result"
+lef = "$build/lpm_result/final_views/lpm_result.lef"
+gds = "$build/lpm_result/6_final.gds"
+lib = { slow = "$build/lpm_result/final_views/lpm_result_slow.lib", fast = "$build/lpm_result/final_views/lpm_result_fast.lib", typical = "$build/lpm_result/final_views/lpm_result_typical.lib" }
+report = "$build/signoff/lpm_result/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/constraints/shift.sdc"]
+
+# Port budgets of the ECO revision. in_ready keeps the base's 400 ps.
+[[timing.port]]
+name = ["in_valid", "in_dest*", "in_vrf*", "in_hash*", "in_tag*", "in_bucket*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["out_valid", "out_adjacency*", "out_length*", "out_default", "out_tag*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+# The ECO revision's final database. The 16 seed flip-flops are new sinks of the
+# kept clock tree.
+[frozen]
+start = "$build/eco/lpm_top/3_final.odb"
+keep = ["clock_tree", "outline"]
+except = ["u_ingress.member_seed_q[0]", "u_ingress.member_seed_q[1]", "u_ingress.member_seed_q[2]", "u_ingress.member_seed_q[3]", "u_ingress.member_seed_q[4]", "u_ingress.member_seed_q[5]", "u_ingress.member_seed_q[6]", "u_ingress.member_seed_q[7]", "u_ingress.member_seed_q[8]", "u_ingress.member_seed_q[9]", "u_ingress.member_seed_q[10]", "u_ingress.member_seed_q[11]", "u_ingress.member_seed_q[12]", "u_ingress.member_seed_q[13]", "u_ingress.member_seed_q[14]", "u_ingress.member_seed_q[15]"]
+reason = "the seed revision keeps the ECO revision's clock tree and outline; the 16 member seed flip-flops are the sinks that the change adds to one ungated core_clk leaf"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Asynchronous inputs that the specification names
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized by two flip-flops in its own domain"
+
+# Ring command handshake between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_update.acknowledge"]
+reason = "four-phase request and acknowledge of a ring command, each taken into the other clock by two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stage*_q", "u_ring.command"]
+to = ["u_update.data_q", "u_update.check_flip_q", "u_update.flip_bit_q", "u_update.flip_q", "u_update.write_index", "u_update.write_target"]
+reason = "staged words and command, held by the ring node while its request is high and taken by the update engine on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update.data_q"]
+to = ["u_ring.counts0_q", "u_ring.counts1_q"]
+reason = "counter snapshot, held by the update engine while its acknowledge is high and taken by the ring node on the synchronized acknowledge"
