@@ -79,7 +79,7 @@ will go in the run records.
      - The acknowledge rises 18 cycles after the slot, after every table
        edge, so an earlier core reset leaves the request high and the command
        repeats.
-     - bench ``ack_reset`` (core reset in every cycle from capture to
+     - bench run ``reset_sweep`` (core reset in every cycle from capture to
        acknowledge, then the table checked through lookups)
    * - R7
      - M5 and M7 are both vertical in ASAP7, so the top's M7 straps run
@@ -128,7 +128,9 @@ will go in the run records.
      - medium
      - The minimum core reset is 32 core cycles, and the core raises an
        acknowledge only while the request is still high.
-     - bench ``both_resets`` and ``ack_reset`` at the minimum length
+     - bench runs ``resets`` (both resets at the minimum length, and a ring
+       reset and both resets in each ring cycle of a transfer) and
+       ``reset_sweep``
    * - E1
      - The ECO's frozen check keeps clock_tree, logic and outline. The
        bank-channel repeaters that come out are data buffers, which no kept

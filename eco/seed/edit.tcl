@@ -428,11 +428,69 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-set moved 0
 foreach inst $new_insts {
   set box [$inst getBBox]
   puts $record [format "  placed %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Hold on the new paths
+# The endpoints of the change (the changed and new registers' D pins and
+# the scan inputs around the seed flip-flops) are timed on the placement
+# estimate with the parent revision's constraints. One under the margin
+# gets slow buffers at the pin, up to three, each placed beside it.
+source flow/common/backend_mend.tcl
+read_sdc $::env(SEED_SDC)
+derate_single_view_partitions
+estimate_parasitics -placement
+set hold_margin 8.0
+set endpoints {}
+foreach entry $plan_registers {
+  lappend endpoints "[lindex $entry 1]/D"
+}
+foreach flop $seed_flops {
+  lappend endpoints "[$flop getName]/SI"
+}
+lappend endpoints "[[$successor getInst] getName]/[[$successor getMTerm] getName]"
+set hold_buffers {}
+foreach name $endpoints {
+  set pin [get_pins $name]
+  set before [endpoint_slack $pin min]
+  set hold $before
+  set count 0
+  while {$hold < $hold_margin && $count < 3} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name seed_hold -net_name seed_hold_net]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    lappend hold_buffers $db_buffer
+    foreach iterm [$db_buffer getITerms] { touch [$iterm getNet] }
+    set hold [endpoint_slack $pin min]
+    incr count
+  }
+  set setup [endpoint_slack $pin max]
+  puts $record [format "  endpoint %s hold %.1f ps (%.1f before, %d buffers), setup %.1f ps" $name $hold $before $count $setup]
+  if {$hold < 0} {
+    error "seed: hold at $name left at $hold ps after three buffers"
+  }
+}
+if {[llength $hold_buffers]} {
+  set new_insts [concat $new_insts $hold_buffers]
+  join_regions
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  foreach inst [concat $seed_flops $copied $ties] { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst [concat $locked $seed_flops $copied $ties] { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+note "[llength $hold_buffers] hold buffers on the new paths, margin $hold_margin ps on the placement estimate"
+foreach corner_check {max min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $corner_check]]
+  note [format "placement estimate, whole top: worst %s slack %.1f ps" [expr {$corner_check eq "max" ? "setup" : "hold"}] $worst]
 }
 
 # Global route of the touched nets

@@ -10,9 +10,8 @@ set summary [open $reports/seed_route.txt w]
 set dbu [$block getDbUnitsPerMicron]
 
 # Detailed route
-# The signal layers are the base's, as the global route stage left them
-# in the database: the moved nets keep their M6 and M7 guides, and the
-# nets that the router rips up beside them reach their M1 pins.
+# The touched nets have no wires and are routed on the edit stage's guides.
+# Every other net keeps its wires unless the router rips it up beside them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/seed_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
