@@ -149,29 +149,26 @@ SIGNOFF_JOBS ?= 6
 signoff-%: gds-% final-views-% FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
 
-# Every level to GDS and its whole sign-off run, then the project's own
-# checks, then the ECO revision with its sign-off and checks, and the
-# hand-off sets of both revisions. Each part runs even when an earlier one
-# fails, and the target fails at the end if any did, naming them.
+# Every level to GDS and its whole sign-off run, the ECO and seed revisions
+# with theirs, the project's own checks, the scan and bench runs and the
+# hand-off sets of every revision. flow/common/signoff_all.sh runs the
+# independent parts side by side, each at its pinned thread count and all
+# within SIGNOFF_CORES, and keeps their wall times in runs/. Each part runs
+# even when an unrelated one fails, and the target fails at the end if any
+# did, naming them.
 OWN_CHECKS := flat_timing slvt_share utilization clock_tree eco_whatif
+SIGNOFF_CORES ?= 15
 .PHONY: signoff checks checks-fail
 signoff:
-	@failed=""; \
-	for target in signoff-lpm_bank signoff-lpm_result signoff-lpm_top \
-	    scan-lpm_bank scan-lpm_result scan-lpm_top checks checks-fail \
-	    eco-lpm_top handoff; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	tests/fourstate/run.sh || failed="$$failed four-state"; \
-	tests/fourstate/run.sh --bad || failed="$$failed four-state-bad"; \
-	tests/coverage/run.sh || failed="$$failed coverage"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every part passed"
+	@SIGNOFF_MAKE='$(MAKE_COMMAND)' SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  THREADS_lpm_bank=$(THREADS_lpm_bank) THREADS_lpm_result=$(THREADS_lpm_result) THREADS_lpm_top=$(THREADS_lpm_top) \
+	  ECO_THREADS=$(ECO_THREADS) SEED_THREADS=$(SEED_THREADS) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  SEED_BENCH_TARGETS='$(SEED_BENCH_TARGETS)' flow/common/signoff_all.sh
 
 # Release: each configuration again with the release bars, after make
 # signoff has recorded its figures (a release run compares with the record
 # and cannot write it)
-RELEASE_CONFIGS := lpm_bank lpm_result lpm_top lpm_top_eco
+RELEASE_CONFIGS := lpm_bank lpm_result lpm_top lpm_top_eco lpm_top_seed lpm_top_eco_seed
 .PHONY: release
 release:
 	@failed=""; \
@@ -269,8 +266,10 @@ ci-place:
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(PARTITIONS) lpm_top) $(CI_ROOT)
 
-# The ECO revision (eco/eco.mk), made on the base's final databases, and the
-# hand-off sets of both revisions (flow/handoff/handoff.mk)
+# The ECO revision (eco/eco.mk), made on the base's final databases, the seed
+# revisions of 1.1 (eco/seed), made on both, and the hand-off sets of every
+# revision (flow/handoff/handoff.mk)
 -include eco/eco.mk
 -include eco/seed/seed.mk
+-include eco/seed/checks.mk
 -include flow/handoff/handoff.mk

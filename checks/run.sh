@@ -3,7 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks
+# A seed revision of release 1.1 is checked with its own top database
+# (CHECKS_TOP_DB), its own output folder (CHECKS_OUT) and its name on every
+# line (CHECKS_REVISION).
+out=${CHECKS_OUT:-build/checks}
+revision_top_db=${CHECKS_TOP_DB:-}
+label=${CHECKS_REVISION:+$CHECKS_REVISION }
 sta_cmd=(sta -no_init -no_splash -exit)
 openroad_cmd=(openroad -exit -no_init -threads 4)
 levels_all=(lpm_bank lpm_result lpm_top)
@@ -30,6 +35,7 @@ names: flat_timing slvt_share utilization clock_tree eco_whatif
 --placed  take a level without a final database at placement, with estimated
           parasitics and ideal clocks (a stand-in for testing, never for sign-off)
 --level   time, count or measure one level alone (flat_timing, clock_tree, slvt_share)
+environment: CHECKS_OUT CHECKS_TOP_DB CHECKS_REVISION (slvt_share of a seed revision)
 USAGE
     exit 2
 fi
@@ -47,6 +53,10 @@ has_views() {
 # Final database of a level (the fix stage's where the level has one), or
 # with --placed its placed one
 level_db() {
+    if [ "$1" = lpm_top ] && [ -n "$revision_top_db" ]; then
+        echo "$revision_top_db"
+        return
+    fi
     local final=6_final
     [ -f "flow/$1/fix.tcl" ] && final=7_fix
     if [ -f "build/$1/$final.odb" ] || [ $placed -eq 0 ]; then
@@ -102,13 +112,13 @@ verdict() {
     local failures
     failures=$(grep -c '^CHECK FAIL' "$items")
     if [ "$(grep -c '^CHECK ' "$items")" -eq 0 ]; then
-        echo "FAIL $name: nothing was checked"
+        echo "FAIL $label$name: nothing was checked"
         return 1
     elif [ "$failures" -gt 0 ]; then
-        echo "FAIL $name: $(grep -m1 '^CHECK FAIL' "$items" | cut -d' ' -f3-) ($failures of $(grep -c '^CHECK ' "$items") items failed)$standin_note"
+        echo "FAIL $label$name: $(grep -m1 '^CHECK FAIL' "$items" | cut -d' ' -f3-) ($failures of $(grep -c '^CHECK ' "$items") items failed)$standin_note"
         return 1
     fi
-    echo "PASS $name: $(grep -E "$summary" "$items" | cut -d' ' -f3- | sed 's/\(hold.*\), worst path.*/\1/; s/ (build[^)]*)//' | paste -sd';' | sed 's/;/; /g')$standin_note"
+    echo "PASS $label$name: $(grep -E "$summary" "$items" | cut -d' ' -f3- | sed 's/\(hold.*\), worst path.*/\1/; s/ (build[^)]*)//' | paste -sd';' | sed 's/;/; /g')$standin_note"
     return 0
 }
 
@@ -136,6 +146,7 @@ check_slvt_share() {
         local db
         db=$(level_db "$level")
         [ "$level" = lpm_bank ] && [ -n "${bad_bank_db:-}" ] && db=$bad_bank_db
+        [ "$level" = lpm_top ] && [ -n "$revision_top_db" ] && [ -n "${bad_top_db:-}" ] && db=$bad_top_db
         dbs="$dbs $level=$db"
     done
     run_session "$out/slvt_share.log" env CHECK_DBS="$dbs" CHECK_ONLY_LEVEL="$only_level" \
@@ -209,8 +220,14 @@ prepare_bad() {
             export CHECK_PORT_LIMIT=5
             echo "bad input: port registers within 5 ps, clock-path max transition 20 ps" ;;
         slvt_share)
-            bad_bank_db=$bad_dir/lpm_bank_slvt.odb
-            make_bad slvt "$(level_db lpm_bank)" "$bad_bank_db" ;;
+            if [ -n "$revision_top_db" ]; then
+                # A revision's own top is the level that its check is for
+                bad_top_db=$bad_dir/lpm_top_slvt.odb
+                make_bad slvt "$revision_top_db" "$bad_top_db"
+            else
+                bad_bank_db=$bad_dir/lpm_bank_slvt.odb
+                make_bad slvt "$(level_db lpm_bank)" "$bad_bank_db"
+            fi ;;
         utilization)
             bad_bank_floorplan=$bad_dir/lpm_bank_floorplan.odb
             bad_top_db=$bad_dir/lpm_top_moved.odb
@@ -227,16 +244,20 @@ for name in "${names[@]}"; do
     standin_note=""
     if [ $bad -eq 1 ]; then
         mkdir -p "$out/bad"
-        prepare_bad "$name" > "$out/bad/$name.what" || { echo "FAIL $name --bad: the broken input could not be made"; status=1; continue; }
+        prepare_bad "$name" > "$out/bad/$name.what" || { echo "FAIL $label$name --bad: the broken input could not be made"; status=1; continue; }
         what=$(paste -sd';' "$out/bad/$name.what" | sed 's/;/; /g')
     fi
     case "$name" in
         flat_timing) check_flat_timing; summary='(slow setup|fast hold)'; expected=('setup wns') ;;
-        slvt_share) check_slvt_share; summary='(chip|lpm_)'; expected=('lpm_bank .* SLVT') ;;
+        slvt_share)
+            check_slvt_share
+            summary='(chip|lpm_)'
+            expected=('lpm_bank .* SLVT')
+            [ -n "$revision_top_db" ] && expected=('lpm_top .* SLVT') ;;
         utilization) check_utilization; summary='utilization'; expected=('lpm_bank start utilization' 'u_bank0 east to u_bank1') ;;
         clock_tree) check_clock_tree; summary='slow core_clk port|clock slew'; expected=('port registers' 'clock slew') ;;
         eco_whatif) check_eco_whatif; summary='slow setup (inputs|outputs)|fast hold all'; expected=('setup all') ;;
-        *) echo "FAIL $name: no such check"; status=1; continue ;;
+        *) echo "FAIL $label$name: no such check"; status=1; continue ;;
     esac
     [ $placed -eq 1 ] && standin_note=" [--placed: levels without a final database taken at placement]"
     cp "$items" "$out/$name.txt"
@@ -249,9 +270,9 @@ for name in "${names[@]}"; do
             grep -q "^CHECK FAIL .*$pattern" "$items" || caught=0
         done
         if [ $result -ne 0 ] && [ $caught -eq 1 ] && ! grep -q 'could not run\|missing file' "$items"; then
-            echo "PASS $name --bad: failed on the broken input ($what), as it must: $(grep "^CHECK FAIL .*${expected[0]}" "$items" | head -n 1 | cut -d' ' -f3-)"
+            echo "PASS $label$name --bad: failed on the broken input ($what), as it must: $(grep "^CHECK FAIL .*${expected[0]}" "$items" | head -n 1 | cut -d' ' -f3-)"
         else
-            echo "FAIL $name --bad: the check did not fail on the broken input ($what): $line"
+            echo "FAIL $label$name --bad: the check did not fail on the broken input ($what): $line"
             status=1
         fi
     else

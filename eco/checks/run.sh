@@ -3,12 +3,21 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# Revision
+# The defaults are the 1.0 ECO revision. A seed revision of release 1.1
+# names its folder under the build root (ECO_FOLDER=seed/base), its label
+# (ECO_REVISION=seed_base), its func SDC, the suffix of its top's sign-off
+# run (_seed for lpm_top_seed), its lists of nets routed again, and
+# ECO_COUNT_RESIZED=1, so that resized cells count as disturbed.
 build=${BUILD_ROOT:-build}
-eco_root=$build/eco
+revision=${ECO_REVISION:-eco}
+revision_folder=${ECO_FOLDER:-eco}
+revision_sdc=${ECO_SDC:-eco/constraints/func.sdc}
+eco_root=$build/$revision_folder
 signoff_dir=${ECO_SIGNOFF_DIR:-$build/signoff}
 pin_order_base=${PIN_ORDER_BASE:-$build/lpm_top/pin_order.txt}
 pin_order_eco=${PIN_ORDER_ECO:-$eco_root/lpm_top/pin_order.txt}
-out=$build/checks/eco
+out=$build/checks/$revision
 python=${PYTHON_EXE:-python3}
 sta_cmd=(sta -no_init -no_splash -exit)
 
@@ -24,12 +33,14 @@ while [ $# -gt 0 ]; do
 done
 if [ ${#names[@]} -eq 0 ]; then
     echo "usage: eco/checks/run.sh [--bad] pin_order|disturbance|flat_timing|clock_tree..."
+    echo "environment: ECO_REVISION ECO_FOLDER ECO_SDC ECO_RUN_SUFFIX ECO_ROUTED_LISTS ECO_COUNT_RESIZED"
+    echo "             ECO_SIGNOFF_DIR PIN_ORDER_BASE PIN_ORDER_ECO PIN_ORDER_EDGE PIN_ORDER_NAMES"
     exit 2
 fi
 mkdir -p "$out/bad"
 
-# The timing sessions read the ECO revision's views of the top and the
-# base's views of the partitions, which the ECO leaves alone
+# The timing sessions read the revision's views of the top and the base's
+# views of the partitions, which the ECO leaves alone
 export CHECK_VIEWS_lpm_top=$eco_root/lpm_top/final_views
 export CHECK_VIEWS_lpm_bank=$build/lpm_bank/final_views
 export CHECK_VIEWS_lpm_result=$build/lpm_result/final_views
@@ -59,7 +70,10 @@ check_pin_order() {
             "$pin_order_eco" > "$eco_file" || return
         echo "bad input: out_adjacency[0] and [1] swapped on notch_wall" > "$out/bad/what"
     fi
-    run_session "$out/pin_order.log" "$python" eco/checks/pin_order.py "$pin_order_base" "$eco_file"
+    local options=()
+    [ -n "${PIN_ORDER_EDGE:-}" ] && options+=(--reference-edge "$PIN_ORDER_EDGE")
+    [ -n "${PIN_ORDER_NAMES:-}" ] && options+=(--names "$PIN_ORDER_NAMES")
+    run_session "$out/pin_order.log" "$python" eco/checks/pin_order.py "$pin_order_base" "$eco_file" "${options[@]}"
 }
 
 check_disturbance() {
@@ -68,14 +82,20 @@ check_disturbance() {
         # The result partition with a database of its own and no ECO run
         root=$out/bad/root
         rm -rf "$root"
-        mkdir -p "$root/eco/lpm_result"
+        mkdir -p "$root/$revision_folder/lpm_result"
         for level in lpm_top lpm_bank lpm_result; do ln -sfn "$(realpath "$build/$level")" "$root/$level"; done
-        ln -sfn "$(realpath "$eco_root/lpm_top")" "$root/eco/lpm_top"
-        ln -sfn "$(realpath "$eco_root/lpm_bank")" "$root/eco/lpm_bank"
-        head -c 1048576 "$build/lpm_result/7_fix.odb" > "$root/eco/lpm_result/3_final.odb" || return
-        echo "bad input: an edited lpm_result database in the ECO folder, no lpm_result_eco run" > "$out/bad/what"
+        ln -sfn "$(realpath "$eco_root/lpm_top")" "$root/$revision_folder/lpm_top"
+        ln -sfn "$(realpath "$eco_root/lpm_bank")" "$root/$revision_folder/lpm_bank"
+        head -c 1048576 "$build/lpm_result/7_fix.odb" > "$root/$revision_folder/lpm_result/3_final.odb" || return
+        echo "bad input: an edited lpm_result database in the ${ECO_REVISION:-ECO} folder, no lpm_result${ECO_RUN_SUFFIX:-_eco} run" > "$out/bad/what"
     fi
-    run_session "$out/disturbance.log" "$python" eco/checks/disturbance.py "$root" "$signoff_dir" lpm_top lpm_bank lpm_result
+    local options=()
+    [ -n "${ECO_FOLDER:-}" ] && options+=(--revision "$revision_folder")
+    [ -n "${ECO_RUN_SUFFIX:-}" ] && options+=(--run-suffix "$ECO_RUN_SUFFIX")
+    [ -n "${ECO_ROUTED_LISTS:-}" ] && options+=(--routed-lists "$ECO_ROUTED_LISTS")
+    [ "${ECO_COUNT_RESIZED:-0}" = 1 ] && options+=(--count-resized)
+    run_session "$out/disturbance.log" "$python" eco/checks/disturbance.py "$root" "$signoff_dir" lpm_top lpm_bank lpm_result \
+        "${options[@]}"
 }
 
 check_timing() {
@@ -96,8 +116,8 @@ check_timing() {
     for corner in slow fast typical; do
         local slew=0
         [ "$corner" = slow ] && slew=1
-        run_session "$out/${name}_$corner.log" env CHECK_NAME=eco_$name CHECK_LEVEL=lpm_top \
-            CHECK_CORNER=$corner CHECK_IDEAL=0 CHECK_SLEW=$slew CHECK_SDC=eco/constraints/func.sdc \
+        run_session "$out/${name}_$corner.log" env CHECK_NAME="${revision}_$name" CHECK_LEVEL=lpm_top \
+            CHECK_CORNER=$corner CHECK_IDEAL=0 CHECK_SLEW=$slew CHECK_SDC="$revision_sdc" \
             CHECK_EXTRA_SDC="$extra" "${sta_cmd[@]}" checks/$name.tcl
     done
 }
@@ -120,19 +140,19 @@ for name in "${names[@]}"; do
     first_fail=$(grep -m1 '^CHECK FAIL' "$items" | cut -d' ' -f3-)
     if [ $bad -eq 1 ]; then
         if [ "$failed" -gt 0 ] && grep -q "^CHECK FAIL .*$expected" "$items" && ! grep -q 'could not run\|missing file' "$items"; then
-            echo "PASS eco $name --bad: failed on the broken input ($(cat "$out/bad/what")), as it must: $first_fail"
+            echo "PASS $revision $name --bad: failed on the broken input ($(cat "$out/bad/what")), as it must: $first_fail"
         else
-            echo "FAIL eco $name --bad: the check did not fail on the broken input ($(cat "$out/bad/what"))"
+            echo "FAIL $revision $name --bad: the check did not fail on the broken input ($(cat "$out/bad/what"))"
             status=1
         fi
     elif [ "$total" -eq 0 ]; then
-        echo "FAIL eco $name: nothing was checked"
+        echo "FAIL $revision $name: nothing was checked"
         status=1
     elif [ "$failed" -gt 0 ]; then
-        echo "FAIL eco $name: $first_fail ($failed of $total items failed)"
+        echo "FAIL $revision $name: $first_fail ($failed of $total items failed)"
         status=1
     else
-        echo "PASS eco $name: $(grep '^CHECK PASS' "$items" | cut -d' ' -f3- | sed 's/, worst path.*//' | paste -sd';' | sed 's/;/; /g')"
+        echo "PASS $revision $name: $(grep '^CHECK PASS' "$items" | cut -d' ' -f3- | sed 's/, worst path.*//' | paste -sd';' | sed 's/;/; /g')"
     fi
 done
 exit $status

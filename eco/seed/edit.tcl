@@ -373,7 +373,11 @@ foreach chain $chains {
   lassign $chain index flops
   if {[llength $flops] + [llength $seed_flops] > $chain_length_limit} continue
   set position 0
-  foreach flop $flops {
+  foreach flop [lrange $flops 0 end-1] {
+    if {[string match *sync/stage1_q* [$flop getName]]} {
+      incr position
+      continue
+    }
     lassign [mean_center [list $flop]] x y
     set far [expr {hypot($x - $seed_x, $y - $seed_y) / $dbu}]
     if {![llength $best] || $far < [lindex $best 2]} {
@@ -413,6 +417,29 @@ $successor connect $net
 touch $net
 note [format "scan: chain %s, %d flip-flops, takes the seed flip-flops after %s (%.1f um from them), %d flip-flops now" \
   $chain_index [llength $chain_flops] [$after getName] $far [expr {[llength $chain_flops] + [llength $seed_flops]}]]
+
+# The chains as built, in the stitch's report format, for the scan
+# simulation
+set chain_file [open $build_dir/scan_chains_final.txt w]
+foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {expr {[string match scan_in* [$b getName]] ? [$b getName] : [continue]}}]] {
+  regexp {\[(\d+)\]} $bterm -> index
+  set flops {}
+  set net [[$block findBTerm $bterm] getNet]
+  while 1 {
+    set next [scan_successor $net]
+    if {[llength $next] != 1} break
+    set flop [[lindex $next 0] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {![llength $flops]} continue
+  set clock_net [[[lindex $flops 0] findITerm CLK] getNet]
+  set clock [expr {[dict exists $core_nets [$clock_net getName]] ? "core_clk" : "ring_clk"}]
+  puts $chain_file "chain $index clock $clock length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+  foreach flop $flops { puts $chain_file "  [$flop getName]" }
+}
+close $chain_file
 
 # Legalization: every cell of the start stays where it is
 join_regions

@@ -1,4 +1,4 @@
-# Hand-off sets of both revisions, packed from the signed-off builds
+# Hand-off sets of every revision, packed from the signed-off builds
 
 # These rules build no flow stage. make signoff, and for the ECO revision its
 # own stage, must have written every source first.
@@ -6,7 +6,7 @@
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff
 HANDOFF_LEVELS := lpm_bank lpm_result lpm_top
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco seed_base seed_eco
 HANDOFF_THREADS ?= 2
 handoff_openroad = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 
@@ -29,6 +29,21 @@ HANDOFF_DB_eco ?= 3_final.odb
 HANDOFF_GDS_eco ?= final.gds
 handoff_sdc_eco = eco/constraints
 HANDOFF_EDITED_eco ?= lpm_top
+
+# The seed revisions of release 1.1 (eco/seed/seed.mk) edit the top only, the
+# base's and the ECO revision's each with its parent's mode SDCs. Their
+# stages leave the same file names as the ECO revision's.
+HANDOFF_SOURCE_seed_base ?= $(BUILD_ROOT)/seed/base
+HANDOFF_DB_seed_base ?= 3_final.odb
+HANDOFF_GDS_seed_base ?= final.gds
+handoff_sdc_seed_base = constraints/$(1)
+HANDOFF_EDITED_seed_base ?= lpm_top
+
+HANDOFF_SOURCE_seed_eco ?= $(BUILD_ROOT)/seed/eco
+HANDOFF_DB_seed_eco ?= 3_final.odb
+HANDOFF_GDS_seed_eco ?= final.gds
+handoff_sdc_seed_eco = eco/constraints
+HANDOFF_EDITED_seed_eco ?= lpm_top
 
 handoff_files = $(1).gds $(1).v $(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
