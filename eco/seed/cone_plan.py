@@ -147,8 +147,13 @@ def smt(tree, values):
     return f'({kind} {" ".join(smt(node, values) for node in tree[1])})'
 
 
+def plain_name(name):
+    """A hierarchical name as yosys's flatten writes it, from a database's too."""
+    return name.replace('\\[', '[').replace('\\]', ']').replace('/', '.')
+
+
 def register_key(name):
-    return re.sub(r'\$_[A-Z0-9_]+_$', '', name.replace('/', '.'))
+    return re.sub(r'\$_[A-Z0-9_]+_$', '', plain_name(name))
 
 
 REGISTER_CELLS = ('DFFHQN', 'SDFH')
@@ -235,7 +240,7 @@ class Netlist:
                 return 'const:1'
             if kind.startswith('TIELO'):
                 return 'const:0'
-            return f'pin:{name.replace("/", ".")}/{pin}'
+            return f'pin:{plain_name(name)}/{pin}'
         return f'net:{self.names.get(bit, bit)}'
 
     def d_bit(self, register):
@@ -627,9 +632,18 @@ def plan(old_path, new_path, plan_path, report_path, libraries):
     for bit in roots:
         copy(bit)
 
+    def old_source(bit):
+        """An old net past the buffers that drive it: the floorplan may have taken
+        synthesis buffers out of the database."""
+        while old.gate_of(bit) is not None and old.cells[old.gate_of(bit)[0]]['type'].startswith('BUF'):
+            bit = old.inputs(old.gate_of(bit)[0])['A']
+        return bit
+
     def reference(bit, netlist):
         if netlist is new:
             bit = through_buffers(bit)
+        else:
+            bit = old_source(bit)
         if netlist is new and bit in copied:
             return f'new {copied[bit]}'
         if netlist is new and bit in reuse:

@@ -537,3 +537,4 @@ note "nets routed again: [llength $routed] (seed_routed_nets.txt)"
 note "cells added: [llength $new_insts] ([llength $seed_flops] flip-flops, [llength $copied] gates, [llength $ties] ties), removed: [llength $removed]"
 close $record
 write_db $build_dir/1_edit.odb
+write_verilog $build_dir/1_edit.v

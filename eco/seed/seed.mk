@@ -91,9 +91,11 @@ seed-links-$(1):
 # The plan applied, cells placed, clock and scan joined, global route
 seed-edit-$(1): seed-links-$(1) seed-plan
 	@$(call seed_stage,$(1),edit) $(SEED_ROOT)/$(1)/lpm_top/1_edit.odb \
-	  "$(call seed_sources,eco/seed/edit.tcl) $(SEED_CONES)/plan.tcl $(seed_start_$(1)) $(eco_partition_views)" \
-	  $(call seed_env,$(1)) SEED_START=$(seed_start_$(1)) SEED_PLAN=$(SEED_CONES)/plan.tcl \
-	  SEED_SDC=$(seed_sdc_$(1))/func.sdc $(seed_openroad) eco/seed/edit.tcl
+	  "$(call seed_sources,eco/seed/edit.tcl) eco/seed/compare.sh eco/seed/cone_plan.py $(SEED_CONES)/plan.tcl $(SEED_CONES)/patched.json $(seed_start_$(1)) $(eco_partition_views)" \
+	  sh -c '$(call seed_env,$(1)) SEED_START=$(seed_start_$(1)) SEED_PLAN=$(SEED_CONES)/plan.tcl \
+	    SEED_SDC=$(seed_sdc_$(1))/func.sdc $(seed_openroad) eco/seed/edit.tcl && \
+	    eco/seed/compare.sh $(SEED_ROOT)/$(1)/lpm_top/1_edit.v $(SEED_CONES)/patched.json \
+	      $(SEED_ROOT)/$(1)/lpm_top/reports/seed_edit_compare.txt'
 
 # Detailed route of the touched nets, fill
 seed-route-$(1): seed-edit-$(1)
@@ -126,3 +128,11 @@ seed-views-$(1): seed-final-$(1)
 	      SEED_SDC=$(seed_sdc_$(1))/func.sdc $(seed_openroad) eco/seed/views.tcl || exit 1; done'
 endef
 $(foreach revision,$(SEED_REVISIONS),$(eval $(call seed_revision_rules,$(revision))))
+
+# The edit stage's register comparison fails on the 1.0 base's final
+# netlist, which lacks the seed
+.PHONY: seed-compare-fail
+seed-compare-fail: seed-plan
+	@mkdir -p $(SEED_ROOT)/compare_fail
+	eco/seed/compare.sh $(BUILD_ROOT)/lpm_top/final_views/lpm_top.v $(SEED_CONES)/patched.json \
+	  $(SEED_ROOT)/compare_fail/report.txt --bad

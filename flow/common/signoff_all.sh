@@ -115,6 +115,7 @@ part coverage "$bench_threads" "" "" tests/coverage/run.sh
 part seed_fourstate 1 "seed_plan" "" build/seed/src/tests/fourstate/run.sh
 part seed_coverage "$bench_threads" "seed_plan" "" build/seed/src/tests/coverage/run.sh
 part seed_bench_fail 2 "seed_plan" "" eco/seed/bench_fail.sh
+part seed_compare_fail 1 "seed_plan top_final" "" "${seed_make[@]}" seed-compare-fail
 
 # Hook: further runs of the patched bench, each a make target named in
 # SEED_BENCH_TARGETS (eco/seed/checks.mk)
