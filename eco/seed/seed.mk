@@ -1,6 +1,8 @@
 # Revision 1.1, the member seed: the RTL, model and bench changes are
 # patches (eco/seed/*.patch) that make applies to copies of rtl/, model/, tb/
-# and tests/ under SEED_SRC. The 1.0 sources are not edited.
+# and tests/ under SEED_SRC. The 1.0 sources are not edited. The copy is
+# made again only when a source or a patch changes, so that runs reading it
+# are left alone.
 # designs/lpm_top_seed.json names the copies, so SEED_SRC stays at this path
 # whatever BUILD_ROOT is.
 SEED_SRC := build/seed/src
@@ -8,11 +10,16 @@ SEED_PATCHES := $(sort $(wildcard eco/seed/*.patch))
 
 .PHONY: seed-sources
 seed-sources:
+	@$(STAGE) $(SEED_SRC)/applied.txt "$$(find rtl model tb tests -type f | sort) $(SEED_PATCHES)" \
+	  $(MAKE) --no-print-directory seed-sources-apply
+.PHONY: seed-sources-apply
+seed-sources-apply:
 	@rm -rf $(SEED_SRC).tmp
 	@mkdir -p $(SEED_SRC).tmp
 	@cp -r rtl model tb tests $(SEED_SRC).tmp/
 	@for patch in $(SEED_PATCHES); do \
 	  patch -s -p1 -d $(SEED_SRC).tmp --no-backup-if-mismatch < $$patch || { echo "seed-sources: $$patch does not apply"; exit 1; }; \
+	  echo $$patch >> $(SEED_SRC).tmp/applied.txt; \
 	done
 	@rm -rf $(SEED_SRC) && mv $(SEED_SRC).tmp $(SEED_SRC)
 	@echo "seed-sources: $(SEED_SRC) holds rtl, model, tb and tests with $(notdir $(SEED_PATCHES))"
