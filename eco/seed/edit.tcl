@@ -139,7 +139,8 @@ foreach entry $plan_drives {
   dict unset touched [$source getName]
   odb::dbNet_destroy $source
   touch $net
-  note "rectification point [$net getName] now driven by [[lindex [lmap i [$net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getInst] getName]"
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+  note "rectification point [$net getName] now driven by $drivers, its old driver [[$driver getInst] getName] left without a load"
 }
 
 # Registers: a changed register's D pin moves to its new cone
@@ -256,6 +257,52 @@ for {set pass 0} {$pass < 4} {incr pass} {
 foreach inst $new_insts {
   if {![$inst isPlaced]} { error "seed: [$inst getName] has no placed neighbour" }
 }
+
+# A mean that falls on a partition or in the notch moves to the nearest
+# point beside it, since the legalizer searches only a few rows around.
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set margin [expr {round(($block_halo + 1.0) * $dbu)}]
+  lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+lassign $notch_corner notch_x notch_y
+set die [$block getDieArea]
+lappend keep_out [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
+set core [$block getCoreArea]
+proc blocked_at {x y} {
+  foreach box $::keep_out {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return $box }
+  }
+  return {}
+}
+set snapped 0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < 4} {incr step} {
+    set box [blocked_at $x $y]
+    if {![llength $box]} break
+    lassign $box x1 y1 x2 y2
+    set best {}
+    foreach spot [list [list [expr {$x1 - 1}] $y] [list [expr {$x2 + 1}] $y] [list $x [expr {$y1 - 1}]] [list $x [expr {$y2 + 1}]]] {
+      lassign $spot sx sy
+      if {$sx < [$core xMin] || $sx > [$core xMax] || $sy < [$core yMin] || $sy > [$core yMax]} continue
+      set far [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {![llength $best] || $far < [lindex $best 2]} { set best [list $sx $sy $far] }
+    }
+    if {![llength $best]} break
+    lassign $best x y
+  }
+  if {[llength [blocked_at $x $y]]} { error "seed: no free spot near [$inst getName]" }
+  if {[list $x $y] ne [$inst getLocation]} {
+    $inst setLocation $x $y
+    incr snapped
+  }
+}
+note "$snapped new cells moved off a partition or the notch before legalization"
 
 # Clock of the seed flip-flops
 # The leaf is a core_clk net that drives flip-flops and is reached from the
