@@ -60,7 +60,7 @@ output_ns = [0.0, 0.50]
 [frozen]
 start = "$build/eco/lpm_top/3_final.odb"
 keep = ["clock_tree", "outline"]
-except = ["u_ingress.member_seed_q[0]", "u_ingress.member_seed_q[1]", "u_ingress.member_seed_q[2]", "u_ingress.member_seed_q[3]", "u_ingress.member_seed_q[4]", "u_ingress.member_seed_q[5]", "u_ingress.member_seed_q[6]", "u_ingress.member_seed_q[7]", "u_ingress.member_seed_q[8]", "u_ingress.member_seed_q[9]", "u_ingress.member_seed_q[10]", "u_ingress.member_seed_q[11]", "u_ingress.member_seed_q[12]", "u_ingress.member_seed_q[13]", "u_ingress.member_seed_q[14]", "u_ingress.member_seed_q[15]"]
+except = ["u_ingress.member_seed_q[0]$_SDFFE_PN0P_", "u_ingress.member_seed_q[1]$_SDFFE_PN0P_", "u_ingress.member_seed_q[2]$_SDFFE_PN0P_", "u_ingress.member_seed_q[3]$_SDFFE_PN0P_", "u_ingress.member_seed_q[4]$_SDFFE_PN0P_", "u_ingress.member_seed_q[5]$_SDFFE_PN0P_", "u_ingress.member_seed_q[6]$_SDFFE_PN0P_", "u_ingress.member_seed_q[7]$_SDFFE_PN0P_", "u_ingress.member_seed_q[8]$_SDFFE_PN0P_", "u_ingress.member_seed_q[9]$_SDFFE_PN0P_", "u_ingress.member_seed_q[10]$_SDFFE_PN0P_", "u_ingress.member_seed_q[11]$_SDFFE_PN0P_", "u_ingress.member_seed_q[12]$_SDFFE_PN0P_", "u_ingress.member_seed_q[13]$_SDFFE_PN0P_", "u_ingress.member_seed_q[14]$_SDFFE_PN0P_", "u_ingress.member_seed_q[15]$_SDFFE_PN0P_"]
 reason = "the seed revision keeps the ECO revision's clock tree and outline; the 16 member seed flip-flops are the sinks that the change adds to one ungated core_clk leaf"
 
 [[inserted]]
