@@ -108,3 +108,29 @@ Open items
 ----------
 
 signoff/pending holds no row at this release.
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 will add the member seed to both revisions, as two seed
+revisions made by an ECO on their final databases (the specification's
+Member seed section). It is not made yet. What stands is the patched RTL,
+model and bench with their checks (runs/seed_bench.rst), the cone plan and
+a trial of the edit stage on a stand-in database (runs/seed_eco.rst), the
+seed revisions' sign-off configurations, and the make rules of their
+stages, checks, hand-off sets and release runs. The seed revisions
+themselves have not been built, so none of their figures exist, and no
+row stands for them in signoff/pending yet.
+
+Weaknesses found so far:
+
+- The seed run reaches ECMP groups through VRF defaults only, and no run
+  leaves a seed write in flight across a reset.
+- A seed that reached the hash one cycle late would not be seen at the
+  ports, since the write's own slot carries no lookup.
+- The edit stage's route is a plain incremental detailed route, which may
+  rip up untouched neighbours. The route that holds every other wire is not
+  in yet.
+- The cone plan's names for reused old gates rest on the database keeping
+  the synthesized netlist's instance names. A gate that the flow removed or
+  renamed stops the edit stage, which names it.

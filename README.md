@@ -50,6 +50,28 @@ Pictures of the routed top at 1600 px, of the base revision
 (runs/lpm_top_final.png) and of the ECO revision (runs/lpm_top_eco.png, with the moved pins on the notch wall and
 the 56 repeaters marked) show the partitions, the notch and the result bus.
 
+### Release 1.1 (in progress)
+
+Release 1.1 adds a 16-bit member seed, XORed into the flow hash before the
+ECMP member index is formed, as an ECO on both signed-off revisions
+(doc/specification.rst, Member seed). The 1.0 RTL, scripts and revisions
+are unchanged. What stands, and what does not yet:
+
+| Item | State |
+|---|---|
+| Specification, interface, review rows F1 to F5 | written |
+| RTL, model and bench patches (eco/seed), applied to copies by `make seed-sources` | the 12 bench runs pass on the patched RTL; the seed run (`+test=seed`) fails on the 1.0 RTL; coverage 100% of lines and branches; mutants 93.3% and 100%; four-state run passes (runs/seed_bench.rst, commit d79c8b0); CI runs all of these |
+| Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied (runs/seed_eco.rst) |
+| Edit stage | trial on the top's clock-stage database: 86 cells added, 0 moved, 17 removed, every register equal to the patched netlist (z3), sign-off's frozen check passes with the 16 seed flip-flops excepted (runs/seed_eco.rst) |
+| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: not built. Their start databases are the 1.0 revisions' final databases, which were being rebuilt on a new machine, 2.4 times slower than the clean build's |
+| Route holding every other wire | **open**: being built; the route stage is a plain incremental detailed route for now |
+| Own checks, scan simulation, hand-off and sign-off of the seed revisions | **open**: the make targets are written (eco/seed/checks.mk, flow/handoff/handoff.mk) and checked by dry runs only |
+| `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only |
+
+On the new machine, lpm_bank was rebuilt from an empty build folder and
+its sign-off run (not recorded, commit cf17450) gave SIGNOFF PASS with the
+1.0 figures to the digit (setup +2.4 ps, hold +1.6 ps, 18.821 mW).
+
 ## Results by revision
 
 | Figure | Base revision | ECO revision |
@@ -116,7 +138,7 @@ in its commit message.
 | tb/ | top-level testbench, simulation models of the macros and the clock gate |
 | tests/ | the project's own tests: four-state run, scan shift simulation, coverage, bank-level bench |
 | checks/ | the project's own checks after sign-off: flat timing, SLVT share, utilization and channels, clock tree, ECO what-if |
-| eco/ | the ECO revision: its stages, constraints and own checks |
+| eco/ | the ECO revision: its stages, constraints and own checks; eco/seed, revision 1.1's patches, cone planner and stages |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis settings and the Tcl stages of each level, floorplan check, hand-off rules (flow/handoff) |
 | signoff/ | sign-off configuration and limits of each level |
@@ -133,13 +155,17 @@ machine's `signoff` command, which is the project's sign-off. Only
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources and bench, coverage, the four-state run, the bank through placement with the floorplan check and the scan shift simulation, and early sign-off of every level |
+| `bash .ci/run` | the test command: sign-off of the sources and bench, coverage, the four-state run, the same for revision 1.1's patched copy with the seed run's failure on the 1.0 RTL, the bank through placement with the floorplan check and the scan shift simulation, and early sign-off of every level |
 | `make place-lpm_bank` | one level to a stage (synth, floorplan, pdn, gplace, place, cts, route, finish, fix, gds, routed-views, final-views); a stage is redone only when the content of its inputs changes |
 | `make signoff-lpm_top` | one level to GDS and its final views, then its whole `signoff run`, which records its figures |
 | `make eco-lpm_top` | the ECO revision on the base's final databases, its sign-off and its own checks |
 | `make handoff` | the hand-off sets of both revisions (GDS, netlist, LEF, Liberty and SPEF per corner, SDC by mode, pin order) |
-| `make signoff` | every level from a clean checkout, the sign-off command and the project's own checks, then the ECO revision and the hand-off |
+| `make signoff` | every level, the ECO revision and both seed revisions from a clean checkout, with the sign-off command, the project's own checks, the scan simulation, the bench runs and the hand-off, independent parts side by side (flow/common/signoff_all.sh) |
 | `make release` | every configuration again with the release bars, after `make signoff` has recorded its figures |
+| `make seed-sources`, `make seed-synth`, `make seed-plan` | revision 1.1: the patched copy of rtl, model, tb and tests; its netlist with the top's settings; the cone plan against the 1.0 netlist |
+| `make seed-signoff-base`, `make seed-signoff-eco` | a seed revision made on the base's or the ECO revision's final database, then its whole `signoff run` |
+| `make seed-checks-base`, `make seed-scan-base` (and `-eco`) | a seed revision's own checks and scan shift simulation, each also on its broken input |
+| `eco/seed/bench_fail.sh` | the seed run of the patched bench on the 1.0 RTL, which must fail |
 | `make pictures-lpm_top`, `make paths-LEVEL` | the pictures of the routed top of both revisions, and a level's worst sign-off paths, for runs/ |
 | `tests/fourstate/run.sh` | the four-state Icarus run |
 | `tests/scan/run.sh LEVEL` | scan shift simulation through every chain of a level's final netlist |
@@ -147,20 +173,19 @@ machine's `signoff` command, which is the project's sign-off. Only
 | `checks/run.sh NAME...` | the project's own checks (`--bad` runs each on a broken input) |
 
 The thread counts are fixed in the Makefile (THREADS_lpm_bank,
-THREADS_lpm_result, THREADS_lpm_top) and in eco/eco.mk (ECO_THREADS), and
+THREADS_lpm_result, THREADS_lpm_top), in eco/eco.mk (ECO_THREADS) and in
+eco/seed/seed.mk (SEED_THREADS), and
 each stage's digest includes its count, since detailed routing repeats
 exactly only at the same count.
 
-The clean build was run in parts (the partitions side by side, then the
-top, then the ECO revision), and its stage and sign-off times add up to
-the length of one `make signoff` from an empty build folder, which runs
-the same parts one after another: about 9.3 hours on this machine. The
-bank takes about 50 minutes with its sign-off and scan run (9%), the
-result partition 80 (14%), the top 5.3 hours with its sign-off, scan run
-and checks (57%), the ECO revision 1.7 hours with its sign-off and checks
-(19%), and the hand-off and the last checks about 10 minutes. The top's
-route, finish and fix stages are 4.4 hours of it, since the router sweeps
-the whole top four times, three of them for reroutes that touch few nets
-(runs/clean_signoff.rst, wall time). Building the two partitions side by
-side, as the clean build did, would save about 50 minutes, and a reroute
-confined to the edited windows would save the most.
+The clean build of 1.0 was run in parts (the partitions side by side, then
+the top, then the ECO revision), and its stage and sign-off times add up to
+about 9.3 hours for the same parts one after another (runs/clean_signoff.rst,
+wall time). The top's route, finish and fix stages are 4.4 hours of it,
+since the router sweeps the whole top four times. `make signoff` now runs
+independent parts side by side, which takes about 50 minutes off the
+partitions and runs the sign-off runs and the seed revisions beside later
+stages, but the top's stages stay on the critical path. It has not been
+run whole. On the machine of the 1.1 work the stages run about 2.4 times
+slower, so one `make signoff` from an empty folder takes longer than a
+working session there.
