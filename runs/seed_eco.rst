@@ -85,6 +85,7 @@ New-path setup, worst (placement est.)    178.3 ps
 New-path hold, worst (placement est.)     38.6 ps
 Registers against the patched netlist     1,861 of 1,861 equal (z3)
 Sign-off frozen check                     PASS, 16 sinks excepted
+Sign-off equiv and structure checks       PASS, 6 of 6 each
 ========================================  ==========================
 
 The first trial stopped in legalization (DPL-0036 on 17 cells): the mean of
@@ -100,7 +101,10 @@ on its own netlist) fails as it must on the 1.0 netlist
 start and final databases linked under a trial build root) first failed
 with the except names written without the register cell suffix; with the
 names as the check prints them, it passes with exactly the 16 seed
-flip-flops excepted (F1 of the design review).
+flip-flops excepted (F1 of the design review). ``--only equiv,structure``
+on the same trial (commit 7cc647e) passed both, 6 of 6 items each in 44 s:
+the edited netlist is equivalent to the patched RTL's netlist with scan
+held off (F2).
 
 Not done yet
 ------------
