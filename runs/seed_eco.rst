@@ -112,8 +112,46 @@ Not done yet
 * The seed revisions on the real start databases, their detailed route,
   final stage, sign-off and own checks, the scan simulation through their
   chains and their hand-off sets.
-* A route that holds every other wire (the method of the closing notes'
-  ECO section) is being built and tested on the bank; until it is in,
-  ``eco/seed/route.tcl`` is a plain incremental detailed route, which may
-  rip up neighbours. Any net routed again beyond the edit is listed by
-  ``eco/seed/rerouted.py`` from the start and final DEF.
+* The held route (below) has not run at the top.
+
+Held route, trial on the bank
+-----------------------------
+
+``eco/seed/route.tcl`` routes only the nets that the edit stage touched
+(``eco/seed/hold_route.tcl``). A scratch session reads the start's DEF,
+turns every other routed net into a special net with its exact shapes,
+gives the listed nets their guides from the edit stage's global route, and
+runs the detailed router, which then routes nothing else. The listed nets'
+wiring is spliced into the start's DEF and read back into the database, and
+the stage stops unless the database's DEF equals the spliced one and
+``eco/seed/rerouted.py`` finds no net routed again beyond the list.
+
+It was tried on the bank's route-stage database of the rebuild, with 53
+nets unrouted (a cluster of 15, five long nets of about 136 um, spread nets
+and a clock leaf) and two buffers added, at 4 threads:
+
+==========================  ======================  ===========================
+Figure                      Held route              Plain ``detailed_route``
+==========================  ======================  ===========================
+Time                        737 s (scratch 526 s)   1,424 s
+Nets routed again           53, none beyond         85, 32 beyond (24 of them
+                                                    clock nets)
+Router violations           0                       0
+New ``check_drc`` markers   4 corner spacing,       0
+                            M2 and M3
+Listed nets left open       0 of 53                 not checked
+==========================  ======================  ===========================
+
+The four new markers are of the kind that the signed-off bank already has
+seven of and that the router does not count. The stage lists them
+(``hold_route/new_markers.txt``) and does not stop. Whether the sign-off DRC
+deck flags them has not been checked on this trial, since no GDS was
+streamed from it. Held clock nets keep only the layer rules in the scratch
+session, so a new wire beside one does not see its double-spacing rule.
+
+Each of the held route's own checks was seen to fail once on a broken
+input in that trial: a list missing a net ("1 nets have pins and no wire but
+are not listed"), a held net moved by one database unit (the DEF comparison
+exits 1), a routed net left out of the list (the splice exits 1), a via
+taken out of a net (the connectivity check finds two pieces), and the plain
+route's result (``rerouted.py`` finds 32 nets beyond the edit).

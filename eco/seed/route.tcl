@@ -10,12 +10,16 @@ set summary [open $reports/seed_route.txt w]
 set dbu [$block getDbUnitsPerMicron]
 
 # Detailed route
-# The touched nets have no wires and are routed on the edit stage's guides.
-# Every other net keeps its wires unless the router rips it up beside them.
+# Only the touched nets are routed: a scratch session holds every other wire
+# as a special wire (eco/seed/hold_route.tcl), and their wiring is spliced
+# back. A plain detailed route of the bank's trial ripped up 32 untouched
+# nets, most of them clock nets.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $reports/seed_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts $summary "router violations after the seed route: $violations"
+set ::env(HOLD_NETS) $reports/seed_routed_nets.txt
+set ::env(HOLD_WORK) $build_dir/hold_route
+source eco/seed/hold_route.tcl
+set block [ord::get_db_block]
+puts $summary "held route: [exec cat $build_dir/hold_route/summary.txt]"
 
 # Fill
 # Fillers of every Vt, under a prefix of their own

@@ -3,16 +3,19 @@
 
 usage:
   splice_def.py splice START.def ROUTED.def NETS.txt SPLICED.def PATCH.def
-  splice_def.py compare EXPECTED.def ACTUAL.def
+  splice_def.py compare EXPECTED.def ACTUAL.def [NETS.txt]
 
-splice: START.def with the statements of the nets in NETS.txt (one name a
-line) taken from ROUTED.def, and with ROUTED.def's vias that START.def lacks
-appended. PATCH.def holds only those vias and statements, for read_def on the
-start database. Exit 1 where a listed net is missing or changes its
-connections, or where ROUTED.def routes a net that is not listed.
+splice: START.def with the wiring of the nets in NETS.txt (one name a line)
+taken from ROUTED.def, and with ROUTED.def's vias that START.def lacks
+appended. PATCH.def holds only those vias and the listed nets' statements
+without their connections, for read_def on the start database, which would
+otherwise connect each pin again. Exit 1 where a listed net is missing,
+unrouted or changes its connections, or where ROUTED.def routes a net that
+is not listed.
 
 compare: exit 1 unless the two files are the same byte for byte, and name the
-sections and nets that differ.
+sections and nets that differ. The nets in NETS.txt may list their
+connections in another order, since read_def may reverse a net's pins.
 """
 
 import re
@@ -56,14 +59,24 @@ def statements(lines, bounds):
     return result, order
 
 
+WIRING = re.compile(r'\n\s*\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b')
+
+
 def connections(text):
-    """Connections of a net statement, in their order."""
-    head = re.split(r'\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b', ''.join(text))[0]
-    return re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)
+    """Connections of a net statement, sorted."""
+    head = WIRING.split(''.join(text))[0]
+    return sorted(re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head))
 
 
-def is_routed(text):
-    return re.search(r'\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b', ''.join(text)) is not None
+def wiring(text):
+    """The wiring of a net statement from its first '+ ROUTED', or None."""
+    match = WIRING.search(''.join(text))
+    return ''.join(text)[match.start():] if match else None
+
+
+def head(text):
+    """A net statement without its wiring and without the closing ';'."""
+    return re.sub(r'\s*;\s*$', '', WIRING.split(''.join(text))[0])
 
 
 def splice(start_path, routed_path, nets_path, spliced_path, patch_path):
@@ -81,13 +94,15 @@ def splice(start_path, routed_path, nets_path, spliced_path, patch_path):
             faults.append(f'{name} is not a net of {start_path}')
         elif name not in routed_nets:
             faults.append(f'{name} is not a regular net of {routed_path}')
+        elif wiring(start_nets[name]) is not None:
+            faults.append(f'{name} is still routed in {start_path}')
         elif connections(start_nets[name]) != connections(routed_nets[name]):
             faults.append(f'{name} has other connections in {routed_path}')
-        elif not is_routed(routed_nets[name]):
+        elif wiring(routed_nets[name]) is None:
             faults.append(f'{name} has no wiring in {routed_path}')
     listed_set = set(listed)
     for name, text in routed_nets.items():
-        if name not in listed_set and is_routed(text):
+        if name not in listed_set and wiring(text) is not None:
             faults.append(f'{name} is routed in {routed_path} but not listed')
 
     # Vias that the router made in the scratch session
@@ -119,7 +134,10 @@ def splice(start_path, routed_path, nets_path, spliced_path, patch_path):
         elif start_nets_bounds and index == start_nets_bounds[0]:
             output.append(line)
             for name in start_order:
-                output.extend(routed_nets[name] if name in listed_set else start_nets[name])
+                if name in listed_set:
+                    output.append(head(start_nets[name]) + wiring(routed_nets[name]))
+                else:
+                    output.extend(start_nets[name])
             index = start_nets_bounds[1]
             continue
         else:
@@ -146,17 +164,39 @@ def splice(start_path, routed_path, nets_path, spliced_path, patch_path):
         handle.write(f'NETS {len(listed)} ;\n')
         for name in start_order:
             if name in listed_set:
-                handle.writelines(routed_nets[name])
+                handle.write(re.sub(r'\s*\(\s*\S+\s+\S+\s*\)', '', head(start_nets[name])) + wiring(routed_nets[name]))
         handle.write('END NETS\nEND DESIGN\n')
     print(f'splice_def: {len(listed)} nets and {len(new_vias)} new vias taken from {routed_path}')
     return 0
 
 
-def compare(expected_path, actual_path):
-    expected = read_lines(expected_path)
-    actual = read_lines(actual_path)
+def canonical(lines, listed):
+    """The DEF with each listed net's connections in sorted order."""
+    bounds = section(lines, 'NETS')
+    if bounds is None or not listed:
+        return lines
+    nets, order = statements(lines, bounds)
+    body = []
+    for name in order:
+        text = nets[name]
+        if name in listed:
+            pins = ' '.join(f'( {inst} {pin} )' for inst, pin in connections(text))
+            rest = ' '.join(re.sub(r'\(\s*\S+\s+\S+\s*\)', '', head(text)).split()[2:])
+            text = [f'    - {name} {pins} {rest}' + (wiring(text) or ' ;\n')]
+        body.extend(text)
+    return lines[:bounds[0] + 1] + body + lines[bounds[1]:]
+
+
+def compare(expected_path, actual_path, nets_path=None):
+    listed = set()
+    if nets_path:
+        with open(nets_path) as handle:
+            listed = {line.strip() for line in handle if line.strip()}
+    expected = canonical(read_lines(expected_path), listed)
+    actual = canonical(read_lines(actual_path), listed)
     if expected == actual:
-        print(f'splice_def: {actual_path} is the same as {expected_path}')
+        print(f'splice_def: {actual_path} is the same as {expected_path}'
+              + (f', the connections of {len(listed)} listed nets taken in any order' if listed else ''))
         return 0
     differences = []
     for keyword in ('VIAS', 'COMPONENTS', 'PINS', 'SPECIALNETS', 'NETS'):
@@ -178,9 +218,9 @@ def compare(expected_path, actual_path):
 
 def main():
     if len(sys.argv) == 7 and sys.argv[1] == 'splice':
-        return splice(*sys.argv[2:7])
-    if len(sys.argv) == 4 and sys.argv[1] == 'compare':
-        return compare(*sys.argv[2:4])
+        return splice(*sys.argv[2:])
+    if len(sys.argv) in (4, 5) and sys.argv[1] == 'compare':
+        return compare(*sys.argv[2:])
     print(__doc__, file=sys.stderr)
     return 2
 

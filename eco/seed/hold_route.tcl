@@ -1,0 +1,172 @@
+# Detailed route of the listed nets alone, every other net's wires kept (HOLD_NETS, HOLD_WORK, HOLD_INPUT_DB unless a block is open, HOLD_OUTPUT_DB optional)
+if {![info exists ::platform_dir]} {
+  source flow/common/platform.tcl
+}
+if {[ord::get_db_block] eq "NULL"} {
+  read_db $::env(HOLD_INPUT_DB)
+}
+set hold_block [ord::get_db_block]
+set hold_work $::env(HOLD_WORK)
+file mkdir $hold_work
+set hold_start [clock milliseconds]
+proc hold_note {text} {
+  puts "hold: $text"
+  set handle [open $::hold_work/summary.txt a]
+  puts $handle $text
+  close $handle
+}
+close [open $hold_work/summary.txt w]
+
+# Nets to route
+# Every regular net with two terminals or more and no wire must be listed,
+# since the scratch session routes nothing else.
+set hold_listed [dict create]
+set handle [open $::env(HOLD_NETS)]
+foreach name [split [read $handle] \n] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set net [$hold_block findNet $name]
+  if {$net eq "NULL"} {
+    error "hold: listed net $name is not in the database"
+  }
+  dict set hold_listed $name $net
+}
+close $handle
+set unlisted {}
+foreach net [$hold_block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL" || [dict exists $hold_listed [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unlisted [$net getName]
+  }
+}
+if {[llength $unlisted]} {
+  error "hold: [llength $unlisted] nets have pins and no wire but are not listed, first [lrange $unlisted 0 4]"
+}
+set rewired 0
+dict for {name net} $hold_listed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+set handle [open $hold_work/nets.txt w]
+puts -nonewline $handle [join [dict keys $hold_listed] \n]\n
+close $handle
+hold_note "nets listed: [dict size $hold_listed], of which $rewired still had wires and lost them"
+
+# Markers of the start
+# check_drc finds markers on a signed-off block that the router's own count
+# leaves out (corner spacing at a short parallel run, end-of-line keep-out),
+# so the held route is judged by the markers that it adds. Both checks cover
+# the listed nets' guides widened by 3 um, as the scratch session's window
+# does; the whole block took 14 GB and two minutes on the bank.
+proc hold_markers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  lmap marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    string trim [regsub -all {\s+} $marker " "]
+  }
+}
+set margin [expr {3 * [$hold_block getDbUnitsPerMicron]}]
+set die [$hold_block getDieArea]
+set check_box [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
+dict for {name net} $hold_listed {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set check_box [list [expr {min([lindex $check_box 0], [$box xMin] - $margin)}] \
+                        [expr {min([lindex $check_box 1], [$box yMin] - $margin)}] \
+                        [expr {max([lindex $check_box 2], [$box xMax] + $margin)}] \
+                        [expr {max([lindex $check_box 3], [$box yMax] + $margin)}]]
+  }
+}
+set check_box [list [expr {max([lindex $check_box 0], [$die xMin])}] [expr {max([lindex $check_box 1], [$die yMin])}] \
+                    [expr {min([lindex $check_box 2], [$die xMax])}] [expr {min([lindex $check_box 3], [$die yMax])}]]
+if {[lindex $check_box 0] >= [lindex $check_box 2]} {
+  set check_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+write_def $hold_work/start.def
+drt::check_drc -box $check_box -output_file $hold_work/start_drc.rpt
+set start_markers [dict create]
+foreach marker [hold_markers $hold_work/start_drc.rpt] { dict set start_markers $marker 1 }
+hold_note "check_drc on the start in {$check_box}: [dict size $start_markers] violations"
+
+# Guides
+# The listed nets' own guides go to the scratch session where every one of
+# them has guides, since the input's global route saw every net and knew the
+# clocks. Otherwise the scratch session routes them globally itself.
+set unguided {}
+set handle [open $hold_work/guides.txt w]
+dict for {name net} $hold_listed {
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    lappend unguided $name
+  }
+  foreach guide $guides {
+    set box [$guide getBox]
+    puts $handle [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+}
+close $handle
+if {[llength $unguided]} {
+  file delete $hold_work/guides.txt
+  hold_note "[llength $unguided] listed nets have no guides, so the scratch session routes the listed nets globally"
+}
+
+# Scratch session
+# The scratch session reads the design from the DEF: odb's own database
+# crashed the router once nets had been made special in it. Liberty is not
+# needed there, so one corner is read.
+set scratch_start [clock milliseconds]
+if {[catch {exec env HOLD_WORK=$hold_work HOLD_NETS=$hold_work/nets.txt CORNERS=slow \
+      openroad -exit -no_init -threads [ord::thread_count] eco/seed/hold_scratch.tcl \
+      > $hold_work/scratch.log 2>@1} message]} {
+  set lines [split [exec tail -n 30 $hold_work/scratch.log] \n]
+  puts [join [lsearch -all -inline -regexp $lines {ERROR|Error|DRT-1231}] \n]
+  error "hold: scratch session failed ($hold_work/scratch.log): $message"
+}
+hold_note [format "scratch session: %.0f s" [expr {([clock milliseconds] - $scratch_start) / 1000.0}]]
+
+# Splice
+# The listed nets' wiring from the scratch DEF replaces theirs in the start
+# DEF, so every other net keeps its text. read_def in floorplan mode gives
+# each net in the patch the wire from the DEF and touches nothing else.
+exec python3 eco/seed/splice_def.py splice $hold_work/start.def $hold_work/routed.def $hold_work/nets.txt \
+  $hold_work/spliced.def $hold_work/patch.def
+read_def -floorplan_initialize $hold_work/patch.def
+write_def $hold_work/final.def
+if {[catch {exec python3 eco/seed/splice_def.py compare $hold_work/spliced.def $hold_work/final.def \
+      $hold_work/nets.txt} message]} {
+  error "hold: the database differs from the spliced DEF: $message"
+}
+exec python3 eco/seed/rerouted.py $hold_work/start.def $hold_work/final.def $hold_work/nets.txt $hold_work/rerouted.txt
+set handle [open $hold_work/rerouted.txt]
+set rerouted [read $handle]
+close $handle
+hold_note [string trim $rerouted]
+if {![regexp {beyond the edit 0; nets added 0, removed 0} $rerouted]} {
+  error "hold: nets beyond the list were routed again ($hold_work/rerouted.txt)"
+}
+
+# New markers
+# The router counts none of these, so another route of the same nets gives
+# the same ones. They are listed for the deck's run rather than stopping
+# the stage.
+drt::check_drc -box $check_box -output_file $hold_work/final_drc.rpt
+set handle [open $hold_work/new_markers.txt w]
+set new_markers 0
+foreach marker [hold_markers $hold_work/final_drc.rpt] {
+  if {![dict exists $start_markers $marker]} {
+    puts $handle $marker
+    incr new_markers
+  }
+}
+close $handle
+hold_note "check_drc on the result: $new_markers violations that the start does not have (new_markers.txt)"
+hold_note [format "held route: %.0f s" [expr {([clock milliseconds] - $hold_start) / 1000.0}]]
+
+if {[info exists ::env(HOLD_OUTPUT_DB)]} {
+  write_db $::env(HOLD_OUTPUT_DB)
+}
