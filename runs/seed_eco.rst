@@ -106,6 +106,11 @@ on the same trial (commit 7cc647e) passed both, 6 of 6 items each in 44 s:
 the edited netlist is equivalent to the patched RTL's netlist with scan
 held off (F2).
 
+The scan shift simulation (``tests/scan/run.sh lpm_top --revision``, with
+the trial's netlist and the chain report that the edit stage writes) passed
+through all 35 chains, chain 30 now 238 flip-flops long with the 16 seed
+flip-flops in place, and failed on its broken copy (33 passed, 2 failed).
+
 Not done yet
 ------------
 
