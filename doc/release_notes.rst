@@ -128,9 +128,13 @@ Weaknesses found so far:
   leaves a seed write in flight across a reset.
 - A seed that reached the hash one cycle late would not be seen at the
   ports, since the write's own slot carries no lookup.
-- The edit stage's route is a plain incremental detailed route, which may
-  rip up untouched neighbours. The route that holds every other wire is not
-  in yet.
+- The held route has been tried on the bank only. There it added four
+  corner-spacing markers that the router does not count, which the sign-off
+  deck has not judged yet, and held clock nets lose their double-spacing
+  rule toward the new wires.
+- CI took 32.5 minutes on the machine of the 1.1 work, over its 20-minute
+  aim: the machine is slower, and the seed configuration's mutant run adds
+  about five minutes.
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or
   renamed stops the edit stage, which names it.
