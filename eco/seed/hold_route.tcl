@@ -125,6 +125,17 @@ if {[catch {exec env HOLD_WORK=$hold_work HOLD_NETS=$hold_work/nets.txt CORNERS=
       > $hold_work/scratch.log 2>@1} message]} {
   set lines [split [exec tail -n 30 $hold_work/scratch.log] \n]
   puts [join [lsearch -all -inline -regexp $lines {ERROR|Error|DRT-1231}] \n]
+  # A pin without an access point: the session runs again with the
+  # router's pin-access debug output on that pin, and the stage stops for
+  # its cause to be read. No other net is unrouted.
+  set pin ""
+  regexp {DRT-1231\] Pin (\S+) does not have access point} [exec cat $hold_work/scratch.log] -> pin
+  if {$pin ne ""} {
+    catch {exec env HOLD_WORK=$hold_work HOLD_NETS=$hold_work/nets.txt CORNERS=slow HOLD_DEBUG_PIN=$pin \
+      openroad -exit -no_init -threads [ord::thread_count] eco/seed/hold_scratch.tcl \
+      > $hold_work/pin_debug.log 2>@1}
+    error "hold: DRT-1231 on $pin; the router's pin-access output for it is in $hold_work/pin_debug.log and $hold_work/pin_debug"
+  }
   error "hold: scratch session failed ($hold_work/scratch.log): $message"
 }
 hold_note [format "scratch session: %.0f s" [expr {([clock milliseconds] - $scratch_start) / 1000.0}]]

@@ -122,6 +122,12 @@ foreach inst [$block getInsts] {
 puts "hold: window of [dict size $window] um2 ($margin_um um around the guides), $removed cells outside it removed"
 
 # Detailed route of the listed nets
+# A second session after DRT-1231 asks the router for its pin-access debug
+# output on that pin (HOLD_DEBUG_PIN), for the cause to be read.
+if {[info exists ::env(HOLD_DEBUG_PIN)]} {
+  file mkdir $work/pin_debug
+  detailed_route_debug -pa -pa_markers -pin $::env(HOLD_DEBUG_PIN) -dump_dir $work/pin_debug
+}
 detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "hold: router violations after the scratch route: $violations"
