@@ -86,6 +86,7 @@ New-path hold, worst (placement est.)     38.6 ps
 Registers against the patched netlist     1,861 of 1,861 equal (z3)
 Sign-off frozen check                     PASS, 16 sinks excepted
 Sign-off equiv and structure checks       PASS, 6 of 6 each
+Sign-off rtl and gatesim checks           PASS, 7 of 7 and 24 of 24
 ========================================  ==========================
 
 The first trial stopped in legalization (DPL-0036 on 17 cells): the mean of
@@ -104,7 +105,12 @@ names as the check prints them, it passes with exactly the 16 seed
 flip-flops excepted (F1 of the design review). ``--only equiv,structure``
 on the same trial (commit 7cc647e) passed both, 6 of 6 items each in 44 s:
 the edited netlist is equivalent to the patched RTL's netlist with scan
-held off (F2).
+held off (F2). ``--only rtl,gatesim`` on it (commit 5cc3ba8) passed both:
+rtl 7 of 7 against the patched RTL (8 of 6,778 compare points, the update
+engine's check bits, rest on 20,000 random cycles, as sign-off notes), and
+gatesim 24 of 24, the 12 bench runs on the synthesized and the edited
+netlists, the seed run's core reset with a lookup in the first cycle after
+it among them (F3).
 
 The scan shift simulation (``tests/scan/run.sh lpm_top --revision``, with
 the trial's netlist and the chain report that the edit stage writes) passed
