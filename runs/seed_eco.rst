@@ -112,6 +112,15 @@ gatesim 24 of 24, the 12 bench runs on the synthesized and the edited
 netlists, the seed run's core reset with a lookup in the first cycle after
 it among them (F3).
 
+``--only crossings,size`` on the trial passed size and failed crossings on
+one item: chain 27 ends on the core reset synchronizer's first stage, which
+then feeds ``scan_out[27]``. That chain end is the stitch's own, as the
+placed top's chain report shows, and the top's finish stage mends it
+(``flow/lpm_top/finish_mend.tcl``), so the clock-stage database that the
+trial started from still has it. The seed edit does not touch chain 27, and
+never takes a synchronizer's first stage as the flip-flop that the seed
+flip-flops follow.
+
 The scan shift simulation (``tests/scan/run.sh lpm_top --revision``, with
 the trial's netlist and the chain report that the edit stage writes) passed
 through all 35 chains, chain 30 now 238 flip-flops long with the 16 seed
