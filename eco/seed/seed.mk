@@ -10,7 +10,7 @@ SEED_PATCHES := $(sort $(wildcard eco/seed/*.patch))
 
 .PHONY: seed-sources
 seed-sources:
-	@$(STAGE) $(SEED_SRC)/applied.txt "$$(find rtl model tb tests -type f | sort) $(SEED_PATCHES)" \
+	@flow/common/stage.sh $(SEED_SRC)/applied.txt "$$(find rtl model tb tests -type f | sort) $(SEED_PATCHES)" \
 	  $(MAKE) --no-print-directory seed-sources-apply
 .PHONY: seed-sources-apply
 seed-sources-apply:
@@ -59,7 +59,7 @@ endef
 .PHONY: seed-plan
 seed-plan: seed-synth
 	@$(MAKE) --no-print-directory synth-lpm_top
-	@LOG=$(SEED_CONES)/plan.log $(STAGE) $(SEED_CONES)/plan.tcl \
+	@LOG=$(SEED_CONES)/plan.log flow/common/stage.sh $(SEED_CONES)/plan.tcl \
 	  "eco/seed/cone_plan.py $(BUILD_ROOT)/lpm_top/synth.v $(SEED_ROOT)/lpm_top/synth.v" \
 	  $(MAKE) --no-print-directory seed-plan-run
 .PHONY: seed-plan-run
@@ -84,7 +84,7 @@ seed_parent_base = fix-lpm_top
 seed_parent_eco = eco-final-lpm_top
 seed_openroad = openroad -exit -no_init -threads $(SEED_THREADS)
 seed_env = env LEVEL=lpm_top BUILD_ROOT=$(SEED_ROOT)/$(1) NUM_CORES=$(SEED_THREADS)
-seed_stage = STAGE_SETTINGS="threads $(SEED_THREADS)" LOG=$(SEED_ROOT)/$(1)/lpm_top/logs/$(2).log $(STAGE)
+seed_stage = STAGE_SETTINGS="threads $(SEED_THREADS)" LOG=$(SEED_ROOT)/$(1)/lpm_top/logs/$(2).log flow/common/stage.sh
 seed_sources = $(shell flow/common/sources.sh lpm_top $(1))
 
 define seed_revision_rules
