@@ -321,11 +321,46 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), drc passes
      - 1,683
      - lpm_top_eco.rst
+   * - rebuild, bank (new machine)
+     - lpm_bank
+     - whole sign-off, not recorded: SIGNOFF PASS, 29 checks, the 1.0 figures
+     - +2.4
+     - 0
+     - +1.6
+     - 0
+     - 0 (router), drc passes
+     - 1,254
+     - README (release 1.1)
+   * - seed edit trial, top clock stage
+     - lpm_top (seed)
+     - edit stage only; frozen, equiv, structure, rtl, gatesim, size pass; crossings fails on the start's chain 27 end
+     - +178.3 (new paths, est.)
+     - 
+     - +38.6 (new paths, est.)
+     - 
+     - 
+     - 
+     - seed_eco.rst
+   * - held route trial, bank
+     - lpm_bank
+     - 53 nets routed with every other wire held
+     - 
+     - 
+     - 
+     - 
+     - 0 (router), 4 new check_drc markers
+     - 
+     - seed_eco.rst
 
 The clean-build rows are the build of commit cef6830 from an empty build
 folder; the top's fix stage ran again on commit df51971 and its sign-off
 on 7cd9725. The ECO run B2 is
 described in lpm_top_eco.rst.
+
+The rebuild row is lpm_bank built again from an empty build folder on the
+machine of the 1.1 work, signed off on commit cf17450 into a folder of its
+own without --record. The seed rows are described in seed_eco.rst; the
+bench side of revision 1.1 is in seed_bench.rst.
 
 The closing stage was called eco in the commits before cef6830. These
 records call it the fix stage, its database 7_fix.odb, throughout.
