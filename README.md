@@ -70,7 +70,11 @@ are unchanged. What stands, and what does not yet:
 
 On the new machine, lpm_bank was rebuilt from an empty build folder and
 its sign-off run (not recorded, commit cf17450) gave SIGNOFF PASS with the
-1.0 figures to the digit (setup +2.4 ps, hold +1.6 ps, 18.821 mW).
+1.0 figures to the digit (setup +2.4 ps, hold +1.6 ps, 18.821 mW). The
+result partition was rebuilt through its final views, and the top had
+reached its detailed route when this was written, about 3.5 hours after
+its synthesis; its finish and fix stages and the ECO revision were still
+to come. A seed revision needs those databases, so none was built.
 
 ## Results by revision
 
