@@ -132,9 +132,9 @@ Weaknesses found so far:
   corner-spacing markers that the router does not count, which the sign-off
   deck has not judged yet, and held clock nets lose their double-spacing
   rule toward the new wires.
-- CI took 32.5 minutes on the machine of the 1.1 work, over its 20-minute
-  aim: the machine is slower, and the seed configuration's mutant run adds
-  about five minutes.
+- CI took 27 to 33 minutes on the machine of the 1.1 work (two dry runs of
+  21 steps, all passing), over its 20-minute aim: the machine is slower,
+  and the seed configuration's mutant run adds about five minutes.
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or
   renamed stops the edit stage, which names it.
