@@ -166,15 +166,21 @@ signoff:
 	  SEED_BENCH_TARGETS='$(SEED_BENCH_TARGETS)' flow/common/signoff_all.sh
 
 # Release: each configuration again with the release bars, after make
-# signoff has recorded its figures (a release run compares with the record
-# and cannot write it)
+# signoff has recorded its figures. A release run compares with the record
+# and cannot write it, so RELEASE_PARALLEL of them run side by side, each
+# with SIGNOFF_JOBS jobs and a folder of its own.
 RELEASE_CONFIGS := lpm_bank lpm_result lpm_top lpm_top_eco lpm_top_seed lpm_top_eco_seed
+RELEASE_PARALLEL ?= 2
 .PHONY: release
 release:
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@printf '%s\n' $(RELEASE_CONFIGS) | xargs -P $(RELEASE_PARALLEL) -I{} sh -c \
+	  'signoff run signoff/{}.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD_ROOT)/signoff/{}_release \
+	    > $(BUILD_ROOT)/signoff/{}_release.log 2>&1; echo "{} $$?"' > $(BUILD_ROOT)/signoff/release_status.txt || true
 	@failed=""; \
 	for name in $(RELEASE_CONFIGS); do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD_ROOT)/signoff/$${name}_release \
-	    || failed="$$failed $$name"; \
+	  tail -n 1 $(BUILD_ROOT)/signoff/$${name}_release.log | sed "s/^/$$name: /"; \
+	  grep -qx "$$name 0" $(BUILD_ROOT)/signoff/release_status.txt || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
 	echo "make release: every configuration passed with the release bars"

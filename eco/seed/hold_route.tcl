@@ -125,16 +125,45 @@ if {[catch {exec env HOLD_WORK=$hold_work HOLD_NETS=$hold_work/nets.txt CORNERS=
       > $hold_work/scratch.log 2>@1} message]} {
   set lines [split [exec tail -n 30 $hold_work/scratch.log] \n]
   puts [join [lsearch -all -inline -regexp $lines {ERROR|Error|DRT-1231}] \n]
-  # A pin without an access point: the session runs again with the
-  # router's pin-access debug output on that pin, and the stage stops for
-  # its cause to be read. No other net is unrouted.
-  set pin ""
-  regexp {DRT-1231\] Pin (\S+) does not have access point} [exec cat $hold_work/scratch.log] -> pin
-  if {$pin ne ""} {
-    catch {exec env HOLD_WORK=$hold_work HOLD_NETS=$hold_work/nets.txt CORNERS=slow HOLD_DEBUG_PIN=$pin \
+  # A pin without an access point: nothing else is unrouted. The scratch
+  # session runs again with the router's dump of its workers over the
+  # pin's window in the round that stopped, and each dumped worker is run
+  # again alone, so that the router's own account of the window can be
+  # read. Its pin-access debug (-pa) draws only in the GUI and waits there
+  # for input, so it cannot serve a batch stage.
+  set log [exec cat $hold_work/scratch.log]
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+    set round 0
+    foreach {match number} [regexp -all -inline {Start (\d+)(?:st|nd|rd|th) [a-z ]*iteration} $log] {
+      set round $number
+    }
+    set slash [string last / $pin]
+    set inst [$hold_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "hold: DRT-1231 on $pin, whose instance is not in the database ($hold_work/scratch.log)"
+    }
+    set box [$inst getBBox]
+    set reach [$hold_block getDbUnitsPerMicron]
+    set window [list [expr {max(0, [$box xMin] - $reach)}] [expr {max(0, [$box yMin] - $reach)}] \
+                     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set listed [expr {$net ne "NULL" && [dict exists $hold_listed [$net getName]]}]
+    file delete -force $hold_work/pin_debug
+    file mkdir $hold_work/pin_debug
+    catch {exec env HOLD_WORK=$hold_work HOLD_NETS=$hold_work/nets.txt CORNERS=slow \
+      HOLD_DEBUG_BOX=$window HOLD_DEBUG_ROUND=$round \
       openroad -exit -no_init -threads [ord::thread_count] eco/seed/hold_scratch.tcl \
       > $hold_work/pin_debug.log 2>@1}
-    error "hold: DRT-1231 on $pin; the router's pin-access output for it is in $hold_work/pin_debug.log and $hold_work/pin_debug"
+    set replays 0
+    foreach worker [glob -nocomplain -type d $hold_work/pin_debug/*] {
+      set handle [open $hold_work/pin_replay.tcl w]
+      puts $handle "detailed_route_run_worker -dump_dir $hold_work/pin_debug -worker_dir [file tail $worker] -drc_rpt $worker/replay_drc.rpt"
+      close $handle
+      catch {exec openroad -exit -no_init -threads 1 $hold_work/pin_replay.tcl > $worker/replay.log 2>@1}
+      incr replays
+    }
+    error "hold: DRT-1231 on $pin (net [expr {$net eq "NULL" ? "none" : [$net getName]}], listed $listed) in round $round;\
+      the router's workers over {$window} are dumped in $hold_work/pin_debug ($replays run again alone, replay.log in each)"
   }
   error "hold: scratch session failed ($hold_work/scratch.log): $message"
 }

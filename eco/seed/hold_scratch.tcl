@@ -122,11 +122,11 @@ foreach inst [$block getInsts] {
 puts "hold: window of [dict size $window] um2 ($margin_um um around the guides), $removed cells outside it removed"
 
 # Detailed route of the listed nets
-# A second session after DRT-1231 asks the router for its pin-access debug
-# output on that pin (HOLD_DEBUG_PIN), for the cause to be read.
-if {[info exists ::env(HOLD_DEBUG_PIN)]} {
-  file mkdir $work/pin_debug
-  detailed_route_debug -pa -pa_markers -pin $::env(HOLD_DEBUG_PIN) -dump_dir $work/pin_debug
+# After DRT-1231, a second session dumps the router's workers over the
+# pin's window in the round that stopped (HOLD_DEBUG_BOX, in database units,
+# and HOLD_DEBUG_ROUND), for them to be run again alone.
+if {[info exists ::env(HOLD_DEBUG_BOX)]} {
+  detailed_route_debug -dump_dr -box $::env(HOLD_DEBUG_BOX) -iter $::env(HOLD_DEBUG_ROUND) -dump_dir $work/pin_debug
 }
 detailed_route -output_drc $work/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
