@@ -175,3 +175,20 @@ are not listed"), a held net moved by one database unit (the DEF comparison
 exits 1), a routed net left out of the list (the splice exits 1), a via
 taken out of a net (the connectivity check finds two pieces), and the plain
 route's result (``rerouted.py`` finds 32 nets beyond the edit).
+
+In the held route, only the listed nets are routed, since every other net
+is special in the scratch session, so DRT-1231 can be raised only on a
+listed net's pin. If it is, the stage stops before anything else is
+unrouted, runs the scratch session again with the router's dump of its
+workers over the pin's window (1 um around the cell) in the round that
+stopped (``detailed_route_debug -dump_dr -box -iter``), and runs each
+dumped worker alone (``detailed_route_run_worker``), whose log and marker
+report are the router's own account of that window. The router's
+pin-access debug (``-pa -pin``) was tried on the bank first: in batch it
+writes nothing, and in the GUI (under Xvfb) it stops for input at the pin,
+so it cannot serve a stage. The dump and the replay were tried on the
+bank's held-route input, with a window forced round a listed pin of
+``u_select/_2344_``: round 0 dumped two workers in 7.8 minutes at
+4 threads, and the first, run alone in 6 seconds, reported its seven
+markers. No DRT-1231 was raised there, so the branch that reads the
+router's message and starts this has not run on a real stop.
