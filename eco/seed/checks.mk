@@ -59,3 +59,12 @@ seed-pin-orders-eco: seed-final-eco
 # coverage runs of the patched copy: make signoff runs each as a part of its
 # own, counted at 4 threads, after the patched sources are made
 SEED_BENCH_TARGETS ?=
+
+# Pictures of both seed revisions at 1600 px, the cells that the seed ECO
+# added marked against the parent's final DEF
+.PHONY: pictures-seed
+pictures-seed:
+	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --new-cells $(BUILD_ROOT)/lpm_top/7_fix.def \
+	  $(SEED_ROOT)/base/lpm_top/3_final.def runs/lpm_top_seed.png 1600 $(top_image_lefs)
+	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --eco --new-cells $(BUILD_ROOT)/eco/lpm_top/3_final.def \
+	  $(SEED_ROOT)/eco/lpm_top/3_final.def runs/lpm_top_eco_seed.png 1600 $(top_image_lefs)

@@ -1,6 +1,6 @@
 """Picture of the routed lpm_top for runs/: the L-shaped die, the partitions and the result bus.
 
-usage: layout_image.py [--eco] DEF PNG WIDTH LEF...
+usage: layout_image.py [--eco] [--new-cells START_DEF] DEF PNG WIDTH LEF...
 """
 import argparse
 import re
@@ -11,6 +11,8 @@ import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--eco", action="store_true", help="mark the moved result pins and the ECO repeaters")
+parser.add_argument("--new-cells", metavar="START_DEF",
+                    help="mark the cells that the DEF has and START_DEF lacks, fillers left out")
 parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("width", type=int)
@@ -73,6 +75,42 @@ with open(args.def_file, errors="replace") as text:
                     cell_inputs.setdefault(name, []).append((pin, net))
             if "+" in body or ";" in body:
                 net = None
+
+# Cells new against the start, for a seed revision
+component = re.compile(r"^    - (\S+) (\S+)")
+
+
+def components(path):
+    found = {}
+    inside = False
+    with open(path, errors="replace") as text:
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match:
+                    found[match.group(1)] = (match.group(2), line)
+    return found
+
+
+new_cells = []
+if args.new_cells:
+    before = components(args.new_cells)
+    after = components(args.def_file)
+    if not before or not after:
+        sys.exit("layout_image: no COMPONENTS in the start DEF or the DEF")
+    for name, (master, line) in sorted(after.items()):
+        if name in before or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        placed = point.findall(line)
+        if not placed:
+            sys.exit(f"layout_image: new cell {name} has no placement in the DEF")
+        new_cells.append((name, master, int(placed[0][0]), int(placed[0][1])))
+    if not new_cells:
+        sys.exit("layout_image: the DEF has no cell that the start DEF lacks")
 
 if not die_points or not rows:
     sys.exit(f"layout_image: no DIEAREA or no ROW in {args.def_file}")
@@ -170,6 +208,7 @@ port_marks = layer("ports", 0x808080, 0x404040)
 bus_port_marks = layer("result ports", 0xe01010, 0x700000, 0, 1)
 wall_pins = layer("moved result pins", 0x0050d0, 0x002060, 0, 1)
 repeater_marks = layer("ECO repeaters", 0x00b050, 0x003010, 0, 2)
+new_marks = layer("new cells", 0xff8c00, 0x603000, 0, 2)
 title = layer("title", 0x101010)
 
 die_fill.insert(die)
@@ -274,15 +313,29 @@ if args.eco:
     else:
         print("layout_image: no eco_repeater_* instances in the DEF, none marked")
 
+# New cells as diamonds
+for name, master, x, y in new_cells:
+    cell = routed.cell(master)
+    center = db.Point(x, y) + (cell.bbox().p2 - cell.bbox().p1) / 2 if cell else db.Point(x, y)
+    size = 2 * um
+    new_marks.insert(db.Polygon([center + db.Vector(dx, dy) for dx, dy in
+                                 ((0, -size), (size, 0), (0, size), (-size, 0))]))
+if new_cells:
+    print(f"layout_image: {len(new_cells)} new cells marked")
+
 # Title and legend above the die
 line_height = 7 * um
 title_y = die_box.top + 4 * um + line_height * 2
 revision = "ECO revision" if args.eco else "routed"
+if new_cells:
+    revision += " with the member seed"
 write(title, f"lpm_top, {revision}: {args.def_file.rsplit('/', 1)[-1]}", die_box.left, title_y, line_height, False)
 legend = [(bus, "result bus"), (partition_fill, "partitions"), (macro_frame, "SRAM macro")]
 if args.eco:
     legend += [(wall_pins, "moved result pins"),
                (repeater_marks, "ECO repeaters" if repeaters else "ECO repeaters (none in this DEF)")]
+if new_cells:
+    legend.append((new_marks, f"cells added by the seed ECO ({len(new_cells)})"))
 x = die_box.left
 y = title_y - line_height * 3 // 2
 for shapes, text in legend:

@@ -1,0 +1,62 @@
+Build of release 1.1
+====================
+
+Release 1.1 is signed off on one build: the four 1.0 configurations
+rebuilt from an empty build folder on the machine of the 1.1 work, and the
+two seed revisions made on its final databases. This machine runs the
+flow about 2.4 times slower than the one of the 1.0 clean build (result
+route 3,724 s against 1,556 s), and a working session stops every run in
+flight, so the build goes on over several sessions from the stage that
+was last saved. Every stage is kept by the digest of its inputs
+(flow/common/stage.sh), so a stage that was stopped runs again whole and
+the ones before it stand.
+
+Partitions
+----------
+
+Both partitions were built from the empty folder at their pinned 4
+threads, side by side. Their sign-off runs on commit 9820b3e, with
+``--record`` (``make signoff-LEVEL SIGNOFF_JOBS=3``) and then with
+``--release`` into folders of their own, as ``make release`` runs them,
+gave the 1.0 figures to the digit, so runs/signoff.csv did not change:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lpm_result: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lpm_result: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan shift simulation (``make scan-LEVEL``) passed through every
+chain of both final netlists and failed on each broken copy:
+
+.. code-block:: text
+
+   scan lpm_bank: 5 passed, 0 failed
+   scan lpm_bank: the check failed on the broken copy, as it must
+   scan lpm_result: 6 passed, 0 failed
+   scan lpm_result: the check failed on the broken copy, as it must
+
+==============================  ==========  ==========
+Stage (s, this machine)         lpm_bank    lpm_result
+==============================  ==========  ==========
+synth                           135         98
+floorplan, pdn                  77          86
+gplace, place                   163         464
+cts                             116         137
+route                           1,623       3,724
+finish                          1,653       3,085
+routed views                    90          140
+fix                             1,580       3,674
+GDS, final views                124         161
+sign-off run, 3 jobs            1,716       1,573
+==============================  ==========  ==========
+
+Top
+---
+
+The top's stages through the clock tree match the 1.0 build in every
+figure that they report (setup +30.6 ps and hold +5.9 ps after the tree,
+-99.7 ps and -32.3 ps at global route, -23.8 ps and +10.0 ps after the
+repair). Its detailed route was stopped once by the end of a session and
+ran again from the clock-tree database.
