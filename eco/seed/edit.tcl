@@ -21,8 +21,12 @@ source $::env(SEED_PLAN)
 set old_insts [dict create]
 foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
 set touched [dict create]
+# Supplies are special nets that the router never routes, so they are
+# never touched.
 proc touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getName] $net
+  }
 }
 
 proc find_inst {name} {
@@ -85,8 +89,8 @@ proc resolve {reference} {
 global_route -start_incremental
 
 # Seed flip-flops
-# Each is the scan twin of the netlist's flop, with its test enable on
-# scan_en. Clock and scan input are joined below.
+# Each is the scan twin of the netlist's flop. Clock, scan input and test
+# enable are joined below.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set seed_flops {}
 foreach entry $plan_registers {
@@ -96,7 +100,6 @@ foreach entry $plan_registers {
     error "seed: register $name is a $master, which has no scan twin here"
   }
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  [$flop findITerm SE] connect $scan_enable
   lappend seed_flops $flop
 }
 note "[llength $seed_flops] seed flip-flops created"
@@ -462,8 +465,23 @@ foreach flop $order {
 }
 $successor connect $net
 touch $net
+
 note [format "scan: chain %s, %d flip-flops, takes the seed flip-flops after %s (%.1f um from them), %d flip-flops now" \
   $chain_index [llength $chain_flops] [$after getName] $far [expr {[llength $chain_flops] + [llength $seed_flops]}]]
+
+# Test enable
+# The seed flip-flops take the test enable of the flip-flop that they follow
+# in the chain, a leaf of scan_en's buffer tree beside them, and not the
+# port's own net, whose only load is the port buffer.
+set enable_net [[$after findITerm SE] getNet]
+if {$enable_net eq "NULL" || $enable_net eq $scan_enable} {
+  error "seed: [$after getName] has no buffered test enable to share"
+}
+foreach flop $seed_flops {
+  [$flop findITerm SE] connect $enable_net
+}
+touch $enable_net
+note "scan: the seed flip-flops' test enable is [$enable_net getName], [llength [$enable_net getITerms]] loads now"
 
 # The chains as built, in the stitch's report format, for the scan
 # simulation
@@ -577,6 +595,13 @@ dict for {name net} $touched {
   lappend routed $name
 }
 global_route -end_incremental -congestion_report_file $reports/seed_groute_congestion.rpt -verbose
+# Every net that lost its wire must be among the touched ones, since the
+# route stage routes only those.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [lsearch -exact $routed [$net getName]] >= 0} continue
+  error "seed: net [$net getName] has no wire after the global route and is not among the touched nets"
+}
 set routed_file [open $reports/seed_routed_nets.txt w]
 foreach name [lsort $routed] { puts $routed_file $name }
 close $routed_file
