@@ -60,3 +60,33 @@ figure that they report (setup +30.6 ps and hold +5.9 ps after the tree,
 -99.7 ps and -32.3 ps at global route, -23.8 ps and +10.0 ps after the
 repair). Its detailed route was stopped once by the end of a session and
 ran again from the clock-tree database.
+The second start ran to the end in 12,064 s at 8 threads (4,562 s on the
+clean build's machine) and, like 1.0's, left no router violation:
+
+.. code-block:: text
+
+   global route overflow: 0 congested gcells
+   global route overflow after repair: 0 congested gcells
+   router violations after detailed route: 0
+
+Its detailed route took the 1.0 route's path round by round (7,487
+violations after the first round, 95 after the sixth, 55 after the
+eleventh), then needed about 40 more short rounds to reach zero; the first
+two rounds took about 30 minutes each here.
+
+The finish stage, the fix stage (the top's 1.0 times were 5,185 s and
+6,085 s, so some 3.5 and 4 hours here), the GDS and the final views come
+next, each started at the head of a session so that it ends before the
+session's runs are stopped. The ECO revision and the base seed revision
+follow side by side, then the ECO seed revision, and then ``make signoff``
+and ``make release`` on the finished stages.
+
+==============================  ==========
+Top stage (s, this machine)     lpm_top
+==============================  ==========
+synth                           60
+floorplan, pdn                  315
+gplace, place                   1,209
+cts                             183
+route                           12,064
+==============================  ==========

@@ -351,6 +351,46 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router), 4 new check_drc markers
      - 
      - seed_eco.rst
+   * - 1.1 build, bank
+     - lpm_bank
+     - whole sign-off with --record (28 checks) and --release (29): SIGNOFF PASS, the 1.0 figures
+     - +2.4
+     - 0
+     - +1.6
+     - 0
+     - 0 (router), drc passes
+     - 1,254
+     - build_1_1.rst
+   * - 1.1 build, result
+     - lpm_result
+     - whole sign-off with --record (28 checks) and --release (29): SIGNOFF PASS, the 1.0 figures
+     - +7.6
+     - 0
+     - +0.8
+     - 0
+     - 0 (router), drc passes
+     - 1,527
+     - build_1_1.rst
+   * - 1.1 build, top
+     - lpm_top
+     - route stage (3.35 h); every stage report equals 1.0's
+     - -23.8 (route repaired, est.)
+     - -23.8
+     - +10.0
+     - 0
+     - 0 (router)
+     - 
+     - build_1_1.rst
+   * - seed edit trial, top route stage
+     - lpm_top (seed)
+     - edit stage passes the register comparison; held route not ended
+     - +57.4 (placement est.)
+     - 
+     - +10.2 (placement est.)
+     - 
+     - 
+     - 
+     - seed_eco.rst
 
 The clean-build rows are the build of commit cef6830 from an empty build
 folder; the top's fix stage ran again on commit df51971 and its sign-off
@@ -361,6 +401,9 @@ The rebuild row is lpm_bank built again from an empty build folder on the
 machine of the 1.1 work, signed off on commit cf17450 into a folder of its
 own without --record. The seed rows are described in seed_eco.rst; the
 bench side of revision 1.1 is in seed_bench.rst.
+
+The 1.1 build rows are the build on which release 1.1 is signed off, on
+the machine of the 1.1 work; the partitions' runs are on commit 9820b3e.
 
 The closing stage was called eco in the commits before cef6830. These
 records call it the fix stage, its database 7_fix.odb, throughout.

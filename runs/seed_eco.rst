@@ -192,3 +192,46 @@ bank's held-route input, with a window forced round a listed pin of
 4 threads, and the first, run alone in 6 seconds, reported its seven
 markers. No DRT-1231 was raised there, so the branch that reads the
 router's message and starts this has not run on a real stop.
+
+Edit trial on the top's route database
+--------------------------------------
+
+Once this build's top had routed (route.odb, commit 9820b3e's stages),
+the edit stage was tried on it as a stand-in for the final database. The
+first try stopped in the held route on a listed-net check:
+
+.. code-block:: text
+
+   hold: 1 nets have pins and no wire but are not listed, first scan_en
+
+The edit had joined the seed flip-flops' test enable to scan_en's port
+net, whose only load is the port buffer, and the incremental global route
+dropped that net's wire without the stage listing it. On the clock-stage
+trial nothing was routed yet, so it did not show. The edit now joins the
+seed flip-flops to the test-enable leaf of the flip-flop that they follow
+in the chain (net4452 here, 56 loads before and 72 after), never lists a
+supply net (VDD and VSS had been listed, without guides, which sent the
+scratch session to route every listed net globally), and stops if any
+net has lost its wire without being listed. With ``touch $enable_net``
+taken out of a copy of the stage, that check stopped it as it must:
+
+.. code-block:: text
+
+   seed: net net4452 has no wire after the global route and is not among the touched nets
+
+The second try on the route database:
+
+.. code-block:: text
+
+   seed: scan: chain 30, 222 flip-flops, takes the seed flip-flops after u_ingress/g_delay\[7\].stage_q\[6\]$_DFF_P_ (0.7 um from them), 238 flip-flops now
+   seed: scan: the seed flip-flops' test enable is net4452, 72 loads now
+   seed: placement estimate, whole top: worst setup slack 57.4 ps
+   seed: placement estimate, whole top: worst hold slack 10.2 ps
+   seed: nets routed again: 137 (seed_routed_nets.txt)
+   seed: cells added: 86 (16 flip-flops, 70 gates, 0 ties), removed: 17
+   COMPARE PASS: every register of build/seed/trial/route/lpm_top/1_edit.v has the patched netlist's next state
+
+The held route then held 10,554 nets as special wires (289,746 shapes)
+and removed the 11,862 cells outside the listed nets' window
+(17,419 um2). Its scratch route of the 137 nets was slow: the first round
+had 683 violations at half way after 17 minutes at 4 threads.

@@ -63,18 +63,20 @@ are unchanged. What stands, and what does not yet:
 | RTL, model and bench patches (eco/seed), applied to copies by `make seed-sources` | the 12 bench runs pass on the patched RTL; the seed run (`+test=seed`) fails on the 1.0 RTL; coverage 100% of lines and branches; mutants 93.3% and 100%; four-state run passes (runs/seed_bench.rst, commit d79c8b0); CI runs all of these |
 | Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied (runs/seed_eco.rst) |
 | Edit stage | trial on the top's clock-stage database: 86 cells added, 0 moved, 17 removed, every register equal to the patched netlist (z3); sign-off's frozen check passes with the 16 seed flip-flops excepted, and its equiv, structure, rtl and gatesim checks pass; the scan simulation passes through all 35 chains, the seeds in chain 30 (238 flip-flops) (runs/seed_eco.rst) |
-| Route holding every other wire (eco/seed/hold_route.tcl) | trial on the bank: the 53 listed nets routed, none other, 0 router violations, 4 new check_drc corner-spacing markers not judged by the deck yet; **open** at the top |
-| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: not built. Their start databases are the 1.0 revisions' final databases, which were being rebuilt on a new machine, 2.4 times slower than the clean build's |
+| Route holding every other wire (eco/seed/hold_route.tcl) | trial on the bank: the 53 listed nets routed, none other, 0 router violations, 4 new check_drc corner-spacing markers not judged by the deck yet; a trial on the top's route database of this build had not ended when this was written; after DRT-1231 the stage dumps the router's workers over the pin's window and runs each alone (tried on the bank with a forced window, no real stop seen) |
+| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: not built. Their start databases are the 1.0 revisions' final databases, which are being rebuilt on a machine 2.4 times slower than the clean build's (runs/build_1_1.rst) |
 | Own checks, scan simulation, hand-off and sign-off of the seed revisions | **open**: the make targets are written (eco/seed/checks.mk, flow/handoff/handoff.mk) and checked by dry runs only |
 | `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only |
 
-On the new machine, lpm_bank was rebuilt from an empty build folder and
-its sign-off run (not recorded, commit cf17450) gave SIGNOFF PASS with the
-1.0 figures to the digit (setup +2.4 ps, hold +1.6 ps, 18.821 mW). The
-result partition was rebuilt through its final views, and the top had
-reached its detailed route when this was written, about 3.5 hours after
-its synthesis; its finish and fix stages and the ECO revision were still
-to come. A seed revision needs those databases, so none was built.
+Release 1.1 is signed off on one build, which goes on over several
+working sessions on the machine of the 1.1 work (runs/build_1_1.rst). In
+it, both partitions were rebuilt from an empty build folder and signed off
+with the 1.0 figures to the digit, with --record (28 checks each) and with
+--release (29 each), on commit 9820b3e, and their scan runs passed. The top
+has been rebuilt through its route stage (3.35 hours, against 1.3 on the
+clean build's machine) with the same figures as 1.0 at every stage report;
+its finish and fix stages, the ECO revision and the seed revisions are
+still to come.
 
 ## Results by revision
 
@@ -165,12 +167,12 @@ machine's `signoff` command, which is the project's sign-off. Only
 | `make eco-lpm_top` | the ECO revision on the base's final databases, its sign-off and its own checks |
 | `make handoff` | the hand-off sets of both revisions (GDS, netlist, LEF, Liberty and SPEF per corner, SDC by mode, pin order) |
 | `make signoff` | every level, the ECO revision and both seed revisions from a clean checkout, with the sign-off command, the project's own checks, the scan simulation, the bench runs and the hand-off, independent parts side by side (flow/common/signoff_all.sh) |
-| `make release` | every configuration again with the release bars, after `make signoff` has recorded its figures |
+| `make release` | every configuration again with the release bars, after `make signoff` has recorded its figures, two at a time (RELEASE_PARALLEL) since a release run writes no record |
 | `make seed-sources`, `make seed-synth`, `make seed-plan` | revision 1.1: the patched copy of rtl, model, tb and tests; its netlist with the top's settings; the cone plan against the 1.0 netlist |
 | `make seed-signoff-base`, `make seed-signoff-eco` | a seed revision made on the base's or the ECO revision's final database, then its whole `signoff run` |
 | `make seed-checks-base`, `make seed-scan-base` (and `-eco`) | a seed revision's own checks and scan shift simulation, each also on its broken input |
 | `eco/seed/bench_fail.sh` | the seed run of the patched bench on the 1.0 RTL, which must fail |
-| `make pictures-lpm_top`, `make paths-LEVEL` | the pictures of the routed top of both revisions, and a level's worst sign-off paths, for runs/ |
+| `make pictures-lpm_top`, `make pictures-seed`, `make paths-LEVEL` | the pictures of the routed top of both revisions, those of both seed revisions with the added cells marked, and a level's worst sign-off paths, for runs/ |
 | `tests/fourstate/run.sh` | the four-state Icarus run |
 | `tests/scan/run.sh LEVEL` | scan shift simulation through every chain of a level's final netlist |
 | `tests/coverage/run.sh` | line and branch coverage of the RTL from the bench |
