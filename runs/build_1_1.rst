@@ -69,10 +69,11 @@ clean build's machine) and, like 1.0's, left no router violation:
    global route overflow after repair: 0 congested gcells
    router violations after detailed route: 0
 
-Its detailed route took the 1.0 route's path round by round (7,487
-violations after the first round, 95 after the sixth, 55 after the
-eleventh), then needed about 40 more short rounds to reach zero; the first
-two rounds took about 30 minutes each here.
+Its detailed route gave the counts that the 1.0 route record names (95
+violations after the sixth round, 55 after the eleventh) and reached zero
+in its 33rd round. The first two rounds took about 30 minutes each here
+and the stubborn-tile rounds up to 40, while the later rounds took seconds
+to a few minutes.
 
 The finish stage, the fix stage (the top's 1.0 times were 5,185 s and
 6,085 s, so some 3.5 and 4 hours here), the GDS and the final views come
