@@ -233,5 +233,18 @@ The second try on the route database:
 
 The held route then held 10,554 nets as special wires (289,746 shapes)
 and removed the 11,862 cells outside the listed nets' window
-(17,419 um2). Its scratch route of the 137 nets was slow: the first round
-had 683 violations at half way after 17 minutes at 4 threads.
+(17,419 um2). Its scratch route of the 137 nets did not converge: 683
+violations half way through the first round, 223 after the fifth, and 143
+after about 15 rounds and 55 minutes at 4 threads, when this was written.
+The router's report after the fifth round holds 137 shorts, most of them
+on M2, and ``check_drc`` on the start database had already found 96 shorts
+in the window where the router had counted none. Those start markers name
+a held net and a new cell (``net:net3834 inst:u_ingress/member_seed_q\[8\]$_SDFFE_PN0P_``)
+or a held net and a listed net (``net:net4331 net:net4452``): a new cell is
+placed under an existing M2 wire and its M2 pin bar meets that wire, which
+the held route cannot move. On the bank the trial's new buffers met no such
+wire. The held route must therefore also route again every held net that
+meets a new cell or a listed net's pin in the start check, and count it as
+routed beyond the edit, which the disturbance script lists. That change and
+a new trial are the next step; until then the seed route stage would stop
+on the scratch route's violations.
