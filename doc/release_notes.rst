@@ -128,12 +128,18 @@ Weaknesses found so far:
   leaves a seed write in flight across a reset.
 - A seed that reached the hash one cycle late would not be seen at the
   ports, since the write's own slot carries no lookup.
-- The held route has been tried on the bank only. There it added four
+- The held route converged on the bank, where it added four
   corner-spacing markers that the router does not count, which the sign-off
   deck has not judged yet, and held clock nets lose their double-spacing
-  rule toward the new wires.
-- CI took 27 to 33 minutes on the machine of the 1.1 work (two dry runs of
-  21 steps, all passing), over its 20-minute aim: the machine is slower,
+  rule toward the new wires. On the top's route database it did not
+  converge: new cells' M2 pin bars meet held M2 wires, which it cannot move.
+  The held nets that a new cell or a listed pin meets must be routed again
+  as well, and counted as routed beyond the edit.
+- After DRT-1231 the held route dumps the router's workers over the pin's
+  window and runs each alone. The dump and replay ran on the bank with a
+  forced window, but no real DRT-1231 has been met to start them.
+- CI took 27 to 33 minutes on the machine of the 1.1 work (three dry runs
+  of 21 steps, all passing), over its 20-minute aim: the machine is slower,
   and the seed configuration's mutant run adds about five minutes.
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or

@@ -383,7 +383,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - build_1_1.rst
    * - seed edit trial, top route stage
      - lpm_top (seed)
-     - edit stage passes the register comparison; held route not ended
+     - edit stage passes the register comparison; held route does not converge (143 violations after 15 rounds)
      - +57.4 (placement est.)
      - 
      - +10.2 (placement est.)
