@@ -13,7 +13,7 @@ SEED_CHECKS_eco := pin_order disturbance flat_timing clock_tree
 # revision, and its edit lists the nets that it routed again.
 seed_check_env = ECO_REVISION=seed_$(1) ECO_FOLDER=seed/$(1) \
   ECO_SDC=$(seed_sdc_$(1))/func.sdc ECO_RUN_SUFFIX=$(patsubst lpm_top%,%,$(seed_config_$(1))) \
-  ECO_ROUTED_LISTS=seed_routed_nets.txt ECO_COUNT_RESIZED=1 \
+  ECO_ROUTED_LISTS=seed_routed_nets.txt,seed_beyond_nets.txt ECO_COUNT_RESIZED=1 \
   $(if $(filter eco,$(1)),$(seed_pin_orders))
 slvt_check_env = CHECKS_OUT=$(BUILD_ROOT)/checks/seed_$(1) CHECKS_TOP_DB=$(SEED_ROOT)/$(1)/lpm_top/3_final.odb \
   CHECKS_REVISION=seed_$(1)

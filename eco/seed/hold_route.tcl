@@ -50,10 +50,6 @@ dict for {name net} $hold_listed {
     incr rewired
   }
 }
-set handle [open $hold_work/nets.txt w]
-puts -nonewline $handle [join [dict keys $hold_listed] \n]\n
-close $handle
-hold_note "nets listed: [dict size $hold_listed], of which $rewired still had wires and lost them"
 
 # Markers of the start
 # check_drc finds markers on a signed-off block that the router's own count
@@ -86,11 +82,62 @@ set check_box [list [expr {max([lindex $check_box 0], [$die xMin])}] [expr {max(
 if {[lindex $check_box 0] >= [lindex $check_box 2]} {
   set check_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 }
-write_def $hold_work/start.def
 drt::check_drc -box $check_box -output_file $hold_work/start_drc.rpt
 set start_markers [dict create]
 foreach marker [hold_markers $hold_work/start_drc.rpt] { dict set start_markers $marker 1 }
 hold_note "check_drc on the start in {$check_box}: [dict size $start_markers] violations"
+
+# Held nets that the edit meets
+# A new cell can stand under an existing wire, whose M2 then meets the
+# cell's M2 pin bar, and a listed net's pin can meet a held wire. The
+# scratch session cannot move a held wire, so every other net that a start
+# marker names beside a cell or a listed net is unrouted and routed again
+# too. These nets are written to HOLD_BEYOND as routed beyond the edit.
+set beyond [dict create]
+dict for {marker value} $start_markers {
+  if {![regexp {srcs: (.*?) bbox} $marker -> sources]} {
+    error "hold: a start marker has no sources: $marker"
+  }
+  set meets 0
+  set others {}
+  foreach source [split $sources " "] {
+    if {[string match inst:* $source]} {
+      set meets 1
+    } elseif {[string match net:* $source]} {
+      set name [string range $source 4 end]
+      if {[dict exists $hold_listed $name]} {
+        set meets 1
+      } else {
+        lappend others $name
+      }
+    }
+  }
+  if {!$meets} continue
+  foreach name $others {
+    set net [$hold_block findNet $name]
+    if {$net eq "NULL"} {
+      error "hold: start marker names net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set beyond $name $net
+  }
+}
+dict for {name net} $beyond {
+  odb::dbWire_destroy [$net getWire]
+  dict set hold_listed $name $net
+}
+if {[info exists ::env(HOLD_BEYOND)]} {
+  set handle [open $::env(HOLD_BEYOND) w]
+  foreach name [lsort [dict keys $beyond]] { puts $handle $name }
+  close $handle
+}
+hold_note "held nets that a new cell or a listed pin meets, routed again beyond the edit: [dict size $beyond]"
+
+set handle [open $hold_work/nets.txt w]
+puts -nonewline $handle [join [dict keys $hold_listed] \n]\n
+close $handle
+hold_note "nets listed: [dict size $hold_listed], of which $rewired still had wires and lost them"
+write_def $hold_work/start.def
 
 # Guides
 # The listed nets' own guides go to the scratch session where every one of

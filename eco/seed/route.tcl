@@ -10,13 +10,15 @@ set summary [open $reports/seed_route.txt w]
 set dbu [$block getDbUnitsPerMicron]
 
 # Detailed route
-# Only the touched nets are routed: a scratch session holds every other wire
-# as a special wire (eco/seed/hold_route.tcl), and their wiring is spliced
-# back. A plain detailed route of the bank's trial ripped up 32 untouched
+# Only the touched nets are routed, with the held nets that a new cell or a
+# touched pin meets (seed_beyond_nets.txt): a scratch session holds every
+# other wire as a special wire (eco/seed/hold_route.tcl), and their wiring
+# is spliced back. A plain detailed route of the bank's trial ripped up 32 untouched
 # nets, most of them clock nets.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::env(HOLD_NETS) $reports/seed_routed_nets.txt
 set ::env(HOLD_WORK) $build_dir/hold_route
+set ::env(HOLD_BEYOND) $reports/seed_beyond_nets.txt
 source eco/seed/hold_route.tcl
 set block [ord::get_db_block]
 puts $summary "held route: [exec cat $build_dir/hold_route/summary.txt]"
