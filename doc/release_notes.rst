@@ -133,8 +133,9 @@ Weaknesses found so far:
   deck has not judged yet, and held clock nets lose their double-spacing
   rule toward the new wires. On the top's route database it did not
   converge: new cells' M2 pin bars meet held M2 wires, which it cannot move.
-  The held nets that a new cell or a listed pin meets must be routed again
-  as well, and counted as routed beyond the edit.
+  The held nets that a new cell or a listed pin meets (66 there) are now
+  routed again as well and counted as routed beyond the edit. That version
+  has not yet been seen to converge at the top.
 - After DRT-1231 the held route dumps the router's workers over the pin's
   window and runs each alone. The dump and replay ran on the bank with a
   forced window, but no real DRT-1231 has been met to start them.

@@ -245,6 +245,12 @@ placed under an existing M2 wire and its M2 pin bar meets that wire, which
 the held route cannot move. On the bank the trial's new buffers met no such
 wire. The held route must therefore also route again every held net that
 meets a new cell or a listed net's pin in the start check, and count it as
-routed beyond the edit, which the disturbance script lists. That change and
-a new trial are the next step; until then the seed route stage would stop
-on the scratch route's violations.
+routed beyond the edit, which the disturbance script lists. The held route now
+does this (seed_beyond_nets.txt), and the disturbance check counts that
+list beside the edit's own.
+
+On the same edit, the start check's 309 markers named 66 such held nets,
+so 203 nets were listed. The new trial's first round ended with 1,533
+violations after 17 minutes at 4 threads; whether it converges had not
+been seen when this was written, since the session's runs stopped first.
+The trial is to be run again from its start.
