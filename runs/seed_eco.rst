@@ -251,6 +251,7 @@ list beside the edit's own.
 
 On the same edit, the start check's 309 markers named 66 such held nets,
 so 203 nets were listed. The new trial's first round ended with 1,533
-violations after 17 minutes at 4 threads; whether it converges had not
-been seen when this was written, since the session's runs stopped first.
+violations after 17 minutes at 4 threads, and the count fell to 592,
+576, 457, 419 and 393 in the next five rounds (55 minutes in all); whether
+it reaches zero had not been seen when the session's runs were stopped.
 The trial is to be run again from its start.
