@@ -602,6 +602,9 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [lsearch -exact $routed [$net getName]] >= 0} continue
   error "seed: net [$net getName] has no wire after the global route and is not among the touched nets"
 }
+set cells_file [open $reports/seed_new_cells.txt w]
+foreach inst $new_insts { puts $cells_file [$inst getName] }
+close $cells_file
 set routed_file [open $reports/seed_routed_nets.txt w]
 foreach name [lsort $routed] { puts $routed_file $name }
 close $routed_file

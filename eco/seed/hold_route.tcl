@@ -82,7 +82,16 @@ set check_box [list [expr {max([lindex $check_box 0], [$die xMin])}] [expr {max(
 if {[lindex $check_box 0] >= [lindex $check_box 2]} {
   set check_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 }
-drt::check_drc -box $check_box -output_file $hold_work/start_drc.rpt
+proc hold_check {report} {
+  file delete $report
+  write_db $::hold_work/check.odb
+  if {[catch {exec env HOLD_CHECK_DB=$::hold_work/check.odb HOLD_CHECK_BOX=$::check_box HOLD_CHECK_RPT=$report \
+        openroad -exit -no_init -threads [ord::thread_count] eco/seed/hold_check.tcl > $report.log 2>@1} message]} {
+    error "hold: check_drc failed ($report.log): $message"
+  }
+  file delete $::hold_work/check.odb
+}
+hold_check $hold_work/start_drc.rpt
 set start_markers [dict create]
 foreach marker [hold_markers $hold_work/start_drc.rpt] { dict set start_markers $marker 1 }
 hold_note "check_drc on the start in {$check_box}: [dict size $start_markers] violations"
@@ -122,6 +131,62 @@ dict for {marker value} $start_markers {
     dict set beyond $name $net
   }
 }
+hold_note "held nets that a start marker names beside a new cell or a listed pin, routed again beyond the edit: [dict size $beyond]"
+
+# Held nets over the new cells (HOLD_NEAR_CELLS, HOLD_NEAR_LAYERS)
+# A held wire on a layer of the new cells' pins over a new cell leaves the
+# router no room to reach the pins, though no start marker names it. Such
+# nets are unrouted too, clock nets excepted, and written to HOLD_BEYOND
+# with the others.
+if {[info exists ::env(HOLD_NEAR_CELLS)]} {
+  set handle [open $::env(HOLD_NEAR_CELLS)]
+  set box_handle [open $hold_work/near_boxes.txt w]
+  set near_cells 0
+  set dbu [$hold_block getDbUnitsPerMicron]
+  foreach name [split [read $handle] \n] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set inst [$hold_block findInst $name]
+    if {$inst eq "NULL"} {
+      error "hold: new cell $name is not in the database"
+    }
+    set box [$inst getBBox]
+    puts $box_handle [list $name [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    incr near_cells
+  }
+  close $handle
+  close $box_handle
+  write_def $hold_work/near.def
+  if {[catch {exec python3 eco/seed/near_nets.py $hold_work/near.def $hold_work/near_boxes.txt \
+        {*}$::env(HOLD_NEAR_LAYERS) > $hold_work/near_nets.txt} message]} {
+    error "hold: near_nets.py failed: $message"
+  }
+  file delete $hold_work/near.def
+  set near 0
+  set near_clock 0
+  set handle [open $hold_work/near_nets.txt]
+  foreach name [split [read $handle] \n] {
+    if {$name eq "" || [dict exists $hold_listed $name] || [dict exists $beyond $name]} continue
+    set net [$hold_block findNet $name]
+    if {$net eq "NULL"} {
+      error "hold: near_nets.py names net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set clock [expr {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock} {
+      incr near_clock
+      continue
+    }
+    dict set beyond $name $net
+    incr near
+  }
+  close $handle
+  hold_note "held nets with wires on $::env(HOLD_NEAR_LAYERS) over the $near_cells new cells, routed again beyond the edit: $near ($near_clock clock nets left held)"
+}
 dict for {name net} $beyond {
   odb::dbWire_destroy [$net getWire]
   dict set hold_listed $name $net
@@ -131,7 +196,7 @@ if {[info exists ::env(HOLD_BEYOND)]} {
   foreach name [lsort [dict keys $beyond]] { puts $handle $name }
   close $handle
 }
-hold_note "held nets that a new cell or a listed pin meets, routed again beyond the edit: [dict size $beyond]"
+hold_note "held nets routed again beyond the edit, in all: [dict size $beyond]"
 
 set handle [open $hold_work/nets.txt w]
 puts -nonewline $handle [join [dict keys $hold_listed] \n]\n
@@ -241,7 +306,7 @@ if {![regexp {beyond the edit 0; nets added 0, removed 0} $rerouted]} {
 # The router counts none of these, so another route of the same nets gives
 # the same ones. They are listed for the deck's run rather than stopping
 # the stage.
-drt::check_drc -box $check_box -output_file $hold_work/final_drc.rpt
+hold_check $hold_work/final_drc.rpt
 set handle [open $hold_work/new_markers.txt w]
 set new_markers 0
 foreach marker [hold_markers $hold_work/final_drc.rpt] {

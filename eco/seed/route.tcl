@@ -10,18 +10,100 @@ set summary [open $reports/seed_route.txt w]
 set dbu [$block getDbUnitsPerMicron]
 
 # Detailed route
-# Only the touched nets are routed, with the held nets that a new cell or a
-# touched pin meets (seed_beyond_nets.txt): a scratch session holds every
-# other wire as a special wire (eco/seed/hold_route.tcl), and their wiring
-# is spliced back. A plain detailed route of the bank's trial ripped up 32 untouched
-# nets, most of them clock nets.
+# Two ways, chosen by SEED_ROUTE_MODE (plain unless set):
+# - plain: the router runs on the whole database, where every untouched
+#   net keeps its wires; it routes the touched nets and rips up a neighbour
+#   only where a conflict stays. Every net whose wiring then differs from
+#   the start's and that the edit did not touch is written to
+#   seed_beyond_nets.txt, which the disturbance check counts and lists.
+# - held: only the touched nets are routed, with the held nets that a new
+#   cell or a touched pin meets: a scratch session holds every other wire
+#   as a special wire (eco/seed/hold_route.tcl), and their wiring is
+#   spliced back. On the bank's trial it routed no net beyond the edit
+#   where a plain route ripped up 32, most of them clock nets. On the top's
+#   route-stage trial it did not converge: with the held nets that start
+#   markers name routed again too, 359 violations after seven rounds; with
+#   every held net on M1 or M2 over a new cell as well, 2,356 violations in
+#   round 0, 488 in rounds 8 and 9 and 373 in round 10, when it was
+#   stopped. Most markers lay within 3 um of a new cell (runs/seed_eco.rst).
+set route_mode [expr {[info exists ::env(SEED_ROUTE_MODE)] ? $::env(SEED_ROUTE_MODE) : "plain"}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set ::env(HOLD_NETS) $reports/seed_routed_nets.txt
-set ::env(HOLD_WORK) $build_dir/hold_route
-set ::env(HOLD_BEYOND) $reports/seed_beyond_nets.txt
-source eco/seed/hold_route.tcl
-set block [ord::get_db_block]
-puts $summary "held route: [exec cat $build_dir/hold_route/summary.txt]"
+if {$route_mode eq "held"} {
+  set ::env(HOLD_NETS) $reports/seed_routed_nets.txt
+  set ::env(HOLD_WORK) $build_dir/hold_route
+  set ::env(HOLD_BEYOND) $reports/seed_beyond_nets.txt
+  set ::env(HOLD_NEAR_CELLS) $reports/seed_new_cells.txt
+  set ::env(HOLD_NEAR_LAYERS) "M1 M2"
+  source eco/seed/hold_route.tcl
+  set block [ord::get_db_block]
+  puts $summary "held route: [exec cat $build_dir/hold_route/summary.txt]"
+} elseif {$route_mode eq "plain"} {
+  set work $build_dir/plain_route
+  file delete -force $work
+  file mkdir $work
+  write_def $work/start.def
+  write_db $work/start.odb
+  set route_start [clock milliseconds]
+  if {[catch {detailed_route -output_drc $reports/seed_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    # A pin without an access point (DRT-1231): the router's workers over
+    # the pin's window are dumped in a second session from the start, in
+    # the round that stopped, and each is run again alone, so that the
+    # router's own account of the window can be read before anything else
+    # is unrouted.
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin] ||
+        [regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "seed: DRT-1231 on $pin, whose instance is not in the database"
+      }
+      set box [$inst getBBox]
+      set window [list [expr {max(0, [$box xMin] - $dbu)}] [expr {max(0, [$box yMin] - $dbu)}] \
+                       [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+      set handle [open $work/pin_debug.tcl w]
+      puts $handle "source flow/common/platform.tcl"
+      puts $handle "read_db $work/start.odb"
+      puts $handle "set_routing_layers -signal {$signal_layers} -clock {$clock_layers}"
+      puts $handle "detailed_route_debug -dump_dr -box {$window} -dump_dir $work/pin_debug"
+      puts $handle "detailed_route -verbose 1"
+      close $handle
+      file mkdir $work/pin_debug
+      catch {exec openroad -exit -no_init -threads [ord::thread_count] $work/pin_debug.tcl > $work/pin_debug.log 2>@1}
+      set replays 0
+      foreach worker [glob -nocomplain -type d $work/pin_debug/*] {
+        set handle [open $work/pin_replay.tcl w]
+        puts $handle "detailed_route_run_worker -dump_dir $work/pin_debug -worker_dir [file tail $worker] -drc_rpt $worker/replay_drc.rpt"
+        close $handle
+        catch {exec openroad -exit -no_init -threads 1 $work/pin_replay.tcl > $worker/replay.log 2>@1}
+        incr replays
+      }
+      error "seed: DRT-1231 on $pin; the router's workers over {$window} are dumped in $work/pin_debug ($replays run again alone, replay.log in each)"
+    }
+    error "seed: detailed route failed: $message"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts $summary [format "plain route: %.0f s, router violations %d" \
+    [expr {([clock milliseconds] - $route_start) / 1000.0}] $violations]
+  if {$violations > 0} {
+    close $summary
+    error "seed: the route left $violations violations ($reports/seed_route_drc.rpt)"
+  }
+  write_def $work/final.def
+  exec python3 eco/seed/rerouted.py $work/start.def $work/final.def $reports/seed_routed_nets.txt $work/rerouted.txt
+  set handle [open $work/rerouted.txt]
+  set rerouted [read $handle]
+  close $handle
+  if {![regexp {nets added 0, removed 0} $rerouted]} {
+    error "seed: the route added or removed nets ($work/rerouted.txt)"
+  }
+  set beyond [regexp -all -inline -line {^  beyond the edit (\S+)$} $rerouted]
+  set handle [open $reports/seed_beyond_nets.txt w]
+  foreach {line name} $beyond { puts $handle $name }
+  close $handle
+  puts $summary "plain route: [lindex [split [string trim $rerouted] \n] 1]"
+  file delete $work/start.odb
+} else {
+  error "seed: SEED_ROUTE_MODE $route_mode is neither plain nor held"
+}
 
 # Fill
 # Fillers of every Vt, under a prefix of their own

@@ -104,11 +104,12 @@ seed-edit-$(1): seed-links-$(1) seed-plan
 	    eco/seed/compare.sh $(SEED_ROOT)/$(1)/lpm_top/1_edit.v $(SEED_CONES)/patched.json \
 	      $(SEED_ROOT)/$(1)/lpm_top/reports/seed_edit_compare.txt'
 
-# Detailed route of the touched nets alone, every other wire held, fill
+# Detailed route of the touched nets (plain, or held: eco/seed/route.tcl), fill
 seed-route-$(1): seed-edit-$(1)
 	@$(call seed_stage,$(1),route) $(SEED_ROOT)/$(1)/lpm_top/2_route.odb \
 	  "$(call seed_sources,eco/seed/route.tcl) $(call seed_sources,eco/seed/hold_scratch.tcl) eco/seed/hold_route.tcl \
-	   eco/seed/hold_wires.tcl eco/seed/splice_def.py eco/seed/rerouted.py $(SEED_ROOT)/$(1)/lpm_top/1_edit.odb" \
+	   eco/seed/hold_wires.tcl eco/seed/hold_check.tcl eco/seed/near_nets.py eco/seed/splice_def.py eco/seed/rerouted.py \
+	   $(SEED_ROOT)/$(1)/lpm_top/1_edit.odb" \
 	  $(call seed_env,$(1)) $(seed_openroad) eco/seed/route.tcl
 
 # Extraction, timing at every corner with the parent's constraints, mends,

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_ROOT:-build}
 out=$build/signoff_all
 cores=${SIGNOFF_CORES:-15}
+# Memory, in GB, that the parts' declared peaks may add up to: the machine's
+# less 3 GB for the system
+memory=${SIGNOFF_MEMORY_GB:-$(( $(awk '/^MemTotal/ {print int($2 / 1048576)}' /proc/meminfo) - 3 ))}
 make_command=("${SIGNOFF_MAKE:-make}" -j1 --no-print-directory)
 # The patched sources and the cone plan are made once, by the seed_plan
 # part. Later seed targets take them as they are, because remaking them
@@ -31,9 +34,17 @@ checks_threads=4
 # part NAME THREADS NEEDS AFTER COMMAND...: NAME starts once every part in
 # NEEDS has passed and every part in AFTER has ended, and is not run when
 # one of NEEDS failed. A part with a lock never runs beside another part
-# with the same lock.
+# with the same lock. A part declares its peak memory in GB (part_memory,
+# 2 unless set), and parts start only while their sum stays within the
+# budget.
+# Peaks seen on the 1.1 build (runs/build_1_1.rst): the top's finish 19.5
+# GB and its detailed route alike, the ECO revision's route 18.7 GB, the
+# seed's plain route 15.7 GB in the router alone. The top's stages, the
+# ECO revision's and the seed revisions' therefore declare 20 GB, and the
+# partitions' stages and a sign-off run, whose peaks have not been
+# measured, 8 GB.
 names=()
-declare -A threads needs after lock command state started ended pid_of reason
+declare -A threads needs after lock command state started ended pid_of reason mem
 part() {
     local name=$1
     names+=("$name")
@@ -41,29 +52,33 @@ part() {
     needs[$name]=$3
     after[$name]=$4
     lock[$name]=${part_lock:-}
+    mem[$name]=${part_memory:-2}
     shift 4
     command[$name]=$(printf '%q ' "$@")
     state[$name]=waiting
 }
 
 # Partitions side by side, then the top on their routed views
+part_memory=8
 part bank_views "$bank_threads" "" "" "${make_command[@]}" routed-views-lpm_bank
 part result_views "$result_threads" "" "" "${make_command[@]}" routed-views-lpm_result
-part top_stages "$top_threads" "bank_views result_views" "" "${make_command[@]}" fix-lpm_top
+part_memory=20 part top_stages "$top_threads" "bank_views result_views" "" "${make_command[@]}" fix-lpm_top
 part bank_final "$bank_threads" "bank_views" "" "${make_command[@]}" gds-lpm_bank final-views-lpm_bank
 part result_final "$result_threads" "result_views" "" "${make_command[@]}" gds-lpm_result final-views-lpm_result
+part_memory=20
 
 # The ECO revision and the base seed revision once the top is done, the
 # ECO seed revision after the ECO revision
 part eco_stages "$eco_threads" "top_stages bank_final result_final" "" "${make_command[@]}" eco-gds-lpm_top eco-views-lpm_top
-part seed_plan "$top_threads" "top_stages" "" "${make_command[@]}" seed-plan
+part_memory=4 part seed_plan "$top_threads" "top_stages" "" "${make_command[@]}" seed-plan
 part seed_base_stages "$seed_threads" "seed_plan bank_final result_final" "" "${seed_make[@]}" seed-gds-base seed-views-base
 part seed_eco_stages "$seed_threads" "seed_plan eco_stages" "" "${seed_make[@]}" seed-gds-eco seed-views-eco
-part top_final "$top_threads" "top_stages bank_final result_final" "" "${make_command[@]}" gds-lpm_top final-views-lpm_top
+part_memory=8 part top_final "$top_threads" "top_stages bank_final result_final" "" "${make_command[@]}" gds-lpm_top final-views-lpm_top
 
 # Sign-off runs, beside later stages. Each run with --record writes
 # runs/signoff.csv, so only one runs at a time.
 part_lock=record
+part_memory=8
 part bank_signoff "$signoff_threads" "bank_final" "" "${make_command[@]}" signoff-lpm_bank
 part result_signoff "$signoff_threads" "result_final" "" "${make_command[@]}" signoff-lpm_result
 part top_signoff "$signoff_threads" "top_final" "" "${make_command[@]}" signoff-lpm_top
@@ -73,6 +88,7 @@ part seed_eco_signoff "$signoff_threads" "seed_eco_stages" "" "${seed_make[@]}" 
 
 # Scan shift simulation of every final netlist
 part_lock=""
+part_memory=2
 part bank_scan "$scan_threads" "bank_final" "" "${make_command[@]}" scan-lpm_bank
 part result_scan "$scan_threads" "result_final" "" "${make_command[@]}" scan-lpm_result
 part top_scan "$scan_threads" "top_final" "" "${make_command[@]}" scan-lpm_top
@@ -83,6 +99,7 @@ part seed_eco_scan "$scan_threads" "seed_eco_stages" "" "${seed_make[@]}" seed-s
 # The sets of the later revisions copy the partitions from the base's set,
 # so the four never run at once.
 part_lock=handoff
+part_memory=8
 part handoff_base "$handoff_threads" "top_final bank_final result_final" "" "${make_command[@]}" handoff-base
 part handoff_eco "$handoff_threads" "eco_stages bank_final result_final" "handoff_base" "${make_command[@]}" handoff-eco
 part handoff_seed_base "$handoff_threads" "seed_base_stages" "handoff_base" "${seed_make[@]}" handoff-seed_base
@@ -94,6 +111,7 @@ part handoff_seed_eco "$handoff_threads" "seed_eco_stages" "handoff_base" "${see
 # The disturbance check reads the revision's sign-off report, and the pin
 # checks the hand-off pin files.
 part_lock=checks
+part_memory=8
 part checks "$checks_threads" "top_final" "" "${make_command[@]}" checks
 part checks_fail "$checks_threads" "top_final" "checks" "${make_command[@]}" checks-fail
 part eco_checks "$handoff_threads" "eco_stages" "eco_signoff handoff_base handoff_eco" "${make_command[@]}" eco-checks
@@ -105,6 +123,7 @@ part seed_eco_checks_fail "$checks_threads" "seed_eco_stages" "seed_eco_checks" 
 
 # Bench runs of the RTL; both four-state runs use build/fourstate
 part_lock=fourstate
+part_memory=2
 part fourstate 1 "" "" tests/fourstate/run.sh
 part fourstate_bad 1 "" "fourstate" tests/fourstate/run.sh --bad
 part_lock=""
@@ -130,6 +149,8 @@ set -m
 whole_start=$(date +%s)
 used=0
 peak=0
+used_memory=0
+peak_memory=0
 declare -A held
 
 clock() {
@@ -145,6 +166,7 @@ finish() {
     state[$name]=$result
     if [ -n "${started[$name]:-}" ]; then
         used=$((used - threads[$name]))
+        used_memory=$((used_memory - mem[$name]))
         [ -n "${lock[$name]}" ] && unset "held[${lock[$name]}]"
         printf '%-22s %7s  %s  %s  %9s  %s\n' "$name" "${threads[$name]}" "$(clock "${started[$name]}")" \
             "$(clock "${ended[$name]}")" "$(span $((ended[$name] - started[$name])))" "$result" >> "$out/parts.txt"
@@ -159,9 +181,11 @@ start() {
     started[$name]=$(date +%s)
     state[$name]=running
     used=$((used + threads[$name]))
+    used_memory=$((used_memory + mem[$name]))
+    [ "$used_memory" -gt "$peak_memory" ] && peak_memory=$used_memory
     [ "$used" -gt "$peak" ] && peak=$used
     [ -n "${lock[$name]}" ] && held[${lock[$name]}]=$name
-    echo "signoff_all: $name started, $used of $cores cores in use (log $out/logs/$name.log)"
+    echo "signoff_all: $name started, $used of $cores cores and $used_memory of $memory GB in use (log $out/logs/$name.log)"
     eval "${command[$name]}" > "$out/logs/$name.log" 2>&1 &
     pid_of[$!]=$name
 }
@@ -179,6 +203,9 @@ trap stop_all INT TERM
 for name in "${names[@]}"; do
     if [ "${threads[$name]}" -gt "$cores" ]; then
         reason[$name]="${threads[$name]} threads, more than the $cores cores"
+        finish "$name" skipped
+    elif [ "${mem[$name]}" -gt "$memory" ]; then
+        reason[$name]="${mem[$name]} GB, more than the $memory GB budget"
         finish "$name" skipped
     fi
 done
@@ -210,6 +237,7 @@ while true; do
         done
         [ -n "${lock[$name]}" ] && [ -n "${held[${lock[$name]}]:-}" ] && ready=0
         [ $((used + threads[$name])) -le "$cores" ] || ready=0
+        [ $((used_memory + mem[$name])) -le "$memory" ] || ready=0
         [ "$ready" -eq 1 ] && start "$name"
     done
 
@@ -255,7 +283,8 @@ done
     printf '%-22s %7s  %s  %s  %9s  %s\n' whole "$peak" "$(clock "$whole_start")" "$(clock "$whole_end")" \
         "$(span $((whole_end - whole_start)))" "${#failed[@]} of ${#names[@]} parts failed, ${#skipped[@]} not run"
     echo
-    echo "The whole's threads are the most in use at once, of $cores cores."
+    echo "The whole's threads are the most in use at once, of $cores cores; the parts' declared"
+    echo "memory peaked at $peak_memory of a $memory GB budget."
 } > "$out/wall_time.txt"
 mkdir -p runs
 cp "$out/wall_time.txt" runs/signoff_wall_time.txt
