@@ -131,12 +131,17 @@ Weaknesses found so far:
 - The held route converged on the bank, where it added four
   corner-spacing markers that the router does not count, which the sign-off
   deck has not judged yet, and held clock nets lose their double-spacing
-  rule toward the new wires. On the top's route database it did not
-  converge: new cells' M2 pin bars meet held M2 wires, which it cannot move.
-  The held nets that a new cell or a listed pin meets (66 there) are now
-  routed again as well and counted as routed beyond the edit. That version
-  has not yet been seen to converge at the top.
-- After DRT-1231 the held route dumps the router's workers over the pin's
+  rule toward the new wires. On the top's route database neither it nor a
+  plain detailed route converged in 7 to 10 rounds: the new cells had been
+  placed in the die's fullest routing tiles, under the result partition.
+  The edit now moves new cells out of tiles over 60% full, which cost the
+  new paths 24 ps of setup slack on the placement estimate (174.4 to
+  150.0 ps), and the route stage runs a plain detailed route by default,
+  which may rip up untouched nets (on the bank's trial 32, most of them
+  clock nets); each such net is listed and counted by the disturbance
+  check. Whether the route of the moved placement converges had not been
+  seen when this was written.
+- After DRT-1231 the route stage dumps the router's workers over the pin's
   window and runs each alone. The dump and replay ran on the bank with a
   forced window, but no real DRT-1231 has been met to start them.
 - CI took 27 to 33 minutes on the machine of the 1.1 work (three dry runs

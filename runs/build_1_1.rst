@@ -75,10 +75,20 @@ in its 33rd round. The first two rounds took about 30 minutes each here
 and the stubborn-tile rounds up to 40, while the later rounds took seconds
 to a few minutes.
 
-The finish stage, the fix stage (the top's 1.0 times were 5,185 s and
-6,085 s, so some 3.5 and 4 hours here), the GDS and the final views come
-next, each started at the head of a session so that it ends before the
-session's runs are stopped. The ECO revision and the base seed revision
+The finish stage ran next, at the head of a session, in 12,034 s at
+8 threads (5,185 s on the clean build's machine). Its repair's detailed
+route reached zero violations and the stage ended on the 1.0 figures, the
+ones that the fix stage of the clean build started from:
+
+.. code-block:: text
+
+   router violations after the repair: 0
+   setup wns 9.7 ps, tns 0.0 ps       (after the SLVT mend)
+   hold wns -3.2 ps, tns -3.2 ps
+
+The fix stage (6,085 s on the clean build's machine, so some 4 hours
+here) started right after it, in the same session, with the GDS and the
+final views behind it. The ECO revision and the base seed revision
 follow side by side, then the ECO seed revision, and then ``make signoff``
 and ``make release`` on the finished stages.
 
@@ -90,4 +100,5 @@ floorplan, pdn                  315
 gplace, place                   1,209
 cts                             183
 route                           12,064
+finish                          12,034
 ==============================  ==========

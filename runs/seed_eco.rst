@@ -132,7 +132,7 @@ Not done yet
 * The seed revisions on the real start databases, their detailed route,
   final stage, sign-off and own checks, the scan simulation through their
   chains and their hand-off sets.
-* The held route (below) has not run at the top.
+* No route of the edit has converged on the top yet (trials below).
 
 Held route, trial on the bank
 -----------------------------
@@ -249,9 +249,101 @@ routed beyond the edit, which the disturbance script lists. The held route now
 does this (seed_beyond_nets.txt), and the disturbance check counts that
 list beside the edit's own.
 
-On the same edit, the start check's 309 markers named 66 such held nets,
-so 203 nets were listed. The new trial's first round ended with 1,533
-violations after 17 minutes at 4 threads, and the count fell to 592,
-576, 457, 419 and 393 in the next five rounds (55 minutes in all); whether
-it reaches zero had not been seen when the session's runs were stopped.
-The trial is to be run again from its start.
+Route trials on the top's route database (27 December)
+------------------------------------------------------
+
+The same edit (86 cells added, 137 nets touched, the figures above) was
+run three more times on ``build/lpm_top/route.odb``, each route at
+4 threads beside the top's finish or fix stage at 8. Each check of the
+start and the result in the held route now runs in a session of its own
+(``eco/seed/hold_check.tcl``), since the checker's memory stayed with the
+stage's session: that session held 18 GB through the whole scratch route,
+beside the scratch session's 7 to 18 GB.
+
+==========================  ==================  ==================  ==================
+Round (violations)          Held, marker nets   Held, marker and    Plain
+                                                M1/M2 nets
+==========================  ==================  ==================  ==================
+Nets listed                 203 (66 beyond)     371 (234 beyond)    137 touched
+0                           1,533               2,356               2,602
+1                           592                 858                 826
+2                           576                 899                 759
+3                           457                 637                 340
+4                           419                 538                 294
+5                           393                 525                 290
+6                           359                 491                 274
+7                                               489
+8                                               488
+9                                               488
+10                                              373
+Ended                       stopped after       stopped after       stopped after
+                            round 6             round 10            round 6
+==========================  ==================  ==================  ==================
+
+* Held, marker nets: the held nets that a start marker names beside a new
+  cell or a listed pin are routed again too (66). Its report after round 5
+  held 393 markers, 384 of them within 3 um of a new cell, none between
+  two held nets; 61 name VDD or VSS. The count fell by about a tenth a
+  round.
+* Held, marker and M1/M2 nets: every held net with a wire or via on M1 or
+  M2 over a new cell is routed again as well (``eco/seed/near_nets.py``,
+  168 nets; 5 clock nets stayed held). More nets to route raised the early
+  counts. Its report after round 5 held 525 markers, 70 of them shorts on
+  M3 between a listed net and the power grid's via stack at x = 63.6 to
+  64.0 um, a column that the listed nets crossed for want of other tracks.
+  It stood at 488 in rounds 8 and 9 and was stopped; its tenth round, read
+  only afterwards, had ended at 373.
+* Plain: ``detailed_route`` on the whole edited database, every untouched
+  net keeping its wires, which the router may rip up where a conflict
+  stays. Its round 0 covers the whole
+  die (47 minutes here, 15.7 GB at most), later rounds 10 to 25 minutes.
+  Its report after round 5 held 290 markers, every one within 3 um of a new
+  cell: 233 in the 10 um square at x 60 to 70 um, y 180 to 190 um, and 50
+  in the one west of it. It was stopped after round 6 for the trial below.
+
+Cause
+~~~~~
+
+Each new cell starts at the mean of the pins that it joins, so the 25
+cells of the seed register's and the hash XOR's cones fell together just
+under the result partition's south edge, where the ring and result nets
+run. The start's wiring (``eco/seed/tile_usage.py``, signal wire length in
+5 um tiles against each layer's tracks) shows those tiles as the fullest
+of the whole die: 74% to 80% of the tracks taken on M2, M3 or M4, where
+86 of the die's 1,275 wired tiles are over 60%. Cell density there is low
+(40% of the rows in the fullest 5 um squares), so the legalizer found
+room for the cells but the router found none for their pins. Neither
+holding the wires round them nor ripping them up clears a tile that full
+quickly, since every track freed is needed by a net that was already
+there.
+
+Placement with routing room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit stage now reads the start's tile use before it legalizes. A new
+cell whose start lies in a tile over 60% full moves to the nearest tile
+within 20 um that is at most 50% full, counting 3% for each new cell
+placed there already, or else to the least full tile there if that is
+10 points lower than its own. On the same route database:
+
+.. code-block:: text
+
+   seed: 54 new cells moved out of tiles over 60% routing use, to tiles at most 50% full where one lies within 20 um, the farthest 34.3 um
+   seed: placement estimate, whole top: worst setup slack 57.4 ps
+   COMPARE PASS: every register of build/seed/trial/room/lpm_top/1_edit.v has the patched netlist's next state
+
+Six cells found no such tile and stayed. After legalization 63 of the
+86 cells stand in tiles at most 50% full and 18 in tiles over 60%. The
+worst new-path setup slack on the placement estimate fell from 174.4 ps to
+150.0 ps; the whole top's worst stays 57.4 ps, on a path that the edit
+does not touch. A first version that searched up to 40 um moved cells up
+to 75 um and left 63.5 ps on the new paths. The plain route of this
+placement was running when this was written.
+
+The route stage runs the plain route unless ``SEED_ROUTE_MODE=held`` is
+set, and writes every net that it routed again beyond the edit to
+``seed_beyond_nets.txt`` (``eco/seed/rerouted.py`` on the DEFs before and
+after), which the disturbance check counts and lists. If the router stops
+on DRT-1231, the stage dumps its workers over the pin's window from a
+second session on the saved start and runs each alone, as the held route
+does; this branch has not run on a real stop.

@@ -307,6 +307,98 @@ foreach inst $new_insts {
 }
 note "$snapped new cells moved off a partition or the notch before legalization"
 
+# Routing room
+# A new cell whose start lies in a 5 um tile whose signal wires already
+# fill more than 60% of the tracks of M2, M3 or M4 (the start's wiring,
+# eco/seed/tile_usage.py) moves to the nearest tile that is at most 50%
+# full, within 20 um, counting 3% for each new cell already there (else
+# to the least full there, if 10 points below its own). On the top's trial
+# the means of 25 new cells fell in the die's fullest tiles (74 to 80%),
+# under the result partition, and the router could not reach their pins
+# there (runs/seed_eco.rst).
+set tile_um 5.0
+set use_limit 0.6
+set use_target 0.5
+set cell_use 0.03
+set tech [$db getTech]
+set pitches {}
+foreach name {M2 M3 M4} {
+  set layer [$tech findLayer $name]
+  set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+  lappend pitches "$name:[expr {double($pitch) / $dbu}]"
+}
+write_def $build_dir/seed_start_wires.def
+if {[catch {exec python3 eco/seed/tile_usage.py $build_dir/seed_start_wires.def $tile_um {*}$pitches \
+      > $reports/seed_tile_use.txt} message]} {
+  error "seed: tile_usage.py failed: $message"
+}
+file delete $build_dir/seed_start_wires.def
+set tile_use [dict create]
+set handle [open $reports/seed_tile_use.txt]
+while {[gets $handle line] >= 0} {
+  lassign $line i j value
+  dict set tile_use $i,$j $value
+}
+close $handle
+if {[dict size $tile_use] == 0} {
+  error "seed: no tile use read from $reports/seed_tile_use.txt"
+}
+set tile [expr {round($tile_um * $dbu)}]
+proc use_at {i j} {
+  return [expr {[dict exists $::tile_use $i,$j] ? [dict get $::tile_use $i,$j] : 0.0}]
+}
+set roomed 0
+set farthest 0.0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set i [expr {$x / $tile}]
+  set j [expr {$y / $tile}]
+  if {[use_at $i $j] > $use_limit} {
+    # Tiles within 20 um: the nearest that is at most 50% full, else the
+    # least full if it beats the start's by 10 points, else the start
+    set best {}
+    set least {}
+    for {set ring 1} {$ring <= 4} {incr ring} {
+      for {set di -$ring} {$di <= $ring} {incr di} {
+        for {set dj -$ring} {$dj <= $ring} {incr dj} {
+          if {max(abs($di), abs($dj)) != $ring} continue
+          set ci [expr {$i + $di}]
+          set cj [expr {$j + $dj}]
+          # The point of the tile nearest the start, 0.5 um inside it
+          set sx [expr {min(max($x, $ci * $tile + $dbu / 2), ($ci + 1) * $tile - $dbu / 2)}]
+          set sy [expr {min(max($y, $cj * $tile + $dbu / 2), ($cj + 1) * $tile - $dbu / 2)}]
+          if {$sx < [$core xMin] || $sx > [$core xMax] || $sy < [$core yMin] || $sy > [$core yMax]} continue
+          if {[llength [blocked_at $sx $sy]]} continue
+          set far [expr {abs($sx - $x) + abs($sy - $y)}]
+          set use [use_at $ci $cj]
+          if {$use <= $use_target && (![llength $best] || $far < [lindex $best 2])} {
+            set best [list $sx $sy $far $ci $cj]
+          }
+          if {![llength $least] || $use < [lindex $least 5]} {
+            set least [list $sx $sy $far $ci $cj $use]
+          }
+        }
+      }
+    }
+    if {![llength $best] && [llength $least] && [lindex $least 5] <= [use_at $i $j] - 0.1} {
+      set best [lrange $least 0 4]
+    }
+    if {![llength $best]} {
+      puts $record [format "  no tile with room within 20 um of %s, left at %.0f%%" [$inst getName] [expr {100 * [use_at $i $j]}]]
+      dict set tile_use $i,$j [expr {[use_at $i $j] + $cell_use}]
+      continue
+    }
+    lassign $best x y far i j
+    $inst setLocation $x $y
+    incr roomed
+    set farthest [expr {max($farthest, double($far) / $dbu)}]
+    puts $record [format "  moved for room %s to tile %d %d, %.1f um" [$inst getName] $i $j [expr {double($far) / $dbu}]]
+  }
+  dict set tile_use $i,$j [expr {[use_at $i $j] + $cell_use}]
+}
+note [format "%d new cells moved out of tiles over %.0f%% routing use, to tiles at most %.0f%% full where one lies within 20 um, the farthest %.1f um" \
+  $roomed [expr {100 * $use_limit}] [expr {100 * $use_target}] $farthest]
+
 # Clock of the seed flip-flops
 # The leaf is a core_clk net that drives flip-flops and is reached from the
 # port through buffers and inverters only, never through a clock gate, so a

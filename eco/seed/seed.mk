@@ -98,7 +98,7 @@ seed-links-$(1):
 # The plan applied, cells placed, clock and scan joined, global route
 seed-edit-$(1): seed-links-$(1) seed-plan
 	@$(call seed_stage,$(1),edit) $(SEED_ROOT)/$(1)/lpm_top/1_edit.odb \
-	  "$(call seed_sources,eco/seed/edit.tcl) eco/seed/compare.sh eco/seed/cone_plan.py $(SEED_CONES)/plan.tcl $(SEED_CONES)/patched.json $(seed_start_$(1)) $(eco_partition_views)" \
+	  "$(call seed_sources,eco/seed/edit.tcl) eco/seed/tile_usage.py eco/seed/near_nets.py eco/seed/compare.sh eco/seed/cone_plan.py $(SEED_CONES)/plan.tcl $(SEED_CONES)/patched.json $(seed_start_$(1)) $(eco_partition_views)" \
 	  sh -c '$(call seed_env,$(1)) SEED_START=$(seed_start_$(1)) SEED_PLAN=$(SEED_CONES)/plan.tcl \
 	    SEED_SDC=$(seed_sdc_$(1))/func.sdc $(seed_openroad) eco/seed/edit.tcl && \
 	    eco/seed/compare.sh $(SEED_ROOT)/$(1)/lpm_top/1_edit.v $(SEED_CONES)/patched.json \
