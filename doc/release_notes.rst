@@ -139,7 +139,8 @@ Weaknesses found so far:
   150.0 ps), and the route stage runs a plain detailed route by default,
   which may rip up untouched nets (on the bank's trial 32, most of them
   clock nets); each such net is listed and counted by the disturbance
-  check. Whether the route of the moved placement converges had not been
+  check. The route of the moved placement started with fewer violations
+  (2,112 against 2,602 after round 0); whether it converges had not been
   seen when this was written.
 - After DRT-1231 the route stage dumps the router's workers over the pin's
   window and runs each alone. The dump and replay ran on the bank with a

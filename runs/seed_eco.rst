@@ -335,10 +335,13 @@ placed there already, or else to the least full tile there if that is
 Six cells found no such tile and stayed. After legalization 63 of the
 86 cells stand in tiles at most 50% full and 18 in tiles over 60%. The
 worst new-path setup slack on the placement estimate fell from 174.4 ps to
-150.0 ps; the whole top's worst stays 57.4 ps, on a path that the edit
-does not touch. A first version that searched up to 40 um moved cells up
+150.0 ps; the whole top's worst stays 57.4 ps, on a path that does not
+end at one of the edit's endpoints. A first version that searched up to 40 um moved cells up
 to 75 um and left 63.5 ps on the new paths. The plain route of this
-placement was running when this was written.
+placement (trial ``room``) ended round 0 with 2,112 violations, against
+2,602 before the move, and stood at 1,280 half way through round 1,
+against 1,741 at the same point before; it was still running when this
+record was written, so whether it converges is open.
 
 The route stage runs the plain route unless ``SEED_ROUTE_MODE=held`` is
 set, and writes every net that it routed again beyond the edit to
