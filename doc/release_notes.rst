@@ -139,9 +139,13 @@ Weaknesses found so far:
   150.0 ps), and the route stage runs a plain detailed route by default,
   which may rip up untouched nets (on the bank's trial 32, most of them
   clock nets); each such net is listed and counted by the disturbance
-  check. The route of the moved placement started with fewer violations
-  (2,112 against 2,602 after round 0); whether it converges had not been
-  seen when this was written.
+  check. The plain route of the moved placement on the top's route
+  database reached zero violations in 13 rounds and 14,068 s at 4 threads,
+  routing 425 nets beyond the edit again; the wires of that many untouched
+  nets moved, though no instance did. That trial ran on a database before
+  the top's finish stage, so its final stage stopped on the result ports'
+  slew, which that stage's repeaters mend; the route of the seed revisions
+  themselves has not run yet.
 - After DRT-1231 the route stage dumps the router's workers over the pin's
   window and runs each alone. The dump and replay ran on the bank with a
   forced window, but no real DRT-1231 has been met to start them.

@@ -86,11 +86,21 @@ ones that the fix stage of the clean build started from:
    setup wns 9.7 ps, tns 0.0 ps       (after the SLVT mend)
    hold wns -3.2 ps, tns -3.2 ps
 
-The fix stage (6,085 s on the clean build's machine, so some 4 hours
-here) started right after it, in the same session, with the GDS and the
-final views behind it. The ECO revision and the base seed revision
-follow side by side, then the ECO seed revision, and then ``make signoff``
-and ``make release`` on the finished stages.
+The fix stage (6,085 s on the clean build's machine) was started right
+after it and stopped by the end of that session; it ran again whole at
+the head of the next and took 14,901 s at 8 threads. Its two repair
+routes reached zero violations (the first in 9 rounds from 353, the
+second from 2,163) and it closed on the 1.0 clean build's figures to the
+digit:
+
+.. code-block:: text
+
+   fix: before the edits, setup 9.7 ps, hold -3.2 ps, 17 pins over the slew limit
+   fix: closing figures, setup 59.3 ps, hold 2.2 ps, 0 pins over the slew limit
+
+The top's stream took 138 s. The ECO revision and the base seed revision
+follow side by side, then the ECO seed revision, under ``make signoff``,
+and then ``make release`` on the finished stages.
 
 ==============================  ==========
 Top stage (s, this machine)     lpm_top
@@ -101,4 +111,6 @@ gplace, place                   1,209
 cts                             183
 route                           12,064
 finish                          12,034
+fix                             14,901
+GDS                             138
 ==============================  ==========

@@ -253,32 +253,34 @@ Route trials on the top's route database (27 December)
 ------------------------------------------------------
 
 The same edit (86 cells added, 137 nets touched, the figures above) was
-run three more times on ``build/lpm_top/route.odb``, each route at
+run four more times on ``build/lpm_top/route.odb``, each route at
 4 threads beside the top's finish or fix stage at 8. Each check of the
 start and the result in the held route now runs in a session of its own
 (``eco/seed/hold_check.tcl``), since the checker's memory stayed with the
 stage's session: that session held 18 GB through the whole scratch route,
 beside the scratch session's 7 to 18 GB.
 
-==========================  ==================  ==================  ==================
-Round (violations)          Held, marker nets   Held, marker and    Plain
-                                                M1/M2 nets
-==========================  ==================  ==================  ==================
-Nets listed                 203 (66 beyond)     371 (234 beyond)    137 touched
-0                           1,533               2,356               2,602
-1                           592                 858                 826
-2                           576                 899                 759
-3                           457                 637                 340
-4                           419                 538                 294
-5                           393                 525                 290
-6                           359                 491                 274
-7                                               489
-8                                               488
-9                                               488
-10                                              373
-Ended                       stopped after       stopped after       stopped after
-                            round 6             round 10            round 6
-==========================  ==================  ==================  ==================
+==========================  ==================  ==================  ==================  ==================
+Round (violations)          Held, marker nets   Held, marker and    Plain               Plain, moved
+                                                M1/M2 nets                              placement
+==========================  ==================  ==================  ==================  ==================
+Nets listed                 203 (66 beyond)     371 (234 beyond)    137 touched         137 touched
+0                           1,533               2,356               2,602               2,112
+1                           592                 858                 826                 512
+2                           576                 899                 759                 455
+3                           457                 637                 340                 57
+4                           419                 538                 294                 48
+5                           393                 525                 290                 35
+6                           359                 491                 274                 35
+7                                               489                                     5
+8                                               488                                     5
+9                                               488                                     5
+10                                              373                                     2
+11                                                                                      2
+12                                                                                      0
+Ended                       stopped after       stopped after       stopped after       converged,
+                            round 6             round 10            round 6             425 nets beyond
+==========================  ==================  ==================  ==================  ==================
 
 * Held, marker nets: the held nets that a start marker names beside a new
   cell or a listed pin are routed again too (66). Its report after round 5
@@ -338,10 +340,41 @@ worst new-path setup slack on the placement estimate fell from 174.4 ps to
 150.0 ps; the whole top's worst stays 57.4 ps, on a path that does not
 end at one of the edit's endpoints. A first version that searched up to 40 um moved cells up
 to 75 um and left 63.5 ps on the new paths. The plain route of this
-placement (trial ``room``) ended round 0 with 2,112 violations, against
-2,602 before the move, and stood at 1,280 half way through round 1,
-against 1,741 at the same point before; it was still running when this
-record was written, so whether it converges is open.
+placement (trial ``room``) was stopped once by the end of a session
+after round 2 and ran again whole from the same edit database, giving
+the same counts. It reached zero violations in its 13th round, in
+14,068 s at 4 threads, beside the top's fix stage at 8:
+
+.. code-block:: text
+
+   rounds: 2,112  512  455  57  48  35  35  5  5  5  2  2  0
+   plain route: 14068 s, router violations 0
+   plain route: nets routed again: 562, of which touched by the edit 137 and beyond the edit 425; nets added 0, removed 0
+
+Against the same route before the move (2,602, 826, 759, 340, 294, 290,
+274) the count fell below 60 in round 3 instead of staying near 300. Its
+report after round 5 held 35 markers, 13 of them in the tile at x 60 to
+65 um, y 180 to 185 um, and four shorts against the bank partition
+``u_bank0``'s obstruction on M4 to M6 at its corner (x 57.6 um,
+y 179 to 180 um). Rounds 0 and 1 cover the whole die (46 minutes each),
+later rounds 9 minutes, and the stubborn-tile rounds up to 50 minutes.
+The top's own fix stage, whose detailed route has only 6 nets unrouted,
+starts the same way at 353 violations over the whole die: a detailed
+route of a routed database reopens conflicts that its rounds then
+close.
+
+The 425 nets beyond the edit are the ones whose wires the router moved
+while it cleared the new nets' conflicts; ``seed_beyond_nets.txt`` lists
+them for the disturbance check, which counts instances, not nets, so
+the route moves no instance.
+
+The trial's final stage then stopped, as it must on this start: the route
+database precedes the top's finish stage, which puts two repeaters on
+each of the 138 result-port nets over the slew limit, so the trial's
+extraction found 136 result ports over 320 ps (worst 987.8 ps), and its
+timing figures (setup 11.9 ps, hold -22.1 ps after 95 swaps) are those of
+a database before the top's own repair. The stage's figures on a final
+database come from the seed revisions themselves.
 
 The route stage runs the plain route unless ``SEED_ROUTE_MODE=held`` is
 set, and writes every net that it routed again beyond the edit to
