@@ -376,6 +376,14 @@ timing figures (setup 11.9 ps, hold -22.1 ps after 95 swaps) are those of
 a database before the top's own repair. The stage's figures on a final
 database come from the seed revisions themselves.
 
+The seed stages now run at 8 threads (``SEED_THREADS`` in
+eco/seed/seed.mk, part of each stage's digest): at 4 threads the route
+alone takes about four hours here, more than a working session leaves
+once the start databases are built, and a stopped stage runs again whole.
+The base revision's edit gave the same figures at 8 threads as at 4 (86
+cells added, 55 moved for room, whole-top setup 43.6 ps and hold 10.2 ps
+on the placement estimate of the rebuilt final database).
+
 The route stage runs the plain route unless ``SEED_ROUTE_MODE=held`` is
 set, and writes every net that it routed again beyond the edit to
 ``seed_beyond_nets.txt`` (``eco/seed/rerouted.py`` on the DEFs before and

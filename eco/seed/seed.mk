@@ -75,7 +75,10 @@ seed-plan-run:
 # final views are linked so that the top's settings find them. Only the top
 # is edited.
 SEED_REVISIONS := base eco
-SEED_THREADS := 4
+# 8 threads: the plain route covers the whole die in its first two rounds,
+# about 14,000 s at 4 threads on the top (runs/seed_eco.rst), longer than
+# what a working session leaves after the start databases are built
+SEED_THREADS := 8
 seed_start_base = $(BUILD_ROOT)/lpm_top/7_fix.odb
 seed_start_eco = $(BUILD_ROOT)/eco/lpm_top/3_final.odb
 seed_sdc_base = constraints/lpm_top

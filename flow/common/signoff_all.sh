@@ -21,7 +21,7 @@ bank_threads=${THREADS_lpm_bank:-4}
 result_threads=${THREADS_lpm_result:-4}
 top_threads=${THREADS_lpm_top:-8}
 eco_threads=${ECO_THREADS:-4}
-seed_threads=${SEED_THREADS:-4}
+seed_threads=${SEED_THREADS:-8}
 signoff_threads=${SIGNOFF_JOBS:-6}
 handoff_threads=${HANDOFF_THREADS:-2}
 # Verilator builds with -j 4 in the scan and bench scripts, and
