@@ -149,9 +149,11 @@ Weaknesses found so far:
 - After DRT-1231 the route stage dumps the router's workers over the pin's
   window and runs each alone. The dump and replay ran on the bank with a
   forced window, but no real DRT-1231 has been met to start them.
-- CI took 27 to 33 minutes on the machine of the 1.1 work (three dry runs
-  of 21 steps, all passing), over its 20-minute aim: the machine is slower,
-  and the seed configuration's mutant run adds about five minutes.
+- CI took 22 to 33 minutes on the machine of the 1.1 work (five dry runs
+  of 21 steps, all passing; the last two, on commits 3f16559 and 697eb85,
+  23 and 22 minutes beside two 4- and 8-thread routes), over its
+  20-minute aim: the machine is slower, and the seed configuration's
+  mutant run adds about five minutes.
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or
   renamed stops the edit stage, which names it.
