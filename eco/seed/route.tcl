@@ -50,8 +50,24 @@ if {$route_mode eq "held"} {
     # the round that stopped, and each is run again alone, so that the
     # router's own account of the window can be read before anything else
     # is unrouted.
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin] ||
-        [regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    # The router's Tcl error names only the message's code; the pin and
+    # the round are read from the stage's log, which the stage command
+    # names in LOG.
+    set log $message
+    if {[string match *DRT-1231* $message] && [info exists ::env(LOG)] && [file readable $::env(LOG)]} {
+      set handle [open $::env(LOG)]
+      set log [read $handle]
+      close $handle
+    }
+    if {[string match *DRT-1231* $message] && ![regexp {Pin (\S+) does not have access point} $log]} {
+      error "seed: detailed route failed with DRT-1231, and no pin name was found in its message or in LOG ([expr {[info exists ::env(LOG)] ? $::env(LOG) : "not set"}])"
+    }
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] ||
+        [regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      set round 0
+      foreach {match number} [regexp -all -inline {Start (\d+)(?:st|nd|rd|th) [a-z ]*iteration} $log] {
+        set round $number
+      }
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
         error "seed: DRT-1231 on $pin, whose instance is not in the database"
@@ -63,7 +79,7 @@ if {$route_mode eq "held"} {
       puts $handle "source flow/common/platform.tcl"
       puts $handle "read_db $work/start.odb"
       puts $handle "set_routing_layers -signal {$signal_layers} -clock {$clock_layers}"
-      puts $handle "detailed_route_debug -dump_dr -box {$window} -dump_dir $work/pin_debug"
+      puts $handle "detailed_route_debug -dump_dr -iter $round -box {$window} -dump_dir $work/pin_debug"
       puts $handle "detailed_route -verbose 1"
       close $handle
       file mkdir $work/pin_debug
@@ -76,7 +92,10 @@ if {$route_mode eq "held"} {
         catch {exec openroad -exit -no_init -threads 1 $work/pin_replay.tcl > $worker/replay.log 2>@1}
         incr replays
       }
-      error "seed: DRT-1231 on $pin; the router's workers over {$window} are dumped in $work/pin_debug ($replays run again alone, replay.log in each)"
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+      set touched [expr {$net ne "NULL" && [lsearch -exact [split [exec cat $reports/seed_routed_nets.txt] \n] [$net getName]] >= 0}]
+      error "seed: DRT-1231 on $pin (net [expr {$net eq "NULL" ? "none" : [$net getName]}], touched by the edit $touched) in round $round;\
+        the router's workers over {$window} are dumped in $work/pin_debug ($replays run again alone, replay.log in each)"
     }
     error "seed: detailed route failed: $message"
   }
