@@ -147,8 +147,14 @@ Weaknesses found so far:
   slew, which that stage's repeaters mend; the route of the seed revisions
   themselves has not run yet.
 - After DRT-1231 the route stage dumps the router's workers over the pin's
-  window and runs each alone. The dump and replay ran on the bank with a
-  forced window, but no real DRT-1231 has been met to start them.
+  window and runs each alone. On the base's rebuilt final database the
+  plain route stopped in round 2 on DRT-1231 at the SE pin of
+  u_output/out_adjacency[103], a pin that the edit does not touch and the
+  one that stopped the ECO revision's first attempts; the branch did not
+  start then, since it looked for the pin in the router's Tcl error,
+  which names only the code. It now reads the log, and a stub test shows
+  it on that stop; the router's dump of that window had not been read
+  when this was written, and the seed revisions' routes are not done.
 - CI took 22 to 33 minutes on the machine of the 1.1 work (five dry runs
   of 21 steps, all passing; the last two, on commits 3f16559 and 697eb85,
   23 and 22 minutes beside two 4- and 8-thread routes), over its

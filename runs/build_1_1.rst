@@ -98,9 +98,10 @@ digit:
    fix: before the edits, setup 9.7 ps, hold -3.2 ps, 17 pins over the slew limit
    fix: closing figures, setup 59.3 ps, hold 2.2 ps, 0 pins over the slew limit
 
-The top's stream took 138 s. The ECO revision and the base seed revision
-follow side by side, then the ECO seed revision, under ``make signoff``,
-and then ``make release`` on the finished stages.
+The top's stream took 138 s and its final views 215 s. The ECO revision
+and the base seed revision were then started side by side, and the ECO
+seed revision after the ECO revision; ``make signoff`` and ``make
+release`` follow on the finished stages.
 
 ==============================  ==========
 Top stage (s, this machine)     lpm_top
@@ -113,4 +114,30 @@ route                           12,064
 finish                          12,034
 fix                             14,901
 GDS                             138
+final views                     215
+==============================  ==========
+
+ECO revision
+------------
+
+The ECO revision's stages ran from the rebuilt final database at their
+pinned 4 threads, beside the base seed revision's route at 8. The
+detailed route reached zero violations in its 27th round (3,532, 469,
+328, 52, 19, 19, 2, then 1 for 19 rounds) with no DRT-1231, and the final
+stage ended on the 1.0 figures to the digit:
+
+.. code-block:: text
+
+   eco: before the mends, func: setup 58.2 ps, hold 1.9 ps, 1 pins over the slew limit
+   eco: after 1 swaps, func: setup 58.2 ps, hold 1.9 ps, 0 pins over the slew limit
+   eco: result ports: 146, worst extracted slew 236.9 ps, 0 over 320 ps
+
+==============================  ==========
+ECO stage (s, this machine)     lpm_top_eco
+==============================  ==========
+global route                    62
+detailed route                  9,701
+final                           95
+GDS                             109
+final views                     201
 ==============================  ==========

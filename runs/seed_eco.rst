@@ -390,4 +390,42 @@ set, and writes every net that it routed again beyond the edit to
 after), which the disturbance check counts and lists. If the router stops
 on DRT-1231, the stage dumps its workers over the pin's window from a
 second session on the saved start and runs each alone, as the held route
-does; this branch has not run on a real stop.
+does.
+
+Seed revisions on the rebuilt final databases
+---------------------------------------------
+
+The edit stage ran on the base's rebuilt final database (7_fix) and on
+the ECO revision's (3_final), each in 60 to 101 s at 8 threads, with the
+same figures on both: 86 cells added (16 flip-flops, 70 gates), 17
+removed, 58 new cells moved off a partition or the notch and 55 out of
+tiles over 60% routing use, no hold buffer, whole-top setup 43.6 ps and
+hold 10.2 ps on the placement estimate, and the seed flip-flops in scan
+chain 29, which grows from 222 to 238 flip-flops.
+
+The base revision's plain route stopped in its third round (round 2;
+2,261 and 470 violations after rounds 0 and 1) on a pin that the edit
+does not touch, the one that stopped the ECO revision's first attempts:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_output/out_adjacency\[103\]$_DFF_P_/SE does not have access point
+
+Its net, ``fix_clone_net4432``, is not among the 137 touched nets. The
+stage's DRT-1231 branch did not start: the router's Tcl error carries only
+the code, and the branch looked for the pin's name in it. The branch now
+reads the pin and the round from the stage's log (``LOG``), dumps that
+round's workers over the pin's window, runs each alone and stops naming
+the pin, its net, whether the edit touched it and the round. A stub test
+(``eco/seed/route_1231_test.tcl``, the router replaced by a stub that fails
+as the real one did, on this stop's log) gave::
+
+   seed: DRT-1231 on u_output/out_adjacency\[103\]$_DFF_P_/SE (net fix_clone_net4432, touched by the edit 0) in round 2; the router's workers over {207386 180980 210736 183250} are dumped in ...
+
+and, on a copy of the log without the router's line, stopped with "no pin
+name was found", as it must. The dump for this stop was started by hand
+from the stage's saved start with the script that the branch writes, so
+that the router's own account of the window is read before any other net
+is unrouted; it had not reached round 2 when this was written. The ECO
+seed revision's route was started after the ECO revision's final database
+was rebuilt and had not ended when this was written.
