@@ -153,8 +153,10 @@ Weaknesses found so far:
   one that stopped the ECO revision's first attempts; the branch did not
   start then, since it looked for the pin in the router's Tcl error,
   which names only the code. It now reads the log, and a stub test shows
-  it on that stop; the router's dump of that window had not been read
-  when this was written, and the seed revisions' routes are not done.
+  it on that stop. The router's dump of that window, run alone, stops on
+  the same pin: the worker ends at the gcell edge where the 1.0 wire meets
+  the pin's M2 bar, west of every access point of the pin. The seed
+  revisions' routes are not done.
 - CI took 22 to 33 minutes on the machine of the 1.1 work (five dry runs
   of 21 steps, all passing; the last two, on commits 3f16559 and 697eb85,
   23 and 22 minutes beside two 4- and 8-thread routes), over its

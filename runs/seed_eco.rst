@@ -423,9 +423,31 @@ as the real one did, on this stop's log) gave::
    seed: DRT-1231 on u_output/out_adjacency\[103\]$_DFF_P_/SE (net fix_clone_net4432, touched by the edit 0) in round 2; the router's workers over {207386 180980 210736 183250} are dumped in ...
 
 and, on a copy of the log without the router's line, stopped with "no pin
-name was found", as it must. The dump for this stop was started by hand
-from the stage's saved start with the script that the branch writes, so
-that the router's own account of the window is read before any other net
-is unrouted; it had not reached round 2 when this was written. The ECO
-seed revision's route was started after the ECO revision's final database
-was rebuilt and had not ended when this was written.
+name was found", as it must. The dump for this stop was run by hand
+from the stage's saved start with the script that the branch writes
+(``detailed_route_debug -dump_dr -iter 2`` over the pin's window, 6
+threads, 4,058 s, 17.4 GB), so that the router's own account of the
+window was read before any other net was unrouted. The router stopped
+on the same pin in round 2 and dumped one worker over the window,
+``workerx204630_y180690``. Run alone (``detailed_route_run_worker``, one
+thread, 6.6 s), that worker stops at once on the same DRT-1231, before it
+routes anything, so the stop is the worker's own and does not depend on
+the other workers of the round.
+
+The worker's name gives its origin, x = 204.630 um; at the router's
+seven gcells a worker and 0.57 um gcells, its route box ends at the gcell
+edge x = 208.620 um (the worker's extent is computed so, not printed by
+the replay). The base's wire of the SE net
+meets the pin's M2 bar at its west end, x = 208.620 to 208.629 um (the
+ECO revision's record of the same pin), while the pin's access points lie
+east of that edge, on the fingers. So the worker holds the net's contact
+on the bar and none of the pin's access points, which is the cause that
+the ECO revision's record had inferred without the router's output. The
+seed edit's cells and nets are not near: the pin and its net are
+untouched, and the stop comes from the 1.0 wire, not from the edit. The
+remedy that the issue allows is to route that wire again: the nets whose
+wires meet a pin away from every access point of it, found by query, lose
+their wires before the route and are listed beyond the edit; it is not
+written yet. The ECO seed revision's route was started after the ECO
+revision's final database was rebuilt and had not ended when this was
+written.
