@@ -42,6 +42,39 @@ if {$route_mode eq "held"} {
   file delete -force $work
   file mkdir $work
   write_def $work/start.def
+  # Nets whose wire meets a pin away from its access points
+  # (eco/seed/off_access.tcl) lose their wires and are routed afresh on
+  # their guides, before the router starts: the base seed route stopped
+  # with DRT-1231 in its round 2 on such a pin, whose 1.0 wire runs along
+  # the pin's M2 bar into a gcell without an access point. They are routed
+  # beyond the edit and listed as such. A clock net keeps its wires and is
+  # named in the report.
+  source eco/seed/off_access.tcl
+  set afresh_file [open $reports/seed_afresh_nets.txt w]
+  set afresh {}
+  foreach name [off_access_nets $block $reports/seed_off_access.txt] {
+    set net [$block findNet $name]
+    set clocked [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} {
+      puts $summary "off access: clock net $name keeps its wires"
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      close $afresh_file
+      error "seed: net $name meets a pin away from its access points and has no route guides to be routed afresh on"
+    }
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    puts $afresh_file $name
+    lappend afresh $name
+  }
+  close $afresh_file
+  puts $summary "off access: [llength $afresh] nets routed afresh ([lindex [split [string trim [exec cat $reports/seed_off_access.txt]] \n] end])"
   write_db $work/start.odb
   set route_start [clock milliseconds]
   if {[catch {detailed_route -output_drc $reports/seed_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
@@ -116,8 +149,16 @@ if {$route_mode eq "held"} {
   }
   set beyond [regexp -all -inline -line {^  beyond the edit (\S+)$} $rerouted]
   set handle [open $reports/seed_beyond_nets.txt w]
-  foreach {line name} $beyond { puts $handle $name }
+  set listed {}
+  foreach {line name} $beyond { puts $handle $name ; dict set listed $name 1 }
+  # A net routed afresh is beyond the edit even where its new wiring came
+  # out as the old
+  set same 0
+  foreach name $afresh {
+    if {![dict exists $listed $name]} { puts $handle $name ; incr same }
+  }
   close $handle
+  puts $summary "plain route: nets routed afresh whose wiring came out as the start's $same (listed beyond the edit too)"
   puts $summary "plain route: [lindex [split [string trim $rerouted] \n] 1]"
   file delete $work/start.odb
 } else {
