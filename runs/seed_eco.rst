@@ -447,7 +447,72 @@ seed edit's cells and nets are not near: the pin and its net are
 untouched, and the stop comes from the 1.0 wire, not from the edit. The
 remedy that the issue allows is to route that wire again: the nets whose
 wires meet a pin away from every access point of it, found by query, lose
-their wires before the route and are listed beyond the edit; it is not
-written yet. The ECO seed revision's route was started after the ECO
-revision's final database was rebuilt and had not ended when this was
-written.
+their wires before the route and are listed beyond the edit. The ECO
+seed revision's route was started after the ECO revision's final
+database was rebuilt and was stopped by hand before the remedy, since it
+starts from the same 1.0 wiring.
+
+Nets routed afresh before the seed route
+----------------------------------------
+
+The decoded wire of ``fix_clone_net4432`` (``odb::dbWireDecoder`` on the
+base seed's edit database) shows how it meets the pin: an M2 path runs
+from x = 208.413 um along the pin's M2 bar (y = 182.205 um) to 208.620
+um, a second from 208.620 to 208.629 um, and a V2 via stands at 208.629
+um. The stretch of the first path that lies on the bar, 208.588 to
+208.620 um, is in gcell (365, 319), west of the edge at 208.620 um; the
+via, in the next gcell east, and the preferred access point (209.601,
+182.061 um, on the east finger) are not. The worker whose box ends at
+that edge holds the stretch without either.
+
+``eco/seed/off_access.tcl`` finds such nets by query. For every signal
+net with a wire, and every pin of it with a stored preferred access
+point, it takes the stretch of each path piece's centre line whose wire
+(half its layer's width either side) meets a pin shape on the same layer,
+and flags the pin when a gcell that the stretch touches (closed, so a
+stretch that ends on a gcell edge touches both gcells) holds neither a
+preferred access point nor a via of the net on the pin. A via on the
+pin counts as an access point because that is where the router reached
+the pin; the full set of access points comes from the database as a map
+by pin shape, which Tcl cannot read. The route stage (plain mode) runs
+the query after writing its start DEF, destroys the flagged nets' wires
+(a clock net would keep its wires and be named in the stage's summary;
+a net without route guides stops the stage), writes them to
+``seed_afresh_nets.txt`` and adds them to ``seed_beyond_nets.txt`` even
+where the router gives them their old wiring back.
+
+Two earlier forms of the rule were tried on the same database and
+dropped, with what they gave:
+
+- Shapes against preferred access points only: 3,782 of 11,247 nets
+  flagged, since most scan-enable pins are reached by a V2 on the west
+  end of the bar, which is an access point that is not the preferred one.
+- Path points and vias instead of stretches: 223 nets, without
+  ``fix_clone_net4432``'s pin [103], whose path point lies on the gcell
+  edge at 208.620 um and so counted as in the via's gcell.
+
+The query checks that every access point lies on a shape of its pin. The
+first version placed the points by the cell's orientation from its
+origin and the check stopped it (an access point of ``u_update/_1385_/B``
+at y = 264.285 um, above its pin); the router stores the points for the
+placed orientation, from the cell's lower left corner.
+
+Query on the two edit databases, as the route stages ran it (``seed_off_access.txt``):
+
+=========================================  ==========  ===========
+Figure                                     Base seed   ECO seed
+=========================================  ==========  ===========
+Signal nets with wires                     11,247      11,019
+Pins judged                                31,580      31,124
+Pins without a stored preferred point      1,318       1,318
+Nets flagged, routed afresh                279         288
+Of them clock nets / touched by the edit   0 / 0       0 / 0
+=========================================  ==========  ===========
+
+On the base database the flagged contacts are 655 stretches, all on M2,
+on scan-enable (247), scan-in (192) and other M2-bar pins. The test
+``eco/seed/off_access_test.tcl`` runs the gcell index on a small grid in
+CI, and fails there on a broken copy of it (three of eight cases); in its
+database mode, run on a copy of the base seed's edit database, it
+flagged ``fix_clone_net4432`` at ``u_output/out_adjacency[103]``/SE and
+no longer flagged it once that net's wire was destroyed.
