@@ -155,8 +155,16 @@ Weaknesses found so far:
   which names only the code. It now reads the log, and a stub test shows
   it on that stop. The router's dump of that window, run alone, stops on
   the same pin: the worker ends at the gcell edge where the 1.0 wire meets
-  the pin's M2 bar, west of every access point of the pin. The seed
-  revisions' routes are not done.
+  the pin's M2 bar, west of every access point of the pin. The route
+  stage now finds such wires by query before the router starts (a stretch
+  of wire on a pin in a gcell that holds neither a preferred access point
+  nor a via of the net on the pin) and routes their nets afresh on their
+  guides, listed beyond the edit: 279 nets on the base seed revision, 288
+  on the ECO seed revision. The query cannot read a pin's full set of
+  access points from Tcl, so a via on the pin stands in for the ones that
+  are not preferred; a stretch that meets a pin only at a non-preferred
+  access point without a via there would be flagged, and one that the
+  router would judge otherwise is not known to it.
 - CI took 22 to 33 minutes on the machine of the 1.1 work (five dry runs
   of 21 steps, all passing; the last two, on commits 3f16559 and 697eb85,
   23 and 22 minutes beside two 4- and 8-thread routes), over its
