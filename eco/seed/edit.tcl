@@ -565,15 +565,34 @@ note [format "scan: chain %s, %d flip-flops, takes the seed flip-flops after %s 
 # The seed flip-flops take the test enable of the flip-flop that they follow
 # in the chain, a leaf of scan_en's buffer tree beside them, and not the
 # port's own net, whose only load is the port buffer.
+# The seed flip-flops hang on a buffer of their own, placed at their mean,
+# so that the shared net takes one load and not sixteen: on the first
+# build of the ECO seed revision the sixteen loads took that net's routed
+# slew to 453 ps, over the 320 ps limit (runs/seed_eco.rst).
 set enable_net [[$after findITerm SE] getNet]
 if {$enable_net eq "NULL" || $enable_net eq $scan_enable} {
   error "seed: [$after getName] has no buffered test enable to share"
 }
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] seed_scan_enable]
+set seed_enable_net [odb::dbNet_create $block seed_scan_enable_net]
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm Y] connect $seed_enable_net
 foreach flop $seed_flops {
-  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm SE] connect $seed_enable_net
 }
+set sum_x 0.0
+set sum_y 0.0
+foreach flop $seed_flops {
+  lassign [$flop getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+$enable_buffer setLocation [expr {round($sum_x / [llength $seed_flops])}] [expr {round($sum_y / [llength $seed_flops])}]
+$enable_buffer setPlacementStatus PLACED
+lappend new_insts $enable_buffer
 touch $enable_net
-note "scan: the seed flip-flops' test enable is [$enable_net getName], [llength [$enable_net getITerms]] loads now"
+touch $seed_enable_net
+note "scan: the seed flip-flops' test enable is [$seed_enable_net getName] from buffer seed_scan_enable on [$enable_net getName], [llength [$enable_net getITerms]] loads now"
 
 # The chains as built, in the stitch's report format, for the scan
 # simulation
@@ -622,12 +641,87 @@ foreach inst $new_insts {
 # The endpoints of the change (the changed and new registers' D pins and
 # the scan inputs around the seed flip-flops) are timed on the placement
 # estimate with the parent revision's constraints. One under the margin
-# gets slow buffers at the pin, up to three, each placed beside it.
+# gets slow buffers at the pin, up to six, each placed beside it.
 source flow/common/backend_mend.tcl
+# The clock tree is built: its clocks are propagated, as in every stage
+# after the clock stage. Without this the first builds of the seed
+# revisions timed the new paths on ideal clocks and saw 35.8 ps of hold on
+# a seed's scan input that the routed revision missed by 49.9 ps.
+set ::clock_tree_built 1
 read_sdc $::env(SEED_SDC)
 derate_single_view_partitions
 estimate_parasitics -placement
-set hold_margin 8.0
+
+# Slew, load and fanout of the touched nets
+# Only the new cells and the touched nets may change: every cell of the
+# start and every other net is dont_touch while the resizer buffers the
+# touched nets and sizes the new cells. The placement estimate saw no slew
+# over the limit on the first builds, where the routed revision had 108
+# pins over it (the shared test enable at 453 ps, a decode net of the seed
+# write at 387 ps), so the margin asks for 40% below the limit.
+set keep_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]]} { lappend keep_insts $inst }
+}
+set keep_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} { lappend keep_nets $net }
+}
+foreach inst $keep_insts { set_dont_touch [sta::db_inst_to_sta $inst] true }
+foreach net $keep_nets { set_dont_touch [sta::db_net_to_sta $net] true }
+set before_insts [dict create]
+foreach inst [$block getInsts] { dict set before_insts [$inst getName] 1 }
+set before_nets [dict create]
+foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
+set before_masters [dict create]
+foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
+set slew_before [sta::max_slew_violation_count]
+repair_design -slew_margin 40 -cap_margin 20 -buffer_gain 0
+foreach inst $keep_insts { set_dont_touch [sta::db_inst_to_sta $inst] false }
+foreach net $keep_nets { set_dont_touch [sta::db_net_to_sta $net] false }
+# A buffer may join only touched nets of the start and nets of its own;
+# every such net gets a new wire below
+set design_buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_insts [$inst getName]]} continue
+  lappend design_buffers $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $before_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+      error "seed: the resizer joined buffer [$inst getName] to [$net getName], a net that the edit did not touch"
+    }
+    touch $net
+  }
+  puts $record "  buffer [$inst getName] [[$inst getMaster] getName]"
+}
+set sized 0
+foreach inst $new_insts {
+  if {[[$inst getMaster] getName] ne [dict get $before_masters [$inst getName]]} {
+    incr sized
+    puts $record "  sized [$inst getName] from [dict get $before_masters [$inst getName]] to [[$inst getMaster] getName]"
+  }
+}
+foreach inst $keep_insts {
+  if {[[$inst getMaster] getName] ne [dict get $before_masters [$inst getName]]} {
+    error "seed: the resizer changed [$inst getName] of the start, which was dont_touch"
+  }
+}
+if {[llength $design_buffers]} {
+  set new_insts [concat $new_insts $design_buffers]
+  join_regions
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+note [format "design repair of the touched nets: %d buffers added, %d new cells sized; pins over the slew limit %d before, %d after (placement estimate)" \
+  [llength $design_buffers] $sized $slew_before [sta::max_slew_violation_count]]
+
+set hold_margin 20.0
 set endpoints {}
 foreach entry $plan_registers {
   lappend endpoints "[lindex $entry 1]/D"
@@ -642,7 +736,7 @@ foreach name $endpoints {
   set before [endpoint_slack $pin min]
   set hold $before
   set count 0
-  while {$hold < $hold_margin && $count < 3} {
+  while {$hold < $hold_margin && $count < 6} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
@@ -657,7 +751,7 @@ foreach name $endpoints {
   set setup [endpoint_slack $pin max]
   puts $record [format "  endpoint %s hold %.1f ps (%.1f before, %d buffers), setup %.1f ps" $name $hold $before $count $setup]
   if {$hold < 0} {
-    error "seed: hold at $name left at $hold ps after three buffers"
+    error "seed: hold at $name left at $hold ps after six buffers"
   }
 }
 if {[llength $hold_buffers]} {

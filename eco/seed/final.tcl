@@ -7,6 +7,7 @@ source flow/common/backend_mend.tcl
 source flow/common/backend_fix.tcl
 source flow/lpm_top/fix_vt.tcl
 open_stage 2_route
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 set reports $build_dir/reports
 file mkdir $reports
@@ -38,9 +39,23 @@ utl::report "seed: before the mends, $func_before"
 # voltage, both with the same outline and pins, so no wire changes. Any
 # other mend (a data buffer or a larger size) needs a route of its own, so
 # the stage reports what is left, and sign-off fails on it.
+# A clock cell (one with a clock pin, as a clock gate whose enable ends a
+# failing path) keeps its master: the first build of the ECO seed revision
+# swapped a clock gate to SLVT, and no clock cell may change.
 set swaps {}
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  set start_masters [dict create]
+  foreach inst [$block getInsts] { dict set start_masters [$inst getName] [$inst getMaster] }
   dict for {name master} [mend_setup_vt 0 4] {
+    set clock_cell 0
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[sta::is_clock $pin]} { set clock_cell 1 }
+    }
+    if {$clock_cell} {
+      [$block findInst $name] swapMaster [dict get $start_masters $name]
+      utl::report "seed: clock cell $name keeps [[dict get $start_masters $name] getName]"
+      continue
+    }
     lappend swaps [list $name $master]
   }
 }
