@@ -667,8 +667,8 @@ set keep_nets {}
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial]} { lappend keep_nets $net }
 }
-foreach inst $keep_insts { set_dont_touch [sta::db_inst_to_sta $inst] true }
-foreach net $keep_nets { set_dont_touch [sta::db_net_to_sta $net] true }
+foreach inst $keep_insts { $inst setDoNotTouch 1 }
+foreach net $keep_nets { $net setDoNotTouch 1 }
 set before_insts [dict create]
 foreach inst [$block getInsts] { dict set before_insts [$inst getName] 1 }
 set before_nets [dict create]
@@ -677,8 +677,8 @@ set before_masters [dict create]
 foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 set slew_before [sta::max_slew_violation_count]
 repair_design -slew_margin 40 -cap_margin 20 -buffer_gain 0
-foreach inst $keep_insts { set_dont_touch [sta::db_inst_to_sta $inst] false }
-foreach net $keep_nets { set_dont_touch [sta::db_net_to_sta $net] false }
+foreach inst $keep_insts { $inst setDoNotTouch 0 }
+foreach net $keep_nets { $net setDoNotTouch 0 }
 # A buffer may join only touched nets of the start and nets of its own;
 # every such net gets a new wire below
 set design_buffers {}
