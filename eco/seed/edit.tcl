@@ -669,6 +669,7 @@ foreach net [$block getNets] {
 }
 foreach inst $keep_insts { $inst setDoNotTouch 1 }
 foreach net $keep_nets { $net setDoNotTouch 1 }
+estimate_parasitics -placement
 set before_insts [dict create]
 foreach inst [$block getInsts] { dict set before_insts [$inst getName] 1 }
 set before_nets [dict create]
@@ -676,9 +677,10 @@ foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
 set before_masters [dict create]
 foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 set slew_before [sta::max_slew_violation_count]
-repair_design -slew_margin 40 -cap_margin 20 -buffer_gain 0
+repair_design -slew_margin 40 -cap_margin 20
 foreach inst $keep_insts { $inst setDoNotTouch 0 }
 foreach net $keep_nets { $net setDoNotTouch 0 }
+estimate_parasitics -placement
 # A buffer may join only touched nets of the start and nets of its own;
 # every such net gets a new wire below
 set design_buffers {}
