@@ -653,9 +653,12 @@ derate_single_view_partitions
 estimate_parasitics -placement
 
 # Slew, load and fanout of the touched nets
-# Only the new cells and the touched nets may change: every cell of the
-# start and every other net is dont_touch while the resizer buffers the
-# touched nets and sizes the new cells. The placement estimate saw no slew
+# Only the touched nets may change: every other net is dont_touch while
+# the resizer buffers the touched nets and sizes their drivers, within the
+# driver's footprint (the threshold voltage twins share outline and pins),
+# so that no cell of the start moves and no wire of an untouched net
+# changes. A cell of the start may load a touched net, so cells cannot be
+# dont_touch: the resizer then refuses to buffer before its pin. The placement estimate saw no slew
 # over the limit on the first builds, where the routed revision had 108
 # pins over it (the shared test enable at 453 ps, a decode net of the seed
 # write at 387 ps), so the margin asks for 40% below the limit.
@@ -667,7 +670,6 @@ set keep_nets {}
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial]} { lappend keep_nets $net }
 }
-foreach inst $keep_insts { $inst setDoNotTouch 1 }
 foreach net $keep_nets { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 set before_insts [dict create]
@@ -677,8 +679,7 @@ foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
 set before_masters [dict create]
 foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 set slew_before [sta::max_slew_violation_count]
-repair_design -slew_margin 40 -cap_margin 20
-foreach inst $keep_insts { $inst setDoNotTouch 0 }
+repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
 foreach net $keep_nets { $net setDoNotTouch 0 }
 estimate_parasitics -placement
 # A buffer may join only touched nets of the start and nets of its own;
@@ -704,10 +705,17 @@ foreach inst $new_insts {
     puts $record "  sized [$inst getName] from [dict get $before_masters [$inst getName]] to [[$inst getMaster] getName]"
   }
 }
+set vt_swapped 0
 foreach inst $keep_insts {
-  if {[[$inst getMaster] getName] ne [dict get $before_masters [$inst getName]]} {
-    error "seed: the resizer changed [$inst getName] of the start, which was dont_touch"
+  set was [dict get $before_masters [$inst getName]]
+  set master [$inst getMaster]
+  if {[$master getName] eq $was} continue
+  set start_master [$db findMaster $was]
+  if {[$master getWidth] != [$start_master getWidth] || [$master getHeight] != [$start_master getHeight]} {
+    error "seed: the resizer gave [$inst getName] of the start a new outline ($was to [$master getName])"
   }
+  incr vt_swapped
+  puts $record "  swapped [$inst getName] of the start from $was to [$master getName]"
 }
 if {[llength $design_buffers]} {
   set new_insts [concat $new_insts $design_buffers]
@@ -720,8 +728,8 @@ if {[llength $design_buffers]} {
   check_placement -verbose
   estimate_parasitics -placement
 }
-note [format "design repair of the touched nets: %d buffers added, %d new cells sized; pins over the slew limit %d before, %d after (placement estimate)" \
-  [llength $design_buffers] $sized $slew_before [sta::max_slew_violation_count]]
+note [format "design repair of the touched nets: %d buffers added, %d new cells sized, %d cells of the start swapped within their footprint; pins over the slew limit %d before, %d after (placement estimate, 40%% margin in the repair)" \
+  [llength $design_buffers] $sized $vt_swapped $slew_before [sta::max_slew_violation_count]]
 
 set hold_margin 20.0
 set endpoints {}
