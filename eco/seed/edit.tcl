@@ -654,11 +654,14 @@ estimate_parasitics -placement
 
 # Slew, load and fanout of the touched nets
 # Only the touched nets may change: every other net is dont_touch while
-# the resizer buffers the touched nets and sizes their drivers, within the
-# driver's footprint (the threshold voltage twins share outline and pins),
-# so that no cell of the start moves and no wire of an untouched net
-# changes. A cell of the start may load a touched net, so cells cannot be
-# dont_touch: the resizer then refuses to buffer before its pin. The placement estimate saw no slew
+# the resizer buffers the touched nets. Every cell but the buffers is
+# dont_use meanwhile, so that the resizer mends by buffering and cannot
+# size a gate of the start to a wider outline, which the legalizer would
+# have to move (its -match_cell_footprint does not hold in this kit's
+# libraries: it sized an INVx1 of the start to INVx2). A cell of the start
+# may load a touched net, so cells cannot be dont_touch: the resizer then
+# refuses to buffer before its pin. A buffer of the start that it sizes to
+# a wider outline stops the stage. The placement estimate saw no slew
 # over the limit on the first builds, where the routed revision had 108
 # pins over it (the shared test enable at 453 ps, a decode net of the seed
 # write at 387 ps), so the margin asks for 40% below the limit.
@@ -671,6 +674,9 @@ foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial]} { lappend keep_nets $net }
 }
 foreach net $keep_nets { $net setDoNotTouch 1 }
+set gates [get_lib_cells -filter "is_buffer==0" *]
+if {[llength $gates] == 0} { error "seed: no gate cells found to hold back from the resizer" }
+set_dont_use $gates
 estimate_parasitics -placement
 set before_insts [dict create]
 foreach inst [$block getInsts] { dict set before_insts [$inst getName] 1 }
@@ -679,8 +685,9 @@ foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
 set before_masters [dict create]
 foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 set slew_before [sta::max_slew_violation_count]
-repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint
+repair_design -slew_margin 40 -cap_margin 20
 foreach net $keep_nets { $net setDoNotTouch 0 }
+unset_dont_use $gates
 estimate_parasitics -placement
 # A buffer may join only touched nets of the start and nets of its own;
 # every such net gets a new wire below
