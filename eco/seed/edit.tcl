@@ -282,29 +282,34 @@ proc blocked_at {x y} {
   }
   return {}
 }
-set snapped 0
-foreach inst $new_insts {
-  lassign [$inst getLocation] x y
-  for {set step 0} {$step < 4} {incr step} {
-    set box [blocked_at $x $y]
-    if {![llength $box]} break
-    lassign $box x1 y1 x2 y2
-    set best {}
-    foreach spot [list [list [expr {$x1 - 1}] $y] [list [expr {$x2 + 1}] $y] [list $x [expr {$y1 - 1}]] [list $x [expr {$y2 + 1}]]] {
-      lassign $spot sx sy
-      if {$sx < [$core xMin] || $sx > [$core xMax] || $sy < [$core yMin] || $sy > [$core yMax]} continue
-      set far [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {![llength $best] || $far < [lindex $best 2]} { set best [list $sx $sy $far] }
+proc snap_off_blocks {insts} {
+  set core [[ord::get_db_block] getCoreArea]
+  set snapped 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < 4} {incr step} {
+      set box [blocked_at $x $y]
+      if {![llength $box]} break
+      lassign $box x1 y1 x2 y2
+      set best {}
+      foreach spot [list [list [expr {$x1 - 1}] $y] [list [expr {$x2 + 1}] $y] [list $x [expr {$y1 - 1}]] [list $x [expr {$y2 + 1}]]] {
+        lassign $spot sx sy
+        if {$sx < [$core xMin] || $sx > [$core xMax] || $sy < [$core yMin] || $sy > [$core yMax]} continue
+        set far [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {![llength $best] || $far < [lindex $best 2]} { set best [list $sx $sy $far] }
+      }
+      if {![llength $best]} break
+      lassign $best x y
     }
-    if {![llength $best]} break
-    lassign $best x y
+    if {[llength [blocked_at $x $y]]} { error "seed: no free spot near [$inst getName]" }
+    if {[list $x $y] ne [$inst getLocation]} {
+      $inst setLocation $x $y
+      incr snapped
+    }
   }
-  if {[llength [blocked_at $x $y]]} { error "seed: no free spot near [$inst getName]" }
-  if {[list $x $y] ne [$inst getLocation]} {
-    $inst setLocation $x $y
-    incr snapped
-  }
+  return $snapped
 }
+set snapped [snap_off_blocks $new_insts]
 note "$snapped new cells moved off a partition or the notch before legalization"
 
 # Routing room
@@ -664,7 +669,8 @@ estimate_parasitics -placement
 # a wider outline stops the stage. The placement estimate saw no slew
 # over the limit on the first builds, where the routed revision had 108
 # pins over it (the shared test enable at 453 ps, a decode net of the seed
-# write at 387 ps), so the margin asks for 40% below the limit.
+# write at 387 ps), so the margin asks for 20% below the limit (40% buffered
+# 29 nets with 102 buffers, many on long nets of the start).
 set keep_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $old_insts [$inst getName]]} { lappend keep_insts $inst }
@@ -685,7 +691,7 @@ foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
 set before_masters [dict create]
 foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 set slew_before [sta::max_slew_violation_count]
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 foreach net $keep_nets { $net setDoNotTouch 0 }
 unset_dont_use $gates
 estimate_parasitics -placement
@@ -726,6 +732,7 @@ foreach inst $keep_insts {
 }
 if {[llength $design_buffers]} {
   set new_insts [concat $new_insts $design_buffers]
+  note "design repair: [snap_off_blocks $design_buffers] buffers moved off a partition or the notch before legalization"
   join_regions
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -735,7 +742,7 @@ if {[llength $design_buffers]} {
   check_placement -verbose
   estimate_parasitics -placement
 }
-note [format "design repair of the touched nets: %d buffers added, %d new cells sized, %d cells of the start swapped within their footprint; pins over the slew limit %d before, %d after (placement estimate, 40%% margin in the repair)" \
+note [format "design repair of the touched nets: %d buffers added, %d new cells sized, %d cells of the start swapped within their footprint; pins over the slew limit %d before, %d after (placement estimate, 20%% margin in the repair)" \
   [llength $design_buffers] $sized $vt_swapped $slew_before [sta::max_slew_violation_count]]
 
 set hold_margin 20.0
