@@ -646,7 +646,9 @@ foreach inst $new_insts {
 # The endpoints of the change (the changed and new registers' D pins and
 # the scan inputs around the seed flip-flops) are timed on the placement
 # estimate with the parent revision's constraints. One under the margin
-# gets slow buffers at the pin, up to six, each placed beside it.
+# gets hold buffers (HB4xp67, the kit's slowest buffer, RVT) at the pin,
+# up to six, each placed beside it; six BUFx2 left a seed's scan input at
+# -5.5 ps on the first try.
 source flow/common/backend_mend.tcl
 # The clock tree is built: its clocks are propagated, as in every stage
 # after the clock stage. Without this the first builds of the seed
@@ -763,7 +765,7 @@ foreach name $endpoints {
   while {$hold < $hold_margin && $count < 6} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name seed_hold -net_name seed_hold_net]
     set db_buffer [sta::sta_to_db_inst $buffer]
