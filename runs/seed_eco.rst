@@ -516,3 +516,124 @@ CI, and fails there on a broken copy of it (three of eight cases); in its
 database mode, run on a copy of the base seed's edit database, it
 flagged ``fix_clone_net4432`` at ``u_output/out_adjacency[103]``/SE and
 no longer flagged it once that net's wire was destroyed.
+
+First builds of the seed revisions
+----------------------------------
+
+Both seed revisions then ran from their edit databases with the query in
+the route stage, side by side at 8 threads each (16 threads on the 15
+cores), from 14:05 on 27 December.
+
+The ECO seed revision's plain route passed the round in which the base's
+had stopped and reached zero violations in its 22nd round, in 10,663 s:
+
+.. code-block:: text
+
+   rounds: 4,235  672  576  97  59  52  50  50  8  8  8  4  4  2  2  2  1  1  1  1  1  0
+   off access: 288 nets routed afresh
+   plain route: nets routed again: 832, of which touched by the edit 137 and beyond the edit 695; nets added 0, removed 0
+   plain route: nets routed afresh whose wiring came out as the start's 50 (listed beyond the edit too)
+
+The last markers (round 15) were a short between a new net and the bank
+partition ``u_bank0``'s obstruction on M6 at its corner (x 57.58 um,
+y 179.8 um) and a short with VSS on M3 at (61.2, 182.2) um, in the tile
+that the room trial had found hardest. The final stage (120 s), stream
+(128 s) and final views (241 s) followed, and the final stage's figures
+were not those of a signed-off revision:
+
+.. code-block:: text
+
+   before the mends, func: setup -52.2 ps, hold -43.6 ps, 108 pins over the slew limit
+   fix: hold at u_ingress/member_seed_q[11]$_SDFFE_PN0P_/SI left at -37.8 ps
+   final, func: setup 59.2 ps, hold -37.8 ps, 77 pins over the slew limit
+   result ports: 146, worst extracted slew 236.9 ps, 0 over 320 ps
+
+A sign-off run of that build (without ``--record``, ``--out`` of its own;
+started before the stage rerun below replaced the route database, so
+checks that read it late may have read the new stage's files) failed
+three checks and passed the others that had ended:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 3 items passed
+           fail clock_tree: 1 changes: u_ingress.u_address_gate.u_icg (was ICGx5_ASAP7_75t_L ..., is ICGx5_ASAP7_75t_SL ...)
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 76 pins over; worst u_result/scan_en 0.4263 ns (at most 0.32), ...
+           fail slew/func/FF: 46 pins over; worst u_result/scan_en 0.4566 ns (at most 0.32), ...
+   FAIL  slack        32 of 36 items passed
+           fail hold/func/FF: -0.037786 ns (at least 0), u_ingress/bank_key[26]$_DFF_P_/QN to u_ingress/member_seed_q[11]$_SDFFE_PN0P_/SI; 1 of 4681 endpoints miss
+
+The causes, read from the final stage's reports and a timing session on
+the routed database:
+
+- Slew. The edit put the sixteen seed flip-flops' test-enable pins on the
+  net of the flip-flop that they follow in the chain, which then had 62
+  loads; routed, its pins reached 453 ps. New gates of the seed write's
+  decode (INVx1 and OR3x1, several moved up to 34 um for routing room)
+  drove their nets at up to 387 ps, and gates of the start that took new
+  loads up to 414 ps. The edit stage had checked no slew at all.
+- Hold. The edit stage timed the new paths with ideal clocks: it read the
+  constraints without marking the clock tree built, so the seed's scan
+  input from ``bank_key[26]`` (launched from the gated fanout clock,
+  captured on the late port-register leaf) showed 35.8 ps of hold on the
+  placement estimate and missed by 49.9 ps once routed. Its Vt mend
+  reached -37.8 ps.
+- Setup and the clock gate. The setup miss before the mends ended at a
+  clock gate's enable; ``mend_setup_vt`` swaps every cell of the failing
+  path whose pin on it is not a clock pin, and so swapped the gate
+  ``u_ingress/u_address_gate/u_icg`` to SLVT, a clock cell that the
+  revision may not change.
+
+The base seed revision's route, on the same edit as the ECO seed's, was
+stopped by hand after its 11th round (4,276, 764, 616, 108, 82, 77, 77,
+13, 13, 8, 8 violations, about 3.3 hours), since its final stage would
+have met the same three faults.
+
+Changes, each in the edit or final stage (commits after 5402186):
+
+- The seed flip-flops take their test enable from a buffer of their own
+  (``seed_scan_enable``, BUFx4f, at their mean), so the shared net takes
+  one load instead of sixteen (47 loads).
+- The edit stage marks the clock tree built before it reads the
+  constraints, so new paths are timed on propagated clocks.
+- The touched nets are repaired by the resizer before the hold mend:
+  every other net is dont_touch and every gate dont_use, so it can only
+  buffer the touched nets (a first try with the cells of the start
+  dont_touch stopped, since the resizer will not buffer before a
+  dont_touch cell's pin; a second with ``-match_cell_footprint`` sized an
+  INVx1 of the start to INVx2, which the stage refuses). The slew margin
+  is 20% below the limit (40% put 102 buffers on 29 nets, some of which
+  the legalizer could not place); buffers that fall on a partition or
+  the notch move beside it first, as the new cells do.
+- Hold buffers on the new paths are HB4xp67 (RVT), up to six, with a
+  20 ps margin (six BUFx2 left the seed's scan input at -5.5 ps).
+- The final stage's setup mend leaves clock cells on their masters.
+
+The edit stage with these changes, on both revisions (110 s each):
+
+=========================================  ==========  ===========
+Figure                                     Base seed   ECO seed
+=========================================  ==========  ===========
+Cells added                                150         150
+  seed flip-flops, copied gates            16, 70      16, 70
+  test-enable, repair, hold buffers        1, 60, 3    1, 60, 3
+Pins over the slew limit, before / after   57 / 20     53 / 16
+Nets routed again (touched)                201         201
+Registers equal to the patched netlist     1,861 of 1,861 (z3)
+=========================================  ==========  ===========
+
+The pins left over the limit on the placement estimate are on nets of
+the start that the edit does not touch (the ECO seed's 16: a scan-out
+port buffer, result-partition pins and output buffers among them),
+which the 1.0 revisions' extracted figures have under the limit; the
+estimate is no judge of them, and the extracted figures of the final
+stage are. The whole-top figures on the placement estimate (setup 13.1
+ps, hold -42.6 ps at ``u_ingress/slot_valid_q``) are likewise on paths
+of the start and are not compared with the extracted 1.0 figures. The
+stage's closing line counts flip-flops, gates and ties only
+("150 (16 flip-flops, 70 gates, 0 ties)"); the 64 buffers are the rest.
+With 150 cells added to the top's 10,461 (ECO revision) the disturbance
+check's 2% allows about 59 resized cells more.
+
+Both routes started again from these edits, at 8 threads each, at 17:37
+and 17:47 on 27 December; their results are not in this record yet.
