@@ -636,4 +636,4 @@ With 150 cells added to the top's 10,461 (ECO revision) the disturbance
 check's 2% allows about 59 resized cells more.
 
 Both routes started again from these edits, at 8 threads each, at 17:37
-and 17:47 on 27 December; their results are not in this record yet.
+and 17:41 on 27 December; their results are not in this record yet.
