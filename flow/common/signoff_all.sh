@@ -41,8 +41,8 @@ checks_threads=4
 # GB and its detailed route alike, the ECO revision's route 18.7 GB, the
 # seed's plain route 15.7 GB in the router alone. The top's stages, the
 # ECO revision's and the seed revisions' therefore declare 20 GB, and the
-# partitions' stages and a sign-off run, whose peaks have not been
-# measured, 8 GB.
+# partitions' stages, whose peaks have not been measured, 8 GB; a
+# sign-off run 14 GB (below).
 names=()
 declare -A threads needs after lock command state started ended pid_of reason mem
 part() {
@@ -76,9 +76,12 @@ part seed_eco_stages "$seed_threads" "seed_plan eco_stages" "" "${seed_make[@]}"
 part_memory=8 part top_final "$top_threads" "top_stages bank_final result_final" "" "${make_command[@]}" gds-lpm_top final-views-lpm_top
 
 # Sign-off runs, beside later stages. Each run with --record writes
-# runs/signoff.csv, so only one runs at a time.
+# runs/signoff.csv, so only one runs at a time. A top-level run was seen
+# at 11.0 GB in the sign-off process alone, with a yosys child at 2.3 GB,
+# and two such runs beside two seed routes (17 GB each) ran out of memory,
+# so a sign-off run declares 14 GB.
 part_lock=record
-part_memory=8
+part_memory=14
 part bank_signoff "$signoff_threads" "bank_final" "" "${make_command[@]}" signoff-lpm_bank
 part result_signoff "$signoff_threads" "result_final" "" "${make_command[@]}" signoff-lpm_result
 part top_signoff "$signoff_threads" "top_final" "" "${make_command[@]}" signoff-lpm_top

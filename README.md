@@ -63,10 +63,10 @@ are unchanged. What stands, and what does not yet:
 | RTL, model and bench patches (eco/seed), applied to copies by `make seed-sources` | the 12 bench runs pass on the patched RTL; the seed run (`+test=seed`) fails on the 1.0 RTL; coverage 100% of lines and branches; mutants 93.3% and 100%; four-state run passes (runs/seed_bench.rst, commit d79c8b0); CI runs all of these |
 | Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied (runs/seed_eco.rst) |
 | Edit stage | trial on the top's clock-stage database: 86 cells added, 0 moved, 17 removed, every register equal to the patched netlist (z3); sign-off's frozen check passes with the 16 seed flip-flops excepted, and its equiv, structure, rtl and gatesim checks pass; the scan simulation passes through all 35 chains, the seeds in chain 30 (238 flip-flops) (runs/seed_eco.rst) |
-| Route of the edit (eco/seed/route.tcl) | **open**: converged on a stand-in; on the base's rebuilt final database it stopped in round 2 on DRT-1231 at a pin that the edit does not touch (u_output/out_adjacency[103] SE, the pin that stopped the ECO revision's first attempts); the router's dump over that pin's window, run alone, stops on the same pin before routing: its worker ends at the gcell edge where the 1.0 wire meets the pin's M2 bar, west of every access point of the pin. The stage now routes such wires again before the router starts: a query (eco/seed/off_access.tcl) flags every net whose wire meets a pin only in gcells without an access point (279 nets on the base seed's edit database, that pin's net among them; 288 on the ECO seed's; no clock net and no net of the edit), destroys their wires so that the router routes them afresh on their guides, and lists them beyond the edit (runs/seed_eco.rst). The held route (every other wire held, eco/seed/hold_route.tcl) routed the bank's trial with no net beyond the edit, but on the top's route database neither it (359 and 488 violations after 7 and 10 rounds) nor a plain detailed route (274 after 7 rounds) converged: the new cells had been placed in the die's fullest routing tiles, under the result partition. The edit now moves a new cell out of a tile whose wires fill over 60% of a layer's tracks (54 moved, at most 34 um); the plain route of that placement, now the stage's default, reached zero violations in 13 rounds (14,068 s at 4 threads), routing 425 nets beyond the edit again (runs/seed_eco.rst). That trial ran on the top's route database, before its finish stage; the route on the seed revisions' own start databases has not run yet. Nets routed again beyond the edit are listed for the disturbance check. After DRT-1231 the stage dumps the router's workers over the pin's window and runs each alone (tried on the bank with a forced window, no real stop seen) |
-| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: not built. Their start databases are the 1.0 revisions' final databases, rebuilt on a machine 2.4 times slower than the clean build's (runs/build_1_1.rst): both are rebuilt and end on 1.0's figures (base fix stage 14,901 s, setup 59.3 ps and hold 2.2 ps; ECO revision route 9,701 s, setup 58.2 ps, hold 1.9 ps, result-port slew 236.9 ps). The edit stage has run on both (86 cells added, seeds in scan chain 29 of 238 flip-flops) |
+| Route of the edit (eco/seed/route.tcl) | **converged on the ECO seed revision's first build**: the stage now routes afresh, before the router starts, every net whose 1.0 wire meets a pin only in gcells without an access point (eco/seed/off_access.tcl: 279 nets on the base seed, 288 on the ECO seed, no clock net and no net of the edit; the base seed's earlier stop, DRT-1231 at u_output/out_adjacency[103] SE, came from such a wire, read from the router's own dump of that window). With it the ECO seed's plain route reached zero violations in 22 rounds (10,663 s at 8 threads), routing 137 touched nets and 695 beyond the edit, all listed; the base seed's passed the round of its earlier stop and was at 8 violations after 11 rounds when it was stopped for the edit changes below (runs/seed_eco.rst). The held route (eco/seed/hold_route.tcl) did not converge on the top and stays a mode of the stage, not its default |
+| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: the first ECO seed build reached its final views but is not signable: a sign-off run failed frozen (its setup mend swapped a clock gate to SLVT), electrical (46 to 76 pins over the 320 ps slew limit, the seeds' shared test enable at 453 ps) and slack (hold -37.8 ps FF at a seed's scan input). The edit stage timed the new paths on ideal clocks and checked no slew. It now times them on propagated clocks, gives the seeds a test-enable buffer of their own, buffers the touched nets (60 buffers; no other net and no gate may change) and puts HB4xp67 hold buffers on the new paths, and the final stage leaves clock cells alone. Both seed revisions are being rebuilt from those edits (150 cells added each, 201 nets touched); their routes started at 17:41 on 27 December and had not ended when this was written. The start databases are the 1.0 revisions' final databases, rebuilt on this machine with 1.0's figures (runs/build_1_1.rst) |
 | Own checks, scan simulation, hand-off and sign-off of the seed revisions | **open**: the make targets are written (eco/seed/checks.mk, flow/handoff/handoff.mk) and checked by dry runs only |
-| `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only; parts start within the cores and within a memory budget (declared peaks, the machine less 3 GB) |
+| `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only; parts start within the cores and within a memory budget (declared peaks, the machine less 3 GB). Two top-level sign-off runs started by hand beside the two seed routes were ended by the kernel's out-of-memory killer (a sign-off process was seen at 11.0 GB, a route at 17 GB), so a sign-off part now declares 14 GB, not 8 |
 
 Release 1.1 is signed off on one build, which goes on over several
 working sessions on the machine of the 1.1 work (runs/build_1_1.rst). In
