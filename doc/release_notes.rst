@@ -118,9 +118,11 @@ Member seed section). It is not made yet. What stands is the patched RTL,
 model and bench with their checks (runs/seed_bench.rst), the cone plan and
 a trial of the edit stage on a stand-in database (runs/seed_eco.rst), the
 seed revisions' sign-off configurations, and the make rules of their
-stages, checks, hand-off sets and release runs. The seed revisions
-themselves have not been built, so none of their figures exist, and no
-row stands for them in signoff/pending yet.
+stages, checks, hand-off sets and release runs. A first build of the ECO
+seed revision reached its final views and failed sign-off (see below);
+both seed revisions are being rebuilt from a changed edit stage, so none
+of their sign-off figures exist yet, and no row stands for them in
+signoff/pending yet.
 
 Weaknesses found so far:
 
@@ -165,6 +167,29 @@ Weaknesses found so far:
   are not preferred; a stretch that meets a pin only at a non-preferred
   access point without a via there would be flagged, and one that the
   router would judge otherwise is not known to it.
+- The first build of the ECO seed revision routed to zero violations but
+  failed sign-off on three checks: frozen (the final stage's setup mend
+  swapped the clock gate ``u_ingress/u_address_gate/u_icg`` to SLVT, since
+  the failing path ended at its enable), electrical (46 to 76 pins over
+  the 320 ps slew limit; the seeds' sixteen test-enable loads took the
+  shared net to 453 ps) and slack (hold -37.8 ps at the FF corner on a
+  seed's scan input). The edit stage had timed the new paths on ideal
+  clocks, where that input showed +35.8 ps, and had checked no slew. The
+  stages now time on propagated clocks, buffer the touched nets and the
+  seeds' test enable, and leave clock cells alone; whether that is enough
+  is known only from the rebuilt revisions' final stages.
+- The edit's design repair works on the placement estimate with a margin
+  of 20% under the slew limit, which the routed wires may still exceed:
+  on the first build the estimate saw no slew over the limit where the
+  routed revision had 108 pins over it. The estimate also puts 16 to 20
+  pins of untouched 1.0 nets over the limit, which the extracted 1.0
+  figures do not.
+- 150 cells added leave room for about 59 resized cells under the
+  disturbance check's 2% of the top's instances; the first build's final
+  stage made 75 threshold-voltage swaps.
+- The edit stage's closing line counts flip-flops, gates and ties only
+  ("150 (16 flip-flops, 70 gates, 0 ties)"); its 64 buffers are listed
+  in its report but not in that line.
 - CI took 22 to 33 minutes on the machine of the 1.1 work (five dry runs
   of 21 steps, all passing; the last two, on commits 3f16559 and 697eb85,
   23 and 22 minutes beside two 4- and 8-thread routes), over its
