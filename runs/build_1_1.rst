@@ -141,3 +141,23 @@ final                           95
 GDS                             109
 final views                     201
 ==============================  ==========
+
+Sign-off of the 1.0 revisions on this build
+-------------------------------------------
+
+The base revision's sign-off ran with the release bars on this build's
+files (``signoff run signoff/lpm_top.toml -j 6 --release --out
+build/signoff/lpm_top_release``, started by hand beside the two seed
+routes, 16:56 to 17:56 on 27 December):
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=110.51 ... setup_slack_ns=0.056636 hold_slack_ns=0.002228 timed_endpoints=9864 ...
+
+These are the 1.0 release figures (setup 56.6 ps, hold 2.2 ps, 110.5 mW).
+Its run with ``--record`` was started twice beside the seed routes and
+each time ended by the kernel's out-of-memory killer (the run had been
+given the highest ``oom_score_adj``, so that the routes were spared);
+the release run compares with the record that 1.0 committed in
+runs/signoff.csv. The ECO revision's release run waits for memory.
