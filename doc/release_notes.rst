@@ -190,11 +190,12 @@ Weaknesses found so far:
 - The edit stage's closing line counts flip-flops, gates and ties only
   ("150 (16 flip-flops, 70 gates, 0 ties)"); its 64 buffers are listed
   in its report but not in that line.
-- CI took 22 to 33 minutes on the machine of the 1.1 work (five dry runs
-  of 21 steps, all passing; the last two, on commits 3f16559 and 697eb85,
-  23 and 22 minutes beside two 4- and 8-thread routes), over its
-  20-minute aim: the machine is slower, and the seed configuration's
-  mutant run adds about five minutes.
+- CI took 22 to 39 minutes on the machine of the 1.1 work (dry runs of
+  21 and then 23 steps, all passing; on commits 3f16559 and 697eb85, 23
+  and 22 minutes beside two 4- and 8-thread routes; on f36a12b, with the
+  off-access test's two steps, 39 minutes beside two 8-thread routes and
+  a sign-off run), over its 20-minute aim: the machine is slower, and the
+  seed configuration's mutant run adds about five minutes.
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or
   renamed stops the edit stage, which names it.
