@@ -391,6 +391,46 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 
      - 
      - seed_eco.rst
+   * - 1.1 build, top final and release sign-off
+     - lpm_top
+     - fix stage, GDS, final views; SIGNOFF PASS with --release (30 checks)
+     - +56.6
+     - 0
+     - +2.2
+     - 0
+     - 0 (router), drc passes
+     - 
+     - build_1_1.rst
+   * - 1.1 build, ECO revision
+     - lpm_top (ECO)
+     - route 27 rounds to 0, final stage on 1.0's figures, GDS, final views
+     - +58.2 (stage)
+     - 0
+     - +1.9 (stage)
+     - 0
+     - 0 (router)
+     - 
+     - build_1_1.rst
+   * - seed base, first build
+     - lpm_top (seed)
+     - plain route stopped by DRT-1231 in round 2; with the off-access nets routed afresh, 8 violations after round 10, stopped by hand
+     - +43.6 (placement est., ideal clocks)
+     - 
+     - +10.2 (placement est., ideal clocks)
+     - 
+     - 8 (router, round 10)
+     - 
+     - seed_eco.rst
+   * - seed ECO, first build
+     - lpm_top (ECO, seed)
+     - route 22 rounds to 0 (10,663 s), final, GDS, views; sign-off fails frozen, electrical, slack
+     - +59.2 (stage)
+     - 0
+     - -37.8 (stage)
+     - 0
+     - 0 (router)
+     - 
+     - seed_eco.rst
 
 The clean-build rows are the build of commit cef6830 from an empty build
 folder; the top's fix stage ran again on commit df51971 and its sign-off
