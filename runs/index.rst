@@ -403,10 +403,10 @@ rest on the SRAMs' typical-only timing views are estimates.
      - build_1_1.rst
    * - 1.1 build, ECO revision
      - lpm_top (ECO)
-     - route 27 rounds to 0, final stage on 1.0's figures, GDS, final views
-     - +58.2 (stage)
+     - route 27 rounds to 0, final stage on 1.0's figures, GDS, final views; SIGNOFF PASS with --release (31 checks)
+     - +57.2
      - 0
-     - +1.9 (stage)
+     - +1.9
      - 0
      - 0 (router)
      - 

@@ -78,10 +78,10 @@ hours, finish 3.34 and fix 4.14, against 1.3, 1.4 and 1.7 on the clean
 build's machine), and the ECO revision through its stream and final views
 (route 2.7 hours), both on commits 3f16559 to cd39128, which leave the 1.0
 stages unchanged, with the same figures as 1.0 at every stage report read.
-On this build the top gives `SIGNOFF PASS` with the release bars (30
-checks, the 1.0 figures; runs/build_1_1.rst); the ECO revision's
-sign-off run, and the seed revisions' rebuilt stages and sign-off, are
-still to come.
+On this build the top and the ECO revision give `SIGNOFF PASS` with the
+release bars (30 and 31 checks, the 1.0 figures; runs/build_1_1.rst), on
+commits f36a12b to df07a6b; the seed revisions' rebuilt stages and
+sign-off are still to come.
 
 ## Results by revision
 
