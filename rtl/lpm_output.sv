@@ -64,9 +64,17 @@ module lpm_output (
     end
   end
 
+  // The data registers load only out of reset: the result partition leaves
+  // and enters reset two cycles after the top, so results of lookups that a
+  // core reset drops still arrive while reset_n is low, and the outputs hold
+  // the last result until out_valid is next high.
+  logic out_load;
+
+  assign out_load = reset_n & res_valid;
+
   lpm_clock_gate u_out_gate (
     .clk       (core_clk),
-    .enable    (res_valid),
+    .enable    (out_load),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );

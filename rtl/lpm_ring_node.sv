@@ -108,17 +108,24 @@ module lpm_ring_node (
   logic [31:0] counts0_q;
   logic [31:0] counts1_q;
 
+  // The command, like the staging registers, is not reset: the core may
+  // still capture it for two core cycles after a ring reset has dropped the
+  // request, so it changes only when the next command is accepted.
+  always_ff @(posedge ring_clk) begin
+    if (command_accept) begin
+      command_q <= write_data;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!reset_n) begin
       request_q <= 1'b0;
       staged_q <= 4'b0;
-      command_q <= 32'd0;
       counts0_q <= 32'd0;
       counts1_q <= 32'd0;
     end else begin
       if (command_accept) begin
         request_q <= 1'b1;
-        command_q <= write_data;
       end else if (acknowledge_seen) begin
         request_q <= 1'b0;
       end

@@ -66,7 +66,11 @@ module lpm_update (
   logic       counter_read;
   logic [4:0] target_q;
 
-  assign capture = (state_q == STATE_IDLE) & ~ack_q & request_sync;
+  // No capture while the core is in reset: the reset clears ack_q while the
+  // ring's request may still be high, and the word register must keep a
+  // counter snapshot until the ring node has copied it. A command still
+  // requested when the core leaves reset is captured in the first cycle out.
+  assign capture = reset_n & (state_q == STATE_IDLE) & ~ack_q & request_sync;
   assign code = state_q == STATE_CODE;
 
   // Edge 17 of the slot falls in the last but one waiting cycle
@@ -180,7 +184,8 @@ module lpm_update (
   // Word register: the staged word at capture, the coded word from the next
   // cycle on, or the counter snapshot at edge 17 of a counter read. It holds
   // its value from then until the next capture, which only follows the
-  // request's fall, so the ring side may copy the snapshot on the acknowledge.
+  // request's fall and never falls in a core reset, so the ring side may copy
+  // the snapshot on the acknowledge.
   logic word_enable;
   logic word_clk;
   logic check_clk;

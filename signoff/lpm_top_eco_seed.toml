@@ -86,10 +86,10 @@ reason = "four-phase request and acknowledge of a ring command, each taken into 
 scheme = "qualified"
 from = ["u_ring.stage*_q", "u_ring.command"]
 to = ["u_update.data_q", "u_update.check_flip_q", "u_update.flip_bit_q", "u_update.flip_q", "u_update.write_index", "u_update.write_target"]
-reason = "staged words and command, held by the ring node while its request is high and taken by the update engine on the synchronized request"
+reason = "staged words and command, taken by the update engine on the synchronized request and changed by the ring node only when it accepts the next command, which needs the request and the synchronized acknowledge low. A ring reset leaves them unchanged"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_update.data_q"]
 to = ["u_ring.counts0_q", "u_ring.counts1_q"]
-reason = "counter snapshot, held by the update engine while its acknowledge is high and taken by the ring node on the synchronized acknowledge"
+reason = "counter snapshot, taken by the ring node on the synchronized acknowledge and held by the update engine until its next capture, which needs the core out of reset and a new request after the old one has fallen"
