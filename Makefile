@@ -12,7 +12,7 @@ export FLOW_HOME
 # level's count is fixed here and hashed with every stage's inputs.
 THREADS_lpm_bank := 4
 THREADS_lpm_result := 4
-THREADS_lpm_top := 8
+THREADS_lpm_top := 12
 threads = $(THREADS_$*)
 
 BUILD_ROOT ?= build

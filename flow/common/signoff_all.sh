@@ -19,7 +19,7 @@ seed_make=("${make_command[@]}" -o seed-plan -o seed-synth -o seed-sources)
 # Thread counts, as make pins them
 bank_threads=${THREADS_lpm_bank:-4}
 result_threads=${THREADS_lpm_result:-4}
-top_threads=${THREADS_lpm_top:-8}
+top_threads=${THREADS_lpm_top:-12}
 eco_threads=${ECO_THREADS:-4}
 seed_threads=${SEED_THREADS:-8}
 signoff_threads=${SIGNOFF_JOBS:-6}
