@@ -55,7 +55,8 @@ Clocking, reset and latency
 run while their resets are held. ``core_rst_n`` must stay low for at least 32
 core cycles and ``ring_rst_n`` for at least 8 ring cycles. The result of a
 lookup accepted in cycle c is present in cycle c + 18. The block accepts one
-lookup per cycle except in the cycle of a table write.
+lookup per cycle except during a core reset and in the one slot that each
+ring command takes (interface description, Lookup handshake).
 
 Supply
 ------

@@ -64,13 +64,20 @@ rising edge n, it samples ``out_valid`` high at rising edge n + 18. Results
 leave in the order in which the lookups were accepted, exactly one for each.
 ``out_valid`` has no ready; the consumer must take every result.
 
-``in_ready`` is low:
+``in_ready`` is low while the core is in reset and in the one cycle in which
+the update engine takes a slot. It is high in every other cycle, so the
+block sustains one lookup per cycle. The engine takes one slot for every
+command that it captures, whatever the target: a table word, the exception
+adjacency, a counter read or clear, and in 1.1 the seed.
 
-* while the core is in reset, and in the first cycle after it;
-* in the one cycle in which the update engine takes a slot for a table write
-  (or, in 1.1, a seed write).
-
-It is high in every other cycle, so the block sustains one lookup per cycle.
+Around a core reset, ``core_clk`` edges are counted from the first edge that
+samples ``core_rst_n`` low (edge 1). ``in_ready`` is still high at edges 1
+to 3, and ``out_valid`` is still high there for the lookups accepted at
+edges -17 to -15. Every lookup accepted at edges -14 to 3 is dropped without
+a result. From edge 4 on, ``in_ready`` and ``out_valid`` are low. After
+``core_rst_n`` rises, ``in_ready`` is first high at the fourth edge that
+samples it high. A command that waited out the reset then takes its slot
+at the fifth edge, where ``in_ready`` is low.
 
 Ring word
 ~~~~~~~~~
@@ -97,10 +104,17 @@ Bits     Field     Meaning
 A node consumes a valid word whose node field equals ``ring_node`` and whose
 response bit is 0. It answers in the same slot, one cycle later: the response
 has node = ``ring_node``, response = 1, the request's write, address and
-sequence fields, the status, and as data the register's value for a read or
-the request's data for a write. Every request is answered, so the node keeps
-no answer waiting for a free word. Responses are never consumed, even with a
-matching node field.
+sequence fields, the status, and as data the register's value for a read
+(0 for an address that has no register) or the request's data for a write.
+Every request is answered, so the node keeps no answer waiting for a free
+word. Responses are never consumed, even with a matching node field.
+
+Around a ring reset, ``ring_clk`` edges are counted from the first edge that
+samples ``ring_rst_n`` low (edge 1). The words registered at edges 1 and 2
+are handled as usual, and every word from edge 3 on is dropped:
+``ring_out_valid`` is low one cycle later, ``ring_out_data`` may change, and
+a request has no effect. After ``ring_rst_n`` rises, words are handled again
+from the third edge that samples it high.
 
 Ring registers
 ~~~~~~~~~~~~~~
@@ -117,13 +131,21 @@ Address  Name        Access  Function
 0x05     STATUS      R       bit 0 busy, bits 4:1 staged parts (bit 1 for STAGE0), others 0
 0x06     COUNTS0     R       bits 15:0 CORRECTED, bits 31:16 UNCORRECTABLE
 0x07     COUNTS1     R       bits 31:16 NO_DEFAULT, bit 14 last error valid, bits 12:10 last
-                             error table, bits 9:0 last error index, others 0
+                             error table, bits 9:0 last error index (bits 12:0 are 0 while bit
+                             14 is 0), others 0
 =======  ==========  ======  =============================================================
 
-COUNTS0 and COUNTS1 hold the snapshot taken by the last counter-read command,
-and read 0 after a ring reset until the next one. A write to STATUS, COUNTS0
-or COUNTS1, and any access to another address, is answered with ERROR and
-changes nothing.
+COUNTS0 and COUNTS1 hold the snapshot taken at edge 17 of the last
+counter-read command's slot, also when a core reset begins just after its
+acknowledge. After a ring reset they read 0 until a counter-read command
+accepted after the reset completes. A counter read that was in the core when
+the ring reset began is never copied. A write to STATUS, COUNTS0 or COUNTS1,
+and any access to another address, is answered with ERROR and changes
+nothing.
+
+STAGE0 to STAGE3 and COMMAND are not reset. Each changes only on a write
+that is answered OK, so all five keep their values through a ring reset, and
+one not yet written since power-up reads unknown.
 
 The core registers below have no ring address and are reached through
 COMMAND.
@@ -145,7 +167,9 @@ COMMAND word:
 =======  ==========  ================================================================
 Bits     Field       Meaning
 =======  ==========  ================================================================
-9:0      index       bucket index (7:0), result index, member index (8:0) or VRF (7:0)
+9:0      index       bucket index (7:0), result index, member index (8:0) or VRF (7:0).
+                     Bits above the table's width are ignored, as is the whole field
+                     for targets 19 to 22
 14:10    target      0 to 15 bucket word (bank and macro word below),
                      16 result, 17 member, 18 default, 19 exception adjacency,
                      20 counter read, 21 counter clear, 22 member seed (1.1);
@@ -175,7 +199,8 @@ Ring node behaviour
 
 The node is busy from the acceptance of a command until the core's
 acknowledge has been seen to fall after the request fell. Each request is
-answered as follows.
+answered by the first row below that applies, so a write of STAGEn or
+COMMAND to a busy node gets RETRY whatever its target or staged bits.
 
 =================================  ===============================================================
 Request                            Answer and effect
@@ -196,8 +221,8 @@ read-only register
 
 Staged bits are kept after a command, so one word can be written to several
 places. Software polls STATUS until busy is 0 to learn that a command has
-completed; the snapshot of a counter-read command is in COUNTS0 and COUNTS1
-by then.
+completed. The snapshot of a counter-read command is in COUNTS0 and COUNTS1
+by then, unless a ring reset came between.
 
 Ordering where requests meet
 ----------------------------
@@ -219,14 +244,19 @@ second command while one is outstanding                      RETRY, nothing chan
 staging write while a command is outstanding                 RETRY, staged bits cleared; the next command is
                                                              refused with ERROR until all four parts are
                                                              staged again
-ring request during ring reset                               dropped, no answer
+ring request during ring reset                               dropped without an answer from edge 3 of the reset
+                                                             (Ring word)
 ring request during core reset                               answered as usual; a command waits for the core
-lookup during core reset                                     not accepted (in_ready low)
+lookup during core reset                                     not accepted (in_ready low) from edge 4 of the
+                                                             reset, and dropped at edges 1 to 3 (Lookup
+                                                             handshake)
 core reset between command capture and acknowledge           the request stays high and the command repeats
                                                              after the reset; the write lands once or twice
-ring reset while a command is in the core                    the command completes without an acknowledge, or
-                                                             is dropped; the node is busy until any old
-                                                             acknowledge has fallen
+ring reset while a command is in the core                    a command that the core has captured (its slot
+                                                             follows two cycles later) is executed in full,
+                                                             without an acknowledge. One not yet captured is
+                                                             executed in the same way or dropped. The node is
+                                                             busy until any old acknowledge has fallen
 seed write and lookups, or a reset around one (1.1)          given in the specification (Member seed,
                                                              Ordering and resets)
 uncorrectable error in a used word                           exception adjacency, out_length 0, out_default 0,

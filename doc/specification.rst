@@ -13,8 +13,8 @@ The block is built in ASAP7 at 1.0 GHz as two hardened partitions and a top.
 Port and register details are in the interface description; this page gives
 the function, the formats, the pipeline, the clocking and the physical plan.
 Revision 1.1 adds a 16-bit member seed to the choice of an ECMP member
-(Member seed) and is otherwise release 1.0. Where the two differ, the text
-says so.
+(Member seed) and is otherwise the same design. Where the two revisions
+differ, the text says so.
 
 Levels
 ------
@@ -34,9 +34,10 @@ lpm_top                              ingress and slot choice, key fan-out,      
 Cell counts are from the first synthesis, with the plan's estimates in
 parentheses. The plan's 48,000 unique and 108,000 placed cells are therefore corrected to
 about 19,700 unique and 40,700 placed before the flow's buffers; nothing is
-padded to reach the estimate. The bank's parameter
-``SLOTS`` (entry slots per bucket, 10 to 12) is set in the bank's RTL and is
-never overridden. The capacity is 1,024 x ``SLOTS`` prefixes (12,288 at 12).
+padded to reach the estimate. The bank's parameter ``SLOTS`` (entry slots
+per bucket, which the plan allows from 10 to 12) is 12. It is set in the
+bank's RTL and never overridden, so the capacity is 1,024 x 12 = 12,288
+prefixes.
 
 Lookup function
 ---------------
@@ -89,9 +90,11 @@ type is 1 or 2 and the first min(n, 24) bits of its suffix (bits 23 down to
 24 - min(n, 24)) equal the same bits of the aligned key. An entry of length 0
 and valid type matches every key.
 
-The bank's candidate is the matching entry with the largest n; among entries
-of equal n the lowest slot wins. Its matched length is (L + n) mod 256, with
-n as stored (0 to 31). Its result index is (base + offset) mod 1,024.
+The bank's candidate is the matching entry with the largest n as stored
+(0 to 31), so an entry of length 25 to 31 beats one of length 24 with the
+same suffix. Among entries of equal n the lowest slot wins. The candidate's
+matched length is (L + n) mod 256 and its result index is
+(base + offset) mod 1,024.
 
 The hardware never compares the first L key bits. The table software must
 therefore set L to the number of leading bits that are shared by every key
@@ -124,8 +127,10 @@ Group descriptor (result word data bits):
 Bits       Field           Meaning
 =========  ==============  ===============================================
 8:0        member base     first member-table index of the group
-18:9       count           number of members (1 to 512); 0 always selects
-                           the base
+18:9       count           number of members (1 to 512). The member index
+                           is formed in the same way for every value, so 0
+                           always selects the base and 513 to 1,023 wrap
+                           modulo 512
 119:19     reserved        ignored
 =========  ==============  ===============================================
 
@@ -157,7 +162,12 @@ The core counts, saturating at 65,535:
 * ``NO_DEFAULT``: exceptions caused by a missing default, with no
   uncorrectable error;
 * ``CORRECTED``: lookups in which at least one used word had a single error
-  corrected.
+  corrected, exceptions included.
+
+When a used word is uncorrectable, its data are used as read, so the
+default, result and member words that follow from it are chosen by those
+data. Whether a corrected error in one of those later words counts is then
+free.
 
 It also keeps the last uncorrectable error's table and index. When one lookup
 meets several, the lowest table code is kept: 0 to 3 for the bucket of bank 0
@@ -176,7 +186,8 @@ out_default    1 when the result came from a valid VRF default
 out_tag        ``in_tag`` of the lookup
 =============  ================================================================
 
-While ``out_valid`` is low the four outputs hold the last result's values.
+While ``out_valid`` is low, through a core reset as well, the four outputs
+hold the values of the last result that left with ``out_valid`` high.
 
 Error correction
 ----------------
@@ -390,22 +401,25 @@ core reset between a seed command's capture and acknowledge  The update engine a
                                                              lookup uses the new seed. The acknowledge
                                                              rises 18 cycles after the new slot.
 ring reset                                                   MEMBER_SEED keeps its value.
-ring reset while a seed command is in the core               As for any command (Table writes), the seed is
-                                                             written without an acknowledge or the command
-                                                             is dropped, and software repeats it.
+ring reset while a seed command is in the core               As for any command (Reset of one domain), a
+                                                             seed command that the core has captured is
+                                                             written without an acknowledge, and one not
+                                                             yet captured is written or dropped. Software
+                                                             repeats it.
 ===========================================================  ==============================================
 
 How revision 1.1 is made
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 1.1 is made as an ECO on both signed-off revisions of release 1.0.
-The base revision's final database gives the base seed revision, and the ECO
-revision's final database gives the ECO seed revision. The RTL of revision
-1.1 is the 1.0 RTL with ``eco/seed/rtl.patch`` applied, which make does on a
-copy. The patch adds the seed register and the XOR to ``lpm_ingress`` and
-target 22 to the ring node's command check. The update engine carries
-target 22 like any other target and is unchanged. The 1.0 RTL, constraints
-and scripts are not edited, so make still builds both 1.0 revisions.
+Revision 1.1 is made as an ECO on the final databases of the base and ECO
+revisions. The base revision's final database gives the base seed revision,
+and the ECO revision's final database gives the ECO seed revision. The RTL
+of revision 1.1 is the RTL in ``rtl/`` with ``eco/seed/rtl.patch`` applied,
+which make does on a copy. The patch adds the seed register and the XOR to
+``lpm_ingress`` and target 22 to the ring node's command check. The update
+engine carries target 22 like any other target and is unchanged. The patch
+leaves ``rtl/``, the constraints and the scripts as they are, so make still
+builds both revisions without the seed.
 
 No tool computes a functional patch, so make synthesizes the patched copy
 with the top's own settings, and the seed revisions' ECO stage copies the
@@ -456,15 +470,23 @@ Reset of one domain
 
 A core reset alone drops every lookup in flight, holds ``in_ready`` and
 ``out_valid`` low, clears the counters and leaves the ring running. In
-revision 1.1 it also sets MEMBER_SEED to 0. Ring
-requests are still answered. A command accepted during the core reset waits
-until the core leaves reset.
+revision 1.1 it also sets MEMBER_SEED to 0. Ring requests are still
+answered. The update engine captures no command while the core is in reset,
+so its word register keeps a counter snapshot until the ring node has copied
+it. A command that is still requested when the core leaves reset, whether it
+was accepted during the reset or before it and not yet acknowledged, is
+captured in the first cycle after the reset. The interface description
+gives the edge counts at the pins (Lookup handshake).
 
 A ring reset alone drops the ring words in flight (the ring has no
 backpressure), holds ``ring_out_valid`` low, drops the request toward the
-core and forgets the staged parts. Lookups go on. A command that was in the
-core when the ring reset began either completes or is dropped, and software
-repeats it.
+core and forgets the staged parts. The staging registers and COMMAND keep
+their values. Lookups go on, and the core is left alone. A command that the
+core has captured is executed in full, without an acknowledge. The core can
+still capture a command for two core cycles after the ring node has dropped
+the request, and then executes it in the same way. A command not captured by
+then is dropped. Software cannot tell the two apart and repeats the
+command.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
