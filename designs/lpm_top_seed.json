@@ -68,10 +68,10 @@
       "+test=gaps +seed=5",
       "+test=routes +seed=6",
       "+test=ring +seed=7",
-      "+test=core_reset +seed=8",
+      "+test=core_reset,output_hold +seed=8",
       "+test=ring_reset +seed=9",
-      "+test=resets +seed=10",
-      "+test=reset_sweep +seed=11",
+      "+test=resets,command_reset +seed=10",
+      "+test=reset_sweep,counter_reset +seed=11",
       "+test=seed +seed=12"
     ]
   },

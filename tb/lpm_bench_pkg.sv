@@ -38,6 +38,10 @@ package lpm_bench_pkg;
     logic         from_default;
     logic [15:0]  tag;
     bit           optional;
+    bit           either;
+    logic [119:0] other_adjacency;
+    logic [7:0]   other_length;
+    logic         other_default;
   } expected_t;
 
   typedef struct {
@@ -118,7 +122,12 @@ package lpm_bench_pkg;
     bit          core_initial = 1;
     bit          core_ready_seen = 0;
     int          core_reset_count = 0;
-
+    bit          offer_in_reset = 0;
+    int          reset_after_slot = -1;
+    int          reset_after_slot_length = 32;
+    int          core_reset_due = -1;
+    real         core_release_delay = -1.0;
+    real         core_release_time = -1.0;
 
     expected_t    expected_q [$];
     logic [119:0] held_adjacency = '0;
@@ -165,6 +174,16 @@ package lpm_bench_pkg;
     bit           cmd_uncertain = 0;
     logic [31:0]  uncertain_value = '0;
     logic [119:0] uncertain_staged = '0;
+
+    // Counter read whose slot a core reset followed: the ring side may have
+    // copied the first snapshot, or the command repeats and takes a second
+    bit           counts_either = 0;
+    counts_t      counts_first;
+    counts_t      counts_second;
+
+    // Result word that a command may or may not have written
+    int           alternative_index = -1;
+    logic [127:0] alternative_word = '0;
 
     // Ring side state
     int          ring_cycle = 0;
@@ -254,6 +273,10 @@ package lpm_bench_pkg;
       cmd_slot_seen = 1;
       cmd_slot_time = $realtime;
       slot_count++;
+      if (reset_after_slot >= 0) begin
+        core_reset_due = c + reset_after_slot;
+        reset_after_slot = -1;
+      end
     endfunction
 
     // The first cycle with vif.in_ready high after a core reset
@@ -268,6 +291,10 @@ package lpm_bench_pkg;
         lookup_hold = 1;
         if (ring_model.busy == BUSY_SET) ring_model.busy = BUSY_UNKNOWN;
       end
+    endfunction
+
+    function bit result_seen(logic [119:0] adjacency, logic [7:0] length, logic from_default, logic [15:0] tag);
+      return vif.out_adjacency === adjacency && vif.out_length === length && vif.out_default === from_default && vif.out_tag === tag;
     endfunction
 
     function void core_check();
@@ -298,10 +325,16 @@ package lpm_bench_pkg;
         if (phase == PHASE_HARD || phase == PHASE_RELEASE) fail("out_valid high during core reset");
         if (expected_q.size() == 0 || expected_q[0].due != c) fail($sformatf("out_valid high in cycle %0d with no lookup due", c));
         e = expected_q.pop_front();
-        if (vif.out_adjacency !== e.adjacency || vif.out_length !== e.length || vif.out_default !== e.from_default || vif.out_tag !== e.tag) begin
-          fail($sformatf("result of the lookup accepted in cycle %0d: expected adjacency %h length %0d default %0d tag %h, seen adjacency %h length %0d default %0d tag %h",
+        if (!result_seen(e.adjacency, e.length, e.from_default, e.tag) &&
+            !(e.either && result_seen(e.other_adjacency, e.other_length, e.other_default, e.tag))) begin
+          fail($sformatf("result of the lookup accepted in cycle %0d: expected adjacency %h length %0d default %0d tag %h%s, seen adjacency %h length %0d default %0d tag %h",
                          e.accepted, e.adjacency, e.length, e.from_default, e.tag,
+                         e.either ? $sformatf(" (or adjacency %h length %0d default %0d)", e.other_adjacency, e.other_length, e.other_default) : "",
                          vif.out_adjacency, vif.out_length, vif.out_default, vif.out_tag));
+        end
+        if (trace && e.either) begin
+          $display("trace core %0d either result of cycle %0d: %s word", c, e.accepted,
+                   result_seen(e.adjacency, e.length, e.from_default, e.tag) ? "new" : "old");
         end
         latency_last = c - e.accepted;
         results_seen++;
@@ -315,23 +348,21 @@ package lpm_bench_pkg;
           if (!expected_q[0].optional) fail($sformatf("out_valid low in cycle %0d: no result for the lookup accepted in cycle %0d", c, expected_q[0].accepted));
           void'(expected_q.pop_front());
         end
-        if (phase == PHASE_NORMAL) begin
-          if (held_known) begin
-            if (vif.out_adjacency !== held_adjacency || vif.out_length !== held_length || vif.out_default !== held_default || vif.out_tag !== held_tag) begin
-              fail($sformatf("outputs changed while out_valid low: adjacency %h length %0d default %0d tag %h, held adjacency %h length %0d default %0d tag %h",
-                             vif.out_adjacency, vif.out_length, vif.out_default, vif.out_tag,
-                             held_adjacency, held_length, held_default, held_tag));
-            end
-          end else begin
-            held_adjacency = vif.out_adjacency;
-            held_length = vif.out_length;
-            held_default = vif.out_default;
-            held_tag = vif.out_tag;
-            held_known = 1;
+        // The hold is checked in every cycle, core resets included
+        if (held_known) begin
+          if (!result_seen(held_adjacency, held_length, held_default, held_tag)) begin
+            fail($sformatf("outputs changed while out_valid low (core reset phase %0d): adjacency %h length %0d default %0d tag %h, held adjacency %h length %0d default %0d tag %h",
+                           phase, vif.out_adjacency, vif.out_length, vif.out_default, vif.out_tag,
+                           held_adjacency, held_length, held_default, held_tag));
           end
+        end else if (phase == PHASE_NORMAL) begin
+          held_adjacency = vif.out_adjacency;
+          held_length = vif.out_length;
+          held_default = vif.out_default;
+          held_tag = vif.out_tag;
+          held_known = 1;
         end
       end
-      if (phase != PHASE_NORMAL) held_known = 0;
 
       // Ready
       case (phase)
@@ -360,7 +391,15 @@ package lpm_bench_pkg;
     endfunction
 
     function void core_reset_control();
+      if (core_reset_due == core_cycle) begin
+        core_reset_request = reset_after_slot_length;
+        core_reset_due = -1;
+      end
       if (core_reset_remaining > 0) begin
+        if (core_release_time >= 0.0 && $realtime >= core_release_time) begin
+          core_reset_remaining = 1;
+          core_release_time = -1.0;
+        end
         core_reset_remaining--;
         if (core_reset_remaining == 0) begin
           vif.core_rst_n = 1'b1;
@@ -384,6 +423,10 @@ package lpm_bench_pkg;
           else expected_q.delete(i);
         end
         if (cmd_pending) begin
+          if (command_target(cmd_value) == TARGET_COUNTER_READ && cmd_slot_since_reset) begin
+            counts_either = 1;
+            counts_first = cmd_snapshot;
+          end
           cmd_core_reset = 1;
           cmd_slot_since_reset = 0;
           if (ring_model.busy == BUSY_SET) ring_model.busy = BUSY_UNKNOWN;
@@ -494,9 +537,21 @@ package lpm_bench_pkg;
       return q;
     endfunction
 
+    // The lookup's result with one result word in place of the model's own
+    function lookup_result_t lookup_with_result(lookup_t q, int index, logic [127:0] word);
+      lookup_result_t r;
+      logic [127:0]   kept;
+      kept = model.result_table[index];
+      model.result_table[index] = word;
+      r = model.lookup(q);
+      model.result_table[index] = kept;
+      return r;
+    endfunction
+
     function void core_drive();
       lookup_t        q;
       lookup_result_t r;
+      lookup_result_t other;
       bit             offer;
       bit             from_queue;
       int             phase;
@@ -505,7 +560,7 @@ package lpm_bench_pkg;
       from_queue = 0;
       q = junk_lookup();
       if (core_pin_low) begin
-        offer = chance(50);
+        offer = offer_in_reset || chance(50);
       end else if (!lookup_hold) begin
         if (lookup_q.size() > 0) begin
           q = lookup_q[0];
@@ -543,6 +598,15 @@ package lpm_bench_pkg;
       e.from_default = r.from_default;
       e.tag = r.tag;
       e.optional = 0;
+      e.either = 0;
+      if (alternative_index >= 0) begin
+        other = lookup_with_result(q, alternative_index, alternative_word);
+        if (other.unknown || other.ambiguous) fail($sformatf("bench: lookup reads an unwritten or ambiguous word under the old result word (%s)", other.unknown_word));
+        e.either = other.adjacency !== r.adjacency || other.length !== r.length || other.from_default !== r.from_default;
+        e.other_adjacency = other.adjacency;
+        e.other_length = other.length;
+        e.other_default = other.from_default;
+      end
       expected_q.push_back(e);
       accepted_checked++;
       if (r.exception) exceptions_seen++;
@@ -562,7 +626,11 @@ package lpm_bench_pkg;
         fail($sformatf("command %h completed with no write slot", cmd_value));
       end
       if (command_target(cmd_value) == TARGET_COUNTER_READ) begin
-        if (!cmd_ring_reset) begin
+        if (counts_either) begin
+          counts_second = cmd_snapshot;
+          ring_model.counts_known = 0;
+          ring_snapshot_epoch = -1;
+        end else if (!cmd_ring_reset) begin
           ring_model.counts = cmd_snapshot;
           ring_model.counts_known = 1;
           ring_snapshot_epoch = cmd_snapshot_epoch;
@@ -664,6 +732,10 @@ package lpm_bench_pkg;
         ring_rise = HUGE;
         ring_reset_remaining = ring_reset_request;
         ring_reset_request = 0;
+        if (core_release_delay >= 0.0) begin
+          core_release_time = $realtime + core_release_delay;
+          core_release_delay = -1.0;
+        end
         ring_model.ring_reset(cmd_pending);
         ring_snapshot_epoch = -1;
         if (cmd_pending) cmd_ring_reset = 1;
@@ -759,6 +831,7 @@ package lpm_bench_pkg;
           cmd_core_reset = core_pin_low || core_phase(core_cycle) != PHASE_NORMAL;
           cmd_ring_reset = 0;
           cmd_issue_time = $realtime;
+          counts_either = 0;
         end
       end
 
@@ -2818,6 +2891,224 @@ package lpm_bench_pkg;
       end
     endtask
 
+    // Core resets under a lookup offered in every cycle, in reset too. Each
+    // reset falls one cycle later after the end of the last than the one
+    // before, so that the resets meet the pipeline at every fill.
+    task test_output_hold();
+      recover_uncertain();
+      setup_tables(3, 24, 12, 4);
+      ring_fill = FILL_MIXED;
+      lookup_mode = MODE_STREAM;
+      offer_in_reset = 1;
+      wait_core(LATENCY + 20 + random_below(10));
+      for (int offset = 0; offset < 30; offset++) begin
+        core_reset_pulse(offset % 3 == 2 ? 33 + random_below(24) : 32, 0);
+        while (core_reset_remaining > 0) @(posedge vif.core_clk);
+        wait_core(offset);
+      end
+      wait_core(LATENCY + 10);
+      offer_in_reset = 0;
+    endtask
+
+    function logic [63:0] counts_words(counts_t counts);
+      logic [63:0] words;
+      words = '0;
+      words[15:0] = saturate(counts.corrected_low);
+      words[31:16] = saturate(counts.uncorrectable);
+      words[63:48] = saturate(counts.no_default);
+      words[46] = counts.last_valid;
+      words[44:42] = counts.last_table[2:0];
+      words[41:32] = counts.last_index[9:0];
+      return words;
+    endfunction
+
+    // A core reset in each core cycle from a counter read's slot to 34
+    // cycles after it, at the minimum length and longer. Before each read,
+    // lookups that miss a default or meet a corrected default word make the
+    // counts nonzero, and STAGE1 holds bit 15, which COUNTS1 never has. A
+    // reset that falls up to 13 cycles after the slot acts before the
+    // acknowledge rises, so the command repeats and takes the cleared
+    // counters. From cycle 22 on the acknowledge has been high for over a
+    // ring cycle, and the ring side keeps the slot's snapshot. Between the
+    // two either one may be read.
+    task test_counter_reset();
+      int           vrf_none;
+      int           vrf_corrected;
+      int           ticket;
+      logic [26:0]  word;
+      logic [119:0] staged;
+      logic [1:0]   status;
+      logic [31:0]  counts0;
+      logic [31:0]  counts1;
+      logic [63:0]  first;
+      logic [63:0]  second;
+      logic [63:0]  seen;
+      bit           known;
+      string        rule;
+      recover_uncertain();
+      setup_tables(1, 8, 4, 2);
+      ring_fill = FILL_IDLE;
+      lookup_mode = MODE_IDLE;
+      vrf_none = universe_vrf[0];
+      vrf_corrected = universe_vrf[1];
+      word = make_default(0);
+      table_write(TARGET_DEFAULT, vrf_none, 120'(word));
+      word = make_default(1);
+      word[1] = 1'b0;
+      table_write(TARGET_DEFAULT, vrf_corrected, 120'(word), single_flip(27, chance(50)));
+      staged = random120();
+      staged[47] = 1'b1;
+      stage_word(staged);
+      core_reset_pulse(32);
+
+      for (int offset = 0; offset <= 34; offset++) begin
+        for (int longer = 0; longer < 2; longer++) begin
+          repeat (1 + random_below(3)) push_lookup(empty_lookup(vrf_none, random32()));
+          repeat (1 + random_below(3)) push_lookup(empty_lookup(vrf_corrected, random32()));
+          wait_lookups();
+          wait_core(LATENCY + 4);
+          stage_word(staged);
+          reset_after_slot = offset;
+          reset_after_slot_length = longer ? 33 + random_below(24) : 32;
+          send_command_now(command_word(TARGET_COUNTER_READ, random_below(1024), random32()), '0, ticket);
+          collect(ticket);
+          while (reset_after_slot >= 0 || core_reset_due >= 0 || core_reset_request > 0 || core_reset_remaining > 0) begin
+            @(posedge vif.core_clk);
+          end
+          wait_core(8);
+          wait_idle();
+          if (!counts_either) fail("bench: the counter read saw no core reset after its slot");
+          ring_access(0, ADDR_COUNTS0, random32(), status, counts0);
+          ring_access(0, ADDR_COUNTS1, random32(), status, counts1);
+          seen = {counts1, counts0};
+          first = counts_words(counts_first);
+          second = counts_words(counts_second);
+          if (offset <= 13) begin
+            known = seen == second;
+            rule = "the repeated read's";
+          end else if (offset >= 22) begin
+            known = seen == first;
+            rule = "the slot's";
+          end else begin
+            known = seen == first || seen == second;
+            rule = "either";
+          end
+          if (trace) $display("trace counter read reset at offset %0d: %s", offset, seen == first ? "first" : seen == second ? "second" : "neither");
+          if (!known) begin
+            fail($sformatf("COUNTS0 %h COUNTS1 %h after a %0d-cycle core reset %0d cycles after the counter read's slot: expected %s, where the slot's snapshot is %h %h and the repeated read's %h %h",
+                           counts0, counts1, reset_after_slot_length, offset, rule,
+                           first[31:0], first[63:32], second[31:0], second[63:32]));
+          end
+          ring_model.counts = (seen == first) ? counts_first : counts_second;
+          ring_model.counts_known = 1;
+        end
+      end
+    endtask
+
+    // A command accepted during a core reset, then a ring reset, with
+    // core_rst_n released 0 to 25 ns after ring_rst_n falls. The command's
+    // result word must then hold the old or the new word, and bank 0
+    // bucket 0, which a command register cleared by the ring reset would
+    // name, must be unchanged. The staged word, written there, would match
+    // every key at length 0.
+    task test_command_reset();
+      int           vrf_bucket;
+      int           vrf_target;
+      int           target;
+      int           ticket;
+      logic [26:0]  word;
+      logic [119:0] data;
+      logic [127:0] old_word;
+      recover_uncertain();
+      setup_tables(1, 8, 4, 2);
+      ring_fill = FILL_IDLE;
+      lookup_mode = MODE_IDLE;
+      write_bucket(0, 0, '0);
+      vrf_bucket = universe_vrf[0];
+      vrf_target = universe_vrf[1];
+      word = make_default(1);
+      word[1] = 1'b0;
+      table_write(TARGET_DEFAULT, vrf_bucket, 120'(word));
+      do target = random_below(1024); while (target == int'(word[11:2]));
+      table_write(TARGET_RESULT, target, random120());
+      word[11:2] = 10'(target);
+      table_write(TARGET_DEFAULT, vrf_target, 120'(word));
+
+      for (int delay = 0; delay <= 25; delay++) begin
+        data = random120();
+        data[35:0] = {18'd0, 10'(random32()), 8'd0};
+        data[72:36] = make_entry(random32(), 0, 1, random_below(64));
+        wait_idle();
+        stage_word(data);
+        old_word = model.result_table[target];
+
+        // Core reset held until the ring reset has fallen
+        core_reset_pulse(1000, 0);
+        wait_core(4);
+        send_command_now(command_word(TARGET_RESULT, target, 0), data, ticket);
+        collect(ticket);
+        while (core_cycle < core_fall + 32) @(posedge vif.core_clk);
+        core_release_delay = real'(delay);
+        ring_reset_pulse(delay % 4 == 3 ? 9 + random_below(4) : 8);
+        while (core_reset_remaining > 0) @(posedge vif.core_clk);
+        wait_core(8);
+        wait_idle();
+        if (!cmd_uncertain) fail("bench: the command did not meet both resets");
+
+        // Target and bank 0 bucket 0 before the command is repeated
+        lookup_hold = 0;
+        alternative_index = target;
+        alternative_word = old_word;
+        for (int n = 0; n < 2; n++) push_lookup(empty_lookup(vrf_target, random32()));
+        for (int n = 0; n < 3; n++) begin
+          push_lookup(lookup_of(0, empty_bucket[1], empty_bucket[2], empty_bucket[3], random128(), vrf_bucket, random32()));
+        end
+        wait_lookups();
+        wait_core(LATENCY + 4);
+        alternative_index = -1;
+        recover_uncertain();
+        push_lookup(empty_lookup(vrf_target, random32()));
+        push_lookup(lookup_of(0, empty_bucket[1], empty_bucket[2], empty_bucket[3], random128(), vrf_target, random32()));
+        wait_lookups();
+        wait_core(LATENCY + 4);
+      end
+    endtask
+
+    // A run names one test, or several separated by commas, run one after another
+    string test_list [$];
+
+    function void split_tests(string names);
+      int start;
+      test_list.delete();
+      start = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          test_list.push_back(names.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    task run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "writes": test_writes();
+        "ecmp": test_ecmp();
+        "errors": test_errors();
+        "gaps": test_gaps();
+        "routes": test_routes();
+        "ring": test_ring();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        "output_hold": test_output_hold();
+        "counter_reset": test_counter_reset();
+        "command_reset": test_command_reset();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
     // Whole run of one test
     task run();
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2836,22 +3127,11 @@ package lpm_bench_pkg;
       while (core_reset_remaining > 0 || ring_reset_remaining > 0) @(posedge vif.core_clk);
       wait_core(10);
 
-      case (test_name)
-        "workload": test_workload();
-        "writes": test_writes();
-        "ecmp": test_ecmp();
-        "errors": test_errors();
-        "gaps": test_gaps();
-        "routes": test_routes();
-        "ring": test_ring();
-        "core_reset": test_core_reset();
-        "ring_reset": test_ring_reset();
-        "resets": test_resets();
-        "reset_sweep": test_reset_sweep();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
-
-      drain();
+      split_tests(test_name);
+      foreach (test_list[i]) begin
+        run_test(test_list[i]);
+        drain();
+      end
       $display("lpm_tb: %0d lookups checked, %0d exceptions, %0d defaults, %0d write slots, %0d commands, %0d ring answers, %0d words passed, %0d core resets, %0d ring resets",
                accepted_checked, exceptions_seen, defaults_seen, slot_count, commands_done, ring_answers, ring_passed,
                core_reset_count, ring_reset_count);

@@ -1,7 +1,7 @@
 diff -ru a/tb/lpm_bench_pkg.sv b/tb/lpm_bench_pkg.sv
 --- a/tb/lpm_bench_pkg.sv
 +++ b/tb/lpm_bench_pkg.sv
-@@ -853,7 +853,7 @@
+@@ -926,7 +926,7 @@
        target = command_target(command);
        for (int attempt = 0; attempt < 8; attempt++) begin
          wait_idle();
@@ -10,7 +10,7 @@ diff -ru a/tb/lpm_bench_pkg.sv b/tb/lpm_bench_pkg.sv
          wait_idle();
          ring_access(1, ADDR_COMMAND, command, status, value);
          if (status == STATUS_OK) begin
-@@ -2079,9 +2079,9 @@
+@@ -2152,9 +2152,9 @@
        counter_read(parts[0], parts[1]);
        counter_clear();
  
@@ -22,7 +22,7 @@ diff -ru a/tb/lpm_bench_pkg.sv b/tb/lpm_bench_pkg.sv
          ring_access(1, ADDR_COMMAND, command_word(target, random_below(1024), random32()), status, value);
          expect_status(status, STATUS_ERROR, "refused target");
        end
-@@ -2263,7 +2263,7 @@
+@@ -2336,7 +2336,7 @@
      // Send a command and return once it is on the ring, before the node has answered
      task send_command_now(logic [31:0] command, logic [119:0] data, output int ticket);
        wait_idle();
@@ -31,7 +31,7 @@ diff -ru a/tb/lpm_bench_pkg.sv b/tb/lpm_bench_pkg.sv
        wait_idle();
        ring_send(request_word(1, ADDR_COMMAND, command), ticket);
        while (ring_tx_q.size() > 0) @(posedge vif.core_clk);
-@@ -2818,6 +2818,168 @@
+@@ -3074,6 +3074,168 @@
        end
      endtask
  
@@ -197,24 +197,24 @@ diff -ru a/tb/lpm_bench_pkg.sv b/tb/lpm_bench_pkg.sv
 +      group_lookups(2, model.member_seed);
 +    endtask
 +
-     // Whole run of one test
-     task run();
-       if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2848,6 +3010,7 @@
-         "ring_reset": test_ring_reset();
-         "resets": test_resets();
-         "reset_sweep": test_reset_sweep();
-+        "seed": test_seed();
-         default: fail($sformatf("unknown test %s", test_name));
-       endcase
+     // A run names one test, or several separated by commas, run one after another
+     string test_list [$];
  
+@@ -3105,6 +3267,7 @@
+         "output_hold": test_output_hold();
+         "counter_reset": test_counter_reset();
+         "command_reset": test_command_reset();
++        "seed": test_seed();
+         default: fail($sformatf("unknown test %s", name));
+       endcase
+     endtask
 diff -ru a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -9,3 +9,4 @@
  +test=ring_reset +seed=9
- +test=resets +seed=10
- +test=reset_sweep +seed=11
+ +test=resets,command_reset +seed=10
+ +test=reset_sweep,counter_reset +seed=11
 ++test=seed +seed=12
 diff -ru a/tests/coverage/run.sh b/tests/coverage/run.sh
 --- a/tests/coverage/run.sh
