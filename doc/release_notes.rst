@@ -99,6 +99,22 @@ Known weaknesses
 - **SRAM models.** The SRAMs have typical-only timing views and no power
   model beyond their Liberty, so paths through them, the power and the IR
   drop are estimates, as sign-off notes.
+- **Resets and the command crossing.** The 1.0 RTL carries three faults
+  that appear only across a core or ring reset, and the 1.0 layouts and
+  hand-off sets hold them. The output data registers load the results of
+  dropped lookups while ``out_valid`` is held low in a core reset. A core
+  reset that begins within about 6 ns after a counter read's acknowledge
+  leaves COUNTS0 and COUNTS1 holding bits 63:0 of the staged word. A
+  command that waits out a core reset and then meets a ring reset can be
+  executed as a write of target 0, index 0 with the staged word, so bank
+  0, macro word 0, bucket 0 is overwritten with valid check bits and
+  lookups that use it return wrong routes. The RTL in the tree is mended
+  (the top's output gate, the update engine's capture and the ring node's
+  command register), and every top revision is laid out again from it for
+  release 1.1. Table software for the 1.0 hand-off can avoid the third
+  fault by letting no ring reset follow a command accepted while the core
+  is in reset, and by rewriting bank 0 bucket 0 after a ring reset that
+  may have done so.
 - **Hierarchical timing.** Sign-off times the top on the partitions'
   Liberty views. The project's flat timing check times every level's
   cells and wires together and is the reference for paths that cross a
@@ -112,9 +128,11 @@ signoff/pending holds no row at this release.
 Release 1.1 (in progress)
 -------------------------
 
-Release 1.1 will add the member seed to both revisions, as two seed
-revisions made by an ECO on their final databases (the specification's
-Member seed section). It is not made yet. What stands is the patched RTL,
+Release 1.1 carries the mended RTL of the top (see Known weaknesses,
+Resets and the command crossing) in both revisions, laid out again from
+the RTL, and adds the member seed to both, as two seed revisions made by
+an ECO on their final databases (the specification's Member seed
+section). It is not made yet. What stands is the patched RTL,
 model and bench with their checks (runs/seed_bench.rst), the cone plan and
 a trial of the edit stage on a stand-in database (runs/seed_eco.rst), the
 seed revisions' sign-off configurations, and the make rules of their
