@@ -104,7 +104,10 @@ cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
 # Regions
 # T0: ingress register, default-table address and the correction of its
-# read word, within t0_width of the key pins. T1: ring node under the ring
+# read word, and the delay line of edges 4 to 7, within t0_width of the key
+# pins. Left free, the delay line was placed in the west end of the
+# channel between the banks and the result partition, and the global router
+# sent the nets there round the result partition. T1: ring node under the ring
 # pins. T2: output register at the inner corner, within 200 um of the south
 # edge and of the outline's east-facing inner edge, where the ECO revision
 # moves the result bus. T3: the core side of the update engine, in the rest
@@ -121,7 +124,7 @@ set regions [dict create \
   T3 [list [list [expr {$result_east + $block_halo}] 200.0 $notch_x [expr {$result_top + $block_halo}]]]]
 set members [dict create \
   T0 {u_ingress/ingress_* u_ingress/in_ready* u_ingress/u_ingress_gate/* u_ingress/default_* u_ingress/u_address_gate/*
-      u_ingress/u_default_decode/* u_ingress/delay_start_q*} \
+      u_ingress/u_default_decode/* u_ingress/delay_start_q* u_ingress/g_delay*} \
   T1 {u_ring/* u_ring_reset/*} \
   T2 {u_output/*} \
   T3 {u_update/*}]
