@@ -130,16 +130,19 @@ Release 1.1 (in progress)
 
 Release 1.1 carries the mended RTL of the top (see Known weaknesses,
 Resets and the command crossing) in both revisions, laid out again from
-the RTL, and adds the member seed to both, as two seed revisions made by
+the RTL with the ingress delay line held in region T0 (on the mended RTL
+the global placer put it in the mouth of the bank-result channel, and the
+global route then ran round the result partition), and adds the member seed to both, as two seed revisions made by
 an ECO on their final databases (the specification's Member seed
 section). It is not made yet. What stands is the patched RTL,
 model and bench with their checks (runs/seed_bench.rst), the cone plan and
 a trial of the edit stage on a stand-in database (runs/seed_eco.rst), the
 seed revisions' sign-off configurations, and the make rules of their
 stages, checks, hand-off sets and release runs. A first build of the ECO
-seed revision reached its final views and failed sign-off (see below);
-both seed revisions are being rebuilt from a changed edit stage, so none
-of their sign-off figures exist yet, and no row stands for them in
+seed revision, on the 1.0 layout, reached its final views and failed
+sign-off (see below). The edit stage was changed, and both seed revisions
+are to be made again on the mended base and ECO revisions, so none of
+their sign-off figures exist yet, and no row stands for them in
 signoff/pending yet.
 
 Weaknesses found so far:

@@ -431,6 +431,56 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0 (router)
      - 
      - seed_eco.rst
+   * - mended build, bank
+     - lpm_bank
+     - whole sign-off with --record (28 checks) and --release (29): SIGNOFF PASS, the 1.0 figures
+     - +2.4
+     - 0
+     - +1.6
+     - 0
+     - 0 (router), drc passes
+     - 1,254
+     - build_mended.rst
+   * - mended build, result
+     - lpm_result
+     - whole sign-off with --record (28 checks) and --release (29): SIGNOFF PASS, the 1.0 figures
+     - +7.6
+     - 0
+     - +0.8
+     - 0
+     - 0 (router), drc passes
+     - 1,527
+     - build_mended.rst
+   * - mended build, top, first
+     - lpm_top
+     - detailed route stopped by hand in round 18 (206 violations after round 16, 828 after 17); guides round the result partition
+     - -990.6 (global route, est.)
+     - -33,302.5
+     - -280.9 (global route, est.)
+     - 0
+     - 828 (router, round 17)
+     - 
+     - build_mended.rst
+   * - delay line in T0, trial
+     - lpm_top
+     - global route (probe), 6 threads through the clock tree
+     - -93.7 (global route, est.)
+     - -228.2
+     - -9.8 (global route, est.)
+     - 0
+     - 
+     - 
+     - build_mended.rst
+   * - mended build, top, second
+     - lpm_top
+     - delay line in T0; route repair on global-route parasitics, detailed route at 71 violations after round 7, still running
+     - -6.9 (route repaired, est.)
+     - -10.8
+     - +9.4 (route repaired, est.)
+     - 0
+     - 71 (router, round 7)
+     - 
+     - build_mended.rst
 
 The clean-build rows are the build of commit cef6830 from an empty build
 folder; the top's fix stage ran again on commit df51971 and its sign-off

@@ -12,11 +12,33 @@ result partition and an L-shaped top.
 
 ## Status
 
+**The tree now.** Commit 6ce8c5d mends three faults of the top's RTL that
+show only across a core or ring reset (the outputs changed while
+`out_valid` was low, COUNTS could hold the staged word, and a command
+could be written to bank 0 bucket 0); the bench's tests of them fail on
+the 1.0 RTL and pass on the mended RTL (runs/reset_mends.rst). The
+partitions' RTL is unchanged. Every top revision is laid out again from
+the mended RTL, on a new machine, from an empty build folder
+(runs/build_mended.rst):
+
+| Item | State on the mended RTL |
+|---|---|
+| Bench, coverage, four-state run, mutants | pass (11 runs, 12 for 1.1; coverage 100% of lines and branches; mutants 93.3% with the two listed survivors) |
+| lpm_bank | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
+| lpm_result | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
+| lpm_top, base revision | **open**: being laid out again. The first build on the mended RTL placed the ingress delay line in the mouth of the bank-result channel, and its global route sent those nets round the result partition (setup -990.6 ps, hold -280.9 ps at global route); it was stopped in detailed route. The delay line now joins region T0 (commit 418cb1a), which gives -93.7 and -9.8 ps at global route in a trial, as good as 1.0's -99.7 and -32.3 ps; the second build's route repair reads -6.9 ps setup and +9.4 ps hold (1.0: -23.8 and +10.0), and its detailed route was at 71 violations after round 7 and still running when this was written; its finish, fix, sign-off, scan and checks are still to come (runs/build_mended.rst) |
+| lpm_top, ECO revision | **open**: to be made on the new base revision's final database |
+| Seed revisions of 1.1 | **open**: to be made on the new base and ECO revisions' final databases |
+| Project checks, hand-off sets, `make signoff` and `make release` whole | **open** on the mended RTL |
+
+The figures in the rest of this README, and the pictures, are those of
+release 1.0 (the 1.0 RTL) unless a row says otherwise.
+
 **Release 1.0** is commit 7fd621e, with its notes in doc/release_notes.rst.
 Every level and both revisions have `SIGNOFF PASS` from one clean build:
 every level was built from an empty build folder by `make`, at the thread
-counts that the Makefile pins (lpm_bank and lpm_result 4 threads, lpm_top
-8, the ECO revision 4), which are hashed with every stage's inputs, so the
+counts that the Makefile pinned (lpm_bank and lpm_result 4 threads, lpm_top
+8, the ECO revision 4; the top now runs at 12), which are hashed with every stage's inputs, so the
 build repeats exactly. The figures below come from that build
 (runs/clean_signoff.rst, runs/lpm_top_eco.rst). The partitions and the
 top's stages up to finish were built on commit cef6830, the top's fix
@@ -54,8 +76,11 @@ the 56 repeaters marked) show the partitions, the notch and the result bus.
 
 Release 1.1 adds a 16-bit member seed, XORed into the flow hash before the
 ECMP member index is formed, as an ECO on both signed-off revisions
-(doc/specification.rst, Member seed). The 1.0 RTL, scripts and revisions
-are unchanged. What stands, and what does not yet:
+(doc/specification.rst, Member seed), and carries the mended RTL above in
+both revisions. The rows below were made on the 1.0 layouts (their
+databases were on the machine of the 1.1 work, which has been replaced),
+so the seed revisions' builds must be made again on the new base and ECO
+revisions. What stands, and what does not yet:
 
 | Item | State |
 |---|---|
@@ -64,24 +89,21 @@ are unchanged. What stands, and what does not yet:
 | Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied (runs/seed_eco.rst) |
 | Edit stage | trial on the top's clock-stage database: 86 cells added, 0 moved, 17 removed, every register equal to the patched netlist (z3); sign-off's frozen check passes with the 16 seed flip-flops excepted, and its equiv, structure, rtl and gatesim checks pass; the scan simulation passes through all 35 chains, the seeds in chain 30 (238 flip-flops) (runs/seed_eco.rst) |
 | Route of the edit (eco/seed/route.tcl) | **converged on the ECO seed revision's first build**: the stage now routes afresh, before the router starts, every net whose 1.0 wire meets a pin only in gcells without an access point (eco/seed/off_access.tcl: 279 nets on the base seed, 288 on the ECO seed, no clock net and no net of the edit; the base seed's earlier stop, DRT-1231 at u_output/out_adjacency[103] SE, came from such a wire, read from the router's own dump of that window). With it the ECO seed's plain route reached zero violations in 22 rounds (10,663 s at 8 threads), routing 137 touched nets and 695 beyond the edit, all listed; the base seed's passed the round of its earlier stop and was at 8 violations after 11 rounds when it was stopped for the edit changes below (runs/seed_eco.rst). The held route (eco/seed/hold_route.tcl) did not converge on the top and stays a mode of the stage, not its default |
-| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: the first ECO seed build reached its final views but is not signable: a sign-off run failed frozen (its setup mend swapped a clock gate to SLVT), electrical (46 to 76 pins over the 320 ps slew limit, the seeds' shared test enable at 453 ps) and slack (hold -37.8 ps FF at a seed's scan input). The edit stage timed the new paths on ideal clocks and checked no slew. It now times them on propagated clocks, gives the seeds a test-enable buffer of their own, buffers the touched nets (60 buffers; no other net and no gate may change) and puts HB4xp67 hold buffers on the new paths, and the final stage leaves clock cells alone. Both seed revisions are being rebuilt from those edits (150 cells added each, 201 nets touched); their routes started at 17:41 on 27 December and had not ended when this was written. The start databases are the 1.0 revisions' final databases, rebuilt on this machine with 1.0's figures (runs/build_1_1.rst) |
+| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: the first ECO seed build (on the 1.0 layout) reached its final views but failed sign-off: frozen (its setup mend swapped a clock gate to SLVT), electrical (46 to 76 pins over the 320 ps slew limit, the seeds' shared test enable at 453 ps) and slack (hold -37.8 ps FF at a seed's scan input). The edit stage timed the new paths on ideal clocks and checked no slew. It now times them on propagated clocks, gives the seeds a test-enable buffer of their own, buffers the touched nets (60 buffers; no other net and no gate may change) and puts HB4xp67 hold buffers on the new paths, and the final stage leaves clock cells alone. Both edits ran again on the 1.0 layouts (150 cells added each, 201 nets touched); their routes were ended by a session's stop, and the seed revisions are now to be made on the mended base and ECO revisions |
 | Own checks, scan simulation, hand-off and sign-off of the seed revisions | **open**: the make targets are written (eco/seed/checks.mk, flow/handoff/handoff.mk) and checked by dry runs only |
 | `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only; parts start within the cores and within a memory budget (declared peaks, the machine less 3 GB). Two top-level sign-off runs started by hand beside the two seed routes were ended by the kernel's out-of-memory killer (a sign-off process was seen at 11.0 GB, a route at 17 GB), so a sign-off part now declares 14 GB, not 8 |
 
-Release 1.1 is signed off on one build, which goes on over several
-working sessions on the machine of the 1.1 work (runs/build_1_1.rst). In
-it, both partitions were rebuilt from an empty build folder and signed off
-with the 1.0 figures to the digit, with --record (28 checks each) and with
---release (29 each), on commit 9820b3e, and their scan runs passed. The top
-has been rebuilt through its fix stage, stream and final views (route 3.35
-hours, finish 3.34 and fix 4.14, against 1.3, 1.4 and 1.7 on the clean
-build's machine), and the ECO revision through its stream and final views
-(route 2.7 hours), both on commits 3f16559 to cd39128, which leave the 1.0
-stages unchanged, with the same figures as 1.0 at every stage report read.
-On this build the top and the ECO revision give `SIGNOFF PASS` with the
-release bars (30 and 31 checks, the 1.0 figures; runs/build_1_1.rst), on
-commits f36a12b to df07a6b; the seed revisions' rebuilt stages and
-sign-off are still to come.
+The database mode of eco/seed/off_access_test.tcl names a net of the 1.0
+base seed revision's route (`fix_clone_net4432`), so it runs only on that
+layout, as built at commit 0061956. It stays in the tree, outside the
+build and CI, whose tclsh mode of the same test does not need a layout.
+
+On the machine of the 1.1 work, the four 1.0 configurations were rebuilt
+from an empty build folder and gave `SIGNOFF PASS` with the release bars
+and the 1.0 figures to the digit, the partitions on commit 9820b3e and the
+top and ECO revision on f36a12b to df07a6b (runs/build_1_1.rst). That
+machine has been replaced, and with it that build; release 1.1 is built
+again from the mended RTL (runs/build_mended.rst).
 
 ## Results by revision
 
@@ -111,11 +133,12 @@ power on the Liberty alone, so those figures are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2233859, the last commit that changed rtl/. The
-back-end runs above called for no RTL change: the result partition's misses
-were met with its floorplan, clock stage and port budget. From here on, an
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit message.
+The RTL was frozen at commit 2233859 for release 1.0. The back-end runs
+called for no RTL change: the result partition's misses were met with its
+floorplan, clock stage and port budget. Since then one commit has changed
+rtl/: 6ce8c5d, for three failing tests of the top across resets
+(runs/reset_mends.rst). An RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Targets against measured results
 
