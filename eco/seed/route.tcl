@@ -43,13 +43,13 @@ if {$route_mode eq "held"} {
   file mkdir $work
   write_def $work/start.def
   # Nets whose wire meets a pin away from its access points
-  # (eco/seed/off_access.tcl) lose their wires and are routed afresh on
+  # (flow/common/off_access.tcl) lose their wires and are routed afresh on
   # their guides, before the router starts: the base seed route stopped
   # with DRT-1231 in its round 2 on such a pin, whose 1.0 wire runs along
   # the pin's M2 bar into a gcell without an access point. They are routed
   # beyond the edit and listed as such. A clock net keeps its wires and is
   # named in the report.
-  source eco/seed/off_access.tcl
+  source flow/common/off_access.tcl
   set afresh_file [open $reports/seed_afresh_nets.txt w]
   set afresh {}
   foreach name [off_access_nets $block $reports/seed_off_access.txt] {

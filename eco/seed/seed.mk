@@ -112,7 +112,6 @@ seed-route-$(1): seed-edit-$(1)
 	@$(call seed_stage,$(1),route) $(SEED_ROOT)/$(1)/lpm_top/2_route.odb \
 	  "$(call seed_sources,eco/seed/route.tcl) $(call seed_sources,eco/seed/hold_scratch.tcl) eco/seed/hold_route.tcl \
 	   eco/seed/hold_wires.tcl eco/seed/hold_check.tcl eco/seed/near_nets.py eco/seed/splice_def.py eco/seed/rerouted.py \
-	   eco/seed/off_access.tcl \
 	   $(SEED_ROOT)/$(1)/lpm_top/1_edit.odb" \
 	  $(call seed_env,$(1)) $(seed_openroad) eco/seed/route.tcl
 

@@ -5,6 +5,7 @@ source flow/common/backend_reports.tcl
 source flow/common/backend_mend.tcl
 source flow/lpm_top/backend_legalize.tcl
 source flow/lpm_top/finish_mend.tcl
+source flow/common/off_access.tcl
 open_stage route
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -98,8 +99,16 @@ utl::report [format "repaired on extracted wiring: setup %.1f ps, hold %.1f ps, 
 legalize
 check_placement -verbose
 global_route -end_incremental
+# Nets whose route-stage wire meets a pin only in gcells without an access
+# point are routed afresh (flow/common/off_access.tcl), since the router
+# stops with DRT-1231 where it rips one up: the mended top's finish route
+# stopped so in its round 0 at u_output/exception_q[76] SE.
+lassign [off_access_afresh $block $reports/finish_off_access.txt] afresh kept
+set off_access_line "off access: [llength $afresh] nets routed afresh, [llength $kept] clock nets keep their wires ([join $kept { }])"
+utl::report $off_access_line
 detailed_route -output_drc $reports/finish_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set summary [open $reports/finish_summary.txt w]
+puts $summary $off_access_line
 puts $summary "router violations after the repair: [drt::detailed_route_num_drvs]"
 close $summary
 stage_report finish_repaired

@@ -11,6 +11,21 @@ source flow/common/backend_clock.tcl
 source flow/lpm_top/backend_clock.tcl
 source flow/lpm_top/port_branch.tcl
 source flow/lpm_top/fix_vt.tcl
+source flow/common/off_access.tcl
+
+# Each reroute first routes afresh the nets whose wire meets a pin only in
+# gcells without an access point (flow/common/off_access.tcl), as the
+# finish stage does, since the router stops with DRT-1231 where it rips
+# one up. The stage's detailed routes are those of fix_route.
+rename detailed_route fix_detailed_route_tool
+set ::fix_off_access_round 0
+proc detailed_route {args} {
+  incr ::fix_off_access_round
+  set report $::build_dir/reports/fix_off_access_$::fix_off_access_round.txt
+  lassign [off_access_afresh [ord::get_db_block] $report] afresh kept
+  utl::report "fix: off access before route $::fix_off_access_round: [llength $afresh] nets routed afresh, [llength $kept] clock nets keep their wires ([join $kept { }])"
+  uplevel 1 [list fix_detailed_route_tool {*}$args]
+}
 fix_open
 
 # Port branch (design review R5)

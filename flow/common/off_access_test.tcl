@@ -1,13 +1,13 @@
-# Test of eco/seed/off_access.tcl.
+# Test of flow/common/off_access.tcl.
 #
-# tclsh eco/seed/off_access_test.tcl [--bad]
+# tclsh flow/common/off_access_test.tcl [--bad]
 #   The gcell index of a coordinate (off_access_cells), on a grid given as
 #   its gcells' lower lines (as dbGCellGrid getGridX gives them): inside a gcell, on an inner line (both gcells), on the outer
 #   lines, before and past the grid. With --bad the helper is replaced by a
 #   copy that gives a coordinate on a line only the gcell above it, and the
 #   test must fail.
 #
-# openroad -exit -no_init eco/seed/off_access_test.tcl with LEVEL=lpm_top,
+# openroad -exit -no_init flow/common/off_access_test.tcl with LEVEL=lpm_top,
 # FLOW_HOME and OFF_ACCESS_DB naming a seed edit database (1_edit.odb of
 # the base seed): the query must flag net fix_clone_net4432 at
 # u_output/out_adjacency[103]/SE, the pin on which the base seed route

@@ -9,6 +9,11 @@
 # the west end of its M2 bar, two gcells from its only access point
 # (runs/seed_eco.rst).
 #
+# off_access_afresh BLOCK REPORT takes the wires off each such net that is
+# no clock net, so that the router routes it afresh on its guides, and
+# returns {afresh clock}: the nets unrouted and the clock nets that keep
+# their wires.
+#
 # off_access_nets BLOCK REPORT returns the signal nets that have such a
 # contact, and writes one line per contact to REPORT. A pin with no stored
 # preferred access point cannot be judged and is counted apart, as are patches, which
@@ -175,4 +180,30 @@ proc off_access_nets {block report} {
     nets with a contact away from every access point [llength $flagged]"
   close $handle
   return $flagged
+}
+
+proc off_access_afresh {block report} {
+  set afresh {}
+  set kept {}
+  foreach name [off_access_nets $block $report] {
+    set net [$block findNet $name]
+    set clocked [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} {
+      lappend kept $name
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      error "off_access: net $name meets a pin away from its access points and has no route guides to be routed afresh on"
+    }
+    odb::dbWire_destroy [$net getWire]
+    # A pin connected again marks the net for the router
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend afresh $name
+  }
+  return [list $afresh $kept]
 }

@@ -88,12 +88,12 @@ revisions. What stands, and what does not yet:
 | RTL, model and bench patches (eco/seed), applied to copies by `make seed-sources` | the 12 bench runs pass on the patched RTL; the seed run (`+test=seed`) fails on the 1.0 RTL; coverage 100% of lines and branches; mutants 93.3% and 100%; four-state run passes (runs/seed_bench.rst, commit d79c8b0); CI runs all of these |
 | Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied (runs/seed_eco.rst) |
 | Edit stage | trial on the top's clock-stage database: 86 cells added, 0 moved, 17 removed, every register equal to the patched netlist (z3); sign-off's frozen check passes with the 16 seed flip-flops excepted, and its equiv, structure, rtl and gatesim checks pass; the scan simulation passes through all 35 chains, the seeds in chain 30 (238 flip-flops) (runs/seed_eco.rst) |
-| Route of the edit (eco/seed/route.tcl) | **converged on the ECO seed revision's first build**: the stage now routes afresh, before the router starts, every net whose 1.0 wire meets a pin only in gcells without an access point (eco/seed/off_access.tcl: 279 nets on the base seed, 288 on the ECO seed, no clock net and no net of the edit; the base seed's earlier stop, DRT-1231 at u_output/out_adjacency[103] SE, came from such a wire, read from the router's own dump of that window). With it the ECO seed's plain route reached zero violations in 22 rounds (10,663 s at 8 threads), routing 137 touched nets and 695 beyond the edit, all listed; the base seed's passed the round of its earlier stop and was at 8 violations after 11 rounds when it was stopped for the edit changes below (runs/seed_eco.rst). The held route (eco/seed/hold_route.tcl) did not converge on the top and stays a mode of the stage, not its default |
+| Route of the edit (eco/seed/route.tcl) | **converged on the ECO seed revision's first build**: the stage now routes afresh, before the router starts, every net whose 1.0 wire meets a pin only in gcells without an access point (flow/common/off_access.tcl: 279 nets on the base seed, 288 on the ECO seed, no clock net and no net of the edit; the base seed's earlier stop, DRT-1231 at u_output/out_adjacency[103] SE, came from such a wire, read from the router's own dump of that window). With it the ECO seed's plain route reached zero violations in 22 rounds (10,663 s at 8 threads), routing 137 touched nets and 695 beyond the edit, all listed; the base seed's passed the round of its earlier stop and was at 8 violations after 11 rounds when it was stopped for the edit changes below (runs/seed_eco.rst). The held route (eco/seed/hold_route.tcl) did not converge on the top and stays a mode of the stage, not its default |
 | Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: the first ECO seed build (on the 1.0 layout) reached its final views but failed sign-off: frozen (its setup mend swapped a clock gate to SLVT), electrical (46 to 76 pins over the 320 ps slew limit, the seeds' shared test enable at 453 ps) and slack (hold -37.8 ps FF at a seed's scan input). The edit stage timed the new paths on ideal clocks and checked no slew. It now times them on propagated clocks, gives the seeds a test-enable buffer of their own, buffers the touched nets (60 buffers; no other net and no gate may change) and puts HB4xp67 hold buffers on the new paths, and the final stage leaves clock cells alone. Both edits ran again on the 1.0 layouts (150 cells added each, 201 nets touched); their routes were ended by a session's stop, and the seed revisions are now to be made on the mended base and ECO revisions |
 | Own checks, scan simulation, hand-off and sign-off of the seed revisions | **open**: the make targets are written (eco/seed/checks.mk, flow/handoff/handoff.mk) and checked by dry runs only |
 | `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only; parts start within the cores and within a memory budget (declared peaks, the machine less 3 GB). Two top-level sign-off runs started by hand beside the two seed routes were ended by the kernel's out-of-memory killer (a sign-off process was seen at 11.0 GB, a route at 17 GB), so a sign-off part now declares 14 GB, not 8 |
 
-The database mode of eco/seed/off_access_test.tcl names a net of the 1.0
+The database mode of flow/common/off_access_test.tcl names a net of the 1.0
 base seed revision's route (`fix_clone_net4432`), so it runs only on that
 layout, as built at commit 0061956. It stays in the tree, outside the
 build and CI, whose tclsh mode of the same test does not need a layout.
