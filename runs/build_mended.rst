@@ -156,11 +156,66 @@ hold buffers at the route       948                   842
 ==============================  ====================  ====================
 
 The detailed route started at 07:33 on 28 December. Its first rounds gave
-6,330, 1,194, 1,110, 242, 128, 74, 71 and 71 violations (rounds 0 to 7; the first build had 8,833, 2,442, 2,354,
-864, 705, 634, 628 and 570), and it was still running when this record
-was written, so its end, the extraction and every later stage are not
-part of this record.
+6,330, 1,194, 1,110, 242, 128, 74, 71 and 71 violations (rounds 0 to 7;
+the first build had 8,833, 2,442, 2,354, 864, 705, 634, 628 and 570), and
+it was at 50 after round 21 when the session's stop ended it. It ran again
+whole from the clock-tree database (09:00, same inputs, 12 threads), gave
+the same counts round for round, fell to 1 violation by round 30 and
+reached zero in round 32, 3,635 s in all:
 
-Not run on the mended RTL yet: the top's finish and fix stages, its
+.. code-block:: text
+
+   global route overflow: 0 congested gcells
+   global route overflow after repair: 0 congested gcells
+   router violations after detailed route: 0
+
+Finish stage
+~~~~~~~~~~~~
+
+The finish stage's first start repaired on the extracted wiring and then
+stopped in its repair route's round 0 with DRT-1231 (a pin without an
+access point) at ``u_output/exception_q[76]`` SE. The scan-enable net on
+that pin is one of 266 nets whose route-stage wire meets one of its pins
+only in gcells that hold none of the pin's access points, which the
+off-access query of the seed route (now flow/common/off_access.tcl) finds
+on the route database; the router stops so where it rips such a net up,
+as the base seed route did on the 1.0 layout. Commit aeb84bc has the
+finish stage route every such signal net afresh on its guides before its
+detailed route, and the fix stage before each of its reroutes. The second
+start routed 223 nets afresh (no clock net among them), its repair route
+reached zero violations, and the stage took 6,332 s at 12 threads:
+
+==============================  ====================  ====================
+Finish stage                    1.0                   second build
+==============================  ====================  ====================
+router violations after repair  0                     0
+after the SLVT mend, setup      +9.7 ps               +15.8 ps
+after the SLVT mend, hold       -3.2 ps               -2.2 ps (TNS -3.9)
+clock slew, worst               (not recorded)        123.2 ps
+register arrivals, SS           (not recorded)        465.9 to 530.8 ps
+port registers about the mean   (not recorded)        36.4 ps (SS),
+                                                      28.3 ps (FF)
+==============================  ====================  ====================
+
+The 1.0 column is the 1.0 build's finish stage as the 1.1 build record
+gives it; the 1.0 records give no clock figures at this stage. The second
+build's figures are from reports/finish_vt.txt of the stage.
+
+Fix stage
+~~~~~~~~~
+
+The fix stage started at 12:06 on the finish database (setup +16.7 ps,
+hold -2.2 ps, 31 pins over the slew limit before its edits). Its port
+branch (23 cells) routed with zero violations after 255 nets were routed
+afresh; on that extraction setup read +12.8 ps and hold -19.1 ps, the
+misses at ingress scan and data inputs, and the stage put 107 hold
+buffers (every endpoint under 3 ps), cloned one scan-enable driver for
+slew margin and moved six scan-input repeaters to LVT. Its second reroute
+(227 nets routed afresh; one clock net, ``clknet_leaf_2_core_clk_root``,
+keeps its wires as the query leaves clock nets alone) was at 70
+violations after round 4 when this record was written, and the session
+stopped it; its closing figures are not part of this record.
+
+Not run on the mended RTL yet: the end of the top's fix stage, its
 stream, final views, sign-off, scan simulation and the project's checks,
 the ECO revision, the seed revisions and the hand-off sets.

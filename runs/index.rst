@@ -473,12 +473,12 @@ rest on the SRAMs' typical-only timing views are estimates.
      - build_mended.rst
    * - mended build, top, second
      - lpm_top
-     - delay line in T0; route repair on global-route parasitics, detailed route at 71 violations after round 7, still running
-     - -6.9 (route repaired, est.)
-     - -10.8
-     - +9.4 (route repaired, est.)
+     - delay line in T0; detailed route clean in round 32; finish stage (off-access nets routed afresh) clean; fix stage stopped by the session in its second reroute
+     - +15.8 (finish, extracted)
+     - 0.0
+     - -2.2 (finish, extracted)
      - 0
-     - 71 (router, round 7)
+     - 0 (router, finish)
      - 
      - build_mended.rst
 

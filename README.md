@@ -26,7 +26,7 @@ the mended RTL, on a new machine, from an empty build folder
 | Bench, coverage, four-state run, mutants | pass (11 runs, 12 for 1.1; coverage 100% of lines and branches; mutants 93.3% with the two listed survivors) |
 | lpm_bank | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
 | lpm_result | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
-| lpm_top, base revision | **open**: being laid out again. The first build on the mended RTL placed the ingress delay line in the mouth of the bank-result channel, and its global route sent those nets round the result partition (setup -990.6 ps, hold -280.9 ps at global route); it was stopped in detailed route. The delay line now joins region T0 (commit 418cb1a), which gives -93.7 and -9.8 ps at global route in a trial, as good as 1.0's -99.7 and -32.3 ps; the second build's route repair reads -6.9 ps setup and +9.4 ps hold (1.0: -23.8 and +10.0), and its detailed route was at 71 violations after round 7 and still running when this was written; its finish, fix, sign-off, scan and checks are still to come (runs/build_mended.rst) |
+| lpm_top, base revision | **open**: being laid out again. The first build on the mended RTL placed the ingress delay line in the mouth of the bank-result channel, and its global route sent those nets round the result partition (setup -990.6 ps, hold -280.9 ps at global route); it was stopped in detailed route. The delay line now joins region T0 (commit 418cb1a): the second build's global route reads -93.7 and -9.8 ps (1.0: -99.7 and -32.3), its detailed route ended clean, and its finish stage, which now routes afresh every net whose wire meets a pin away from its access points (commit aeb84bc; the router stopped with DRT-1231 on one), ended clean at setup +15.8 ps and hold -2.2 ps (1.0: +9.7 and -3.2). The fix stage was in its second reroute when the session stopped it; its figures, the stream, sign-off, scan and checks are still to come (runs/build_mended.rst) |
 | lpm_top, ECO revision | **open**: to be made on the new base revision's final database |
 | Seed revisions of 1.1 | **open**: to be made on the new base and ECO revisions' final databases |
 | Project checks, hand-off sets, `make signoff` and `make release` whole | **open** on the mended RTL |
