@@ -16,14 +16,29 @@ source flow/common/off_access.tcl
 # Each reroute first routes afresh the nets whose wire meets a pin only in
 # gcells without an access point (flow/common/off_access.tcl), as the
 # finish stage does, since the router stops with DRT-1231 where it rips
-# one up. The stage's detailed routes are those of fix_route.
+# one up. Here clock nets so flagged are routed afresh as well: the
+# stage's second reroute found one (a register-tree leaf net), and its
+# wire is rebuilt on its global-route guides, within the clock timing that
+# the stage's closing report measures. The stage's detailed routes are
+# those of fix_route.
 rename detailed_route fix_detailed_route_tool
 set ::fix_off_access_round 0
 proc detailed_route {args} {
   incr ::fix_off_access_round
   set report $::build_dir/reports/fix_off_access_$::fix_off_access_round.txt
-  lassign [off_access_afresh [ord::get_db_block] $report] afresh kept
-  utl::report "fix: off access before route $::fix_off_access_round: [llength $afresh] nets routed afresh, [llength $kept] clock nets keep their wires ([join $kept { }])"
+  set block [ord::get_db_block]
+  lassign [off_access_afresh $block $report] afresh kept
+  foreach name $kept {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+      error "fix: clock net $name meets a pin away from its access points and has no route guides to be routed afresh on"
+    }
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::report "fix: off access before route $::fix_off_access_round: [llength $afresh] signal nets and [llength $kept] clock nets routed afresh ([join $kept { }])"
   uplevel 1 [list fix_detailed_route_tool {*}$args]
 }
 fix_open
