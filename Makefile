@@ -107,7 +107,7 @@ finish-%: route-% $$($$*_finish_DEPENDS) FORCE
 # extraction (fix_report.tcl). The level's final database, which the stream,
 # the views and sign-off read, is then 7_fix, else 6_final. The stream keeps
 # the name 6_final.gds either way.
-final_stage = $(if $(wildcard flow/$*/fix.tcl),7_fix,6_final)
+final_stage = $(if $(wildcard flow/$*/trim.tcl),8_trim,$(if $(wildcard flow/$*/fix.tcl),7_fix,6_final))
 fix-%: finish-% FORCE
 	@if [ -f flow/$*/fix.tcl ]; then \
 	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/fix.log $(STAGE) $(BUILD_ROOT)/$*/7_fix.odb \
@@ -115,7 +115,19 @@ fix-%: finish-% FORCE
 	    sh -c 'env LEVEL=$* $(OPENROAD) flow/$*/fix.tcl && env LEVEL=$* $(OPENROAD) flow/common/fix_report.tcl'; \
 	fi
 
-gds-%: fix-% FORCE
+# Trim stage: where the level has a flow/LEVEL/trim.tcl, an ECO on the fix
+# stage's routed database for what its reroute left (8_trim.odb and its
+# DEF), timed at every corner on the fix stage's extraction, with its
+# closing figures from a second session (trim_report.tcl). The level's final
+# database is then 8_trim.
+trim-%: fix-% FORCE
+	@if [ -f flow/$*/trim.tcl ]; then \
+	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/trim.log $(STAGE) $(BUILD_ROOT)/$*/8_trim.odb \
+	    "$(call stage_inputs,trim,$(BUILD_ROOT)/$*/7_fix.odb $(BUILD_ROOT)/$*/7_fix.spef) $(shell flow/common/sources.sh $* flow/common/trim_report.tcl)" \
+	    sh -c 'env LEVEL=$* CORNERS="slow typical fast" $(OPENROAD) flow/$*/trim.tcl && env LEVEL=$* CORNERS="slow typical fast" $(OPENROAD) flow/common/trim_report.tcl'; \
+	fi
+
+gds-%: trim-% FORCE
 	@LOG=$(BUILD_ROOT)/$*/logs/gds.log $(STAGE) $(BUILD_ROOT)/$*/6_final.gds \
 	  "flow/common/backend_gds.py $(BUILD_ROOT)/$*/$(final_stage).def" \
 	  $${PYTHON_EXE:-python3} flow/common/backend_gds.py $(BUILD_ROOT)/$*/$(final_stage).def $(BUILD_ROOT)/$*/6_final.gds $* \
@@ -129,15 +141,16 @@ routed-views-%: finish-% FORCE
 	  sh -c 'for corner in $(VIEW_CORNERS); do \
 	    env LEVEL=$* CORNERS=$$corner $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'
 
-# Final views: those of the fix stage's database, in final_views/, where the
-# level has a fix stage, else the routed views themselves. Sign-off, the
-# scan simulation and the project's checks read these.
-final-views-%: fix-% FORCE
+# Final views: those of the level's final database (the trim stage's, else
+# the fix stage's), in final_views/, where the level has a fix stage, else
+# the routed views themselves. Sign-off, the scan simulation and the
+# project's checks read these.
+final-views-%: trim-% FORCE
 	@if [ -f flow/$*/fix.tcl ]; then \
 	  LEVEL=$* LOG=$(BUILD_ROOT)/$*/logs/final_views.log $(STAGE) $(BUILD_ROOT)/$*/final_views/$*.lef \
-	    "$(call stage_inputs,backend_views,$(BUILD_ROOT)/$*/7_fix.odb)" \
+	    "$(call stage_inputs,backend_views,$(BUILD_ROOT)/$*/$(final_stage).odb)" \
 	    sh -c 'for corner in $(VIEW_CORNERS); do \
-	      env LEVEL=$* CORNERS=$$corner FINAL_STAGE=7_fix VIEWS_DIR=final_views $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'; \
+	      env LEVEL=$* CORNERS=$$corner FINAL_STAGE=$(final_stage) VIEWS_DIR=final_views $(OPENROAD) flow/common/backend_views.tcl || exit 1; done'; \
 	else \
 	  $(MAKE) --no-print-directory routed-views-$*; \
 	fi
@@ -248,7 +261,7 @@ top_image_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
   $(abspath $(BUILD_ROOT)/lpm_bank/final_views/lpm_bank.lef $(BUILD_ROOT)/lpm_result/final_views/lpm_result.lef)
 .PHONY: pictures-lpm_top
 pictures-lpm_top:
-	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py $(BUILD_ROOT)/lpm_top/7_fix.def runs/lpm_top_final.png 1600 $(top_image_lefs)
+	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py $(BUILD_ROOT)/lpm_top/8_trim.def runs/lpm_top_final.png 1600 $(top_image_lefs)
 	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --eco $(BUILD_ROOT)/eco/lpm_top/3_final.def runs/lpm_top_eco.png 1600 $(top_image_lefs)
 
 # Worst setup and hold paths of a level's last sign-off run, for runs/

@@ -59,6 +59,7 @@ level_db() {
     fi
     local final=6_final
     [ -f "flow/$1/fix.tcl" ] && final=7_fix
+    [ -f "flow/$1/trim.tcl" ] && final=8_trim
     if [ -f "build/$1/$final.odb" ] || [ $placed -eq 0 ]; then
         echo "build/$1/$final.odb"
     else

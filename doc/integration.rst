@@ -116,7 +116,8 @@ File                     Contents                                          Built
 =======================  ================================================  ============================================
 
 The base revision's sources are each level's build folder, with its final
-database ``7_fix.odb``. Every timing model was written without the SDC's
+database: ``7_fix.odb`` of each partition and ``8_trim.odb`` of the top,
+whose trim stage follows its fix stage. Every timing model was written without the SDC's
 port drivers, in a session that loaded one corner only, because with
 several corners loaded the fast model takes the slow corner's delays. ASAP7 has a single set of extraction rules,
 so the three SPEF files carry the same RC.
@@ -206,5 +207,5 @@ Target                  Work
 ======================  =================================================
 
 Within the build folders, ``final_views/`` holds the views of the final
-database (``7_fix.odb``) and ``views/`` those of the finish stage, on which
+database (``7_fix.odb``, the top's ``8_trim.odb``) and ``views/`` those of the finish stage, on which
 the top is built. Sign-off and the project's checks read the final views.

@@ -18,7 +18,7 @@ eco_partition_views = $(foreach level,lpm_bank lpm_result,$(BUILD_ROOT)/$(level)
 # Base inputs: the top's final database, the partitions' final views and
 # streams
 eco-base-lpm_top:
-	@$(MAKE) --no-print-directory fix-lpm_top final-views-lpm_bank final-views-lpm_result gds-lpm_bank gds-lpm_result
+	@$(MAKE) --no-print-directory trim-lpm_top final-views-lpm_bank final-views-lpm_result gds-lpm_bank gds-lpm_result
 
 eco-links-lpm_top: eco-base-lpm_top
 	@mkdir -p $(ECO_ROOT)/lpm_top/logs $(ECO_ROOT)/lpm_bank $(ECO_ROOT)/lpm_result
@@ -29,8 +29,8 @@ eco-links-lpm_top: eco-base-lpm_top
 # the moved nets' global route
 eco-groute-lpm_top: eco-links-lpm_top
 	@$(call eco_stage,groute) $(ECO_ROOT)/lpm_top/1_groute.odb \
-	  "$(call eco_sources,eco/groute.tcl) eco/constraints/func.sdc $(BUILD_ROOT)/lpm_top/7_fix.odb $(eco_partition_views)" \
-	  $(eco_env) ECO_START=$(BUILD_ROOT)/lpm_top/7_fix.odb $(ECO_OPENROAD) eco/groute.tcl
+	  "$(call eco_sources,eco/groute.tcl) eco/constraints/func.sdc $(BUILD_ROOT)/lpm_top/8_trim.odb $(eco_partition_views)" \
+	  $(eco_env) ECO_START=$(BUILD_ROOT)/lpm_top/8_trim.odb $(ECO_OPENROAD) eco/groute.tcl
 
 # Detailed route of the moved nets, fill
 eco-route-lpm_top: eco-groute-lpm_top

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/lpm_top/synth.v"
-odb = "build/lpm_top/7_fix.odb"
+odb = "build/lpm_top/8_trim.odb"
 gds = "build/lpm_top/6_final.gds"
 
 [[macro]]

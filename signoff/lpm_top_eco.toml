@@ -58,7 +58,7 @@ output_ns = [0.0, 0.50]
 # the bus repeaters that go in are data buffers, which logic allows, so they
 # show only in cells_removed and cells_added.
 [frozen]
-start = "$build/lpm_top/7_fix.odb"
+start = "$build/lpm_top/8_trim.odb"
 keep = ["clock_tree", "logic", "outline"]
 reason = "the ECO revision keeps the base's clock tree, logic and outline"
 

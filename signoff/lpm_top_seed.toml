@@ -47,7 +47,7 @@ sdc = ["constraints/lpm_top/shift.sdc"]
 # The base's final database. The 16 seed flip-flops are new sinks of the
 # kept clock tree.
 [frozen]
-start = "$build/lpm_top/7_fix.odb"
+start = "$build/lpm_top/8_trim.odb"
 keep = ["clock_tree", "outline"]
 except = ["u_ingress.member_seed_q[0]$_SDFFE_PN0P_", "u_ingress.member_seed_q[1]$_SDFFE_PN0P_", "u_ingress.member_seed_q[2]$_SDFFE_PN0P_", "u_ingress.member_seed_q[3]$_SDFFE_PN0P_", "u_ingress.member_seed_q[4]$_SDFFE_PN0P_", "u_ingress.member_seed_q[5]$_SDFFE_PN0P_", "u_ingress.member_seed_q[6]$_SDFFE_PN0P_", "u_ingress.member_seed_q[7]$_SDFFE_PN0P_", "u_ingress.member_seed_q[8]$_SDFFE_PN0P_", "u_ingress.member_seed_q[9]$_SDFFE_PN0P_", "u_ingress.member_seed_q[10]$_SDFFE_PN0P_", "u_ingress.member_seed_q[11]$_SDFFE_PN0P_", "u_ingress.member_seed_q[12]$_SDFFE_PN0P_", "u_ingress.member_seed_q[13]$_SDFFE_PN0P_", "u_ingress.member_seed_q[14]$_SDFFE_PN0P_", "u_ingress.member_seed_q[15]$_SDFFE_PN0P_"]
 reason = "the seed revision keeps the base's clock tree and outline; the 16 member seed flip-flops are the sinks that the change adds to one ungated core_clk leaf"

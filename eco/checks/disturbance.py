@@ -37,7 +37,7 @@ def digest(path):
 def base_file(build_root, level, name):
     """The base's file that an ECO file of this name stands for."""
     if name.endswith(".odb") or name.endswith(".def"):
-        for stage in ("7_fix", "6_final"):
+        for stage in ("8_trim", "7_fix", "6_final"):
             path = os.path.join(build_root, level, stage + os.path.splitext(name)[1])
             if os.path.exists(path):
                 return path

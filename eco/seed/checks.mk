@@ -64,7 +64,7 @@ SEED_BENCH_TARGETS ?=
 # added marked against the parent's final DEF
 .PHONY: pictures-seed
 pictures-seed:
-	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --new-cells $(BUILD_ROOT)/lpm_top/7_fix.def \
+	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --new-cells $(BUILD_ROOT)/lpm_top/8_trim.def \
 	  $(SEED_ROOT)/base/lpm_top/3_final.def runs/lpm_top_seed.png 1600 $(top_image_lefs)
 	$${PYTHON_EXE:-python3} flow/lpm_top/layout_image.py --eco --new-cells $(BUILD_ROOT)/eco/lpm_top/3_final.def \
 	  $(SEED_ROOT)/eco/lpm_top/3_final.def runs/lpm_top_eco_seed.png 1600 $(top_image_lefs)

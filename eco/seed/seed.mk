@@ -79,11 +79,11 @@ SEED_REVISIONS := base eco
 # about 14,000 s at 4 threads on the top (runs/seed_eco.rst), longer than
 # what a working session leaves after the start databases are built
 SEED_THREADS := 8
-seed_start_base = $(BUILD_ROOT)/lpm_top/7_fix.odb
+seed_start_base = $(BUILD_ROOT)/lpm_top/8_trim.odb
 seed_start_eco = $(BUILD_ROOT)/eco/lpm_top/3_final.odb
 seed_sdc_base = constraints/lpm_top
 seed_sdc_eco = eco/constraints
-seed_parent_base = fix-lpm_top
+seed_parent_base = trim-lpm_top
 seed_parent_eco = eco-final-lpm_top
 seed_openroad = openroad -exit -no_init -threads $(SEED_THREADS)
 seed_env = env LEVEL=lpm_top BUILD_ROOT=$(SEED_ROOT)/$(1) NUM_CORES=$(SEED_THREADS)

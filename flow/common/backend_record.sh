@@ -11,6 +11,7 @@ lef_dir=$FLOW_HOME/platforms/asap7/lef
 
 final=6_final
 [ -f flow/$level/fix.tcl ] && final=7_fix
+[ -f flow/$level/trim.tcl ] && final=8_trim
 mkdir -p runs
 "${PYTHON_EXE:-python3}" flow/common/backend_image.py $build/$final.def runs/${level}_route.png 300 \
   $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \

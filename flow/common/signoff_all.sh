@@ -62,7 +62,7 @@ part() {
 part_memory=8
 part bank_views "$bank_threads" "" "" "${make_command[@]}" routed-views-lpm_bank
 part result_views "$result_threads" "" "" "${make_command[@]}" routed-views-lpm_result
-part_memory=20 part top_stages "$top_threads" "bank_views result_views" "" "${make_command[@]}" fix-lpm_top
+part_memory=20 part top_stages "$top_threads" "bank_views result_views" "" "${make_command[@]}" trim-lpm_top
 part bank_final "$bank_threads" "bank_views" "" "${make_command[@]}" gds-lpm_bank final-views-lpm_bank
 part result_final "$result_threads" "result_views" "" "${make_command[@]}" gds-lpm_result final-views-lpm_result
 part_memory=20

@@ -20,6 +20,8 @@ handoff_openroad = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 # final_views/ with the base's file names; its mode SDCs are eco/constraints.
 HANDOFF_SOURCE_base ?= $(BUILD_ROOT)
 HANDOFF_DB_base ?= 7_fix.odb
+# The top has a trim stage after its fix stage: its final database is 8_trim
+HANDOFF_DB_base_lpm_top ?= 8_trim.odb
 HANDOFF_GDS_base ?= 6_final.gds
 handoff_sdc_base = constraints/$(1)
 HANDOFF_EDITED_base := $(HANDOFF_LEVELS)
@@ -41,6 +43,8 @@ HANDOFF_EDITED_seed_base ?= lpm_top
 
 HANDOFF_SOURCE_seed_eco ?= $(BUILD_ROOT)/seed/eco
 HANDOFF_DB_seed_eco ?= 3_final.odb
+# A revision's final database of one level: its own name where one is set
+handoff_db = $(or $(HANDOFF_DB_$(1)_$(2)),$(HANDOFF_DB_$(1)))
 HANDOFF_GDS_seed_eco ?= final.gds
 handoff_sdc_seed_eco = eco/constraints
 HANDOFF_EDITED_seed_eco ?= lpm_top
@@ -64,32 +68,32 @@ endef
 # Files written from a database
 # $(1) revision, $(2) level, $(3) the level's build folder, $(4) target folder
 define handoff_written_rules
-$(4)/$(2)_shift.sdc: $(3)/$(HANDOFF_DB_$(1)) $(call handoff_sdc_$(1),$(2))/shift.sdc $(3)/final_views/$(2)_slow.spef flow/handoff/mode_sdc.tcl
+$(4)/$(2)_shift.sdc: $(3)/$(call handoff_db,$(1),$(2)) $(call handoff_sdc_$(1),$(2))/shift.sdc $(3)/final_views/$(2)_slow.spef flow/handoff/mode_sdc.tcl
 	@mkdir -p $(call handoff_work,$(1))
-	env LEVEL=$(2) HANDOFF_DB=$(3)/$(HANDOFF_DB_$(1)) HANDOFF_SPEF=$(3)/final_views/$(2)_slow.spef \
+	env LEVEL=$(2) HANDOFF_DB=$(3)/$(call handoff_db,$(1),$(2)) HANDOFF_SPEF=$(3)/final_views/$(2)_slow.spef \
 	  MODE_SDC=$(call handoff_sdc_$(1),$(2))/shift.sdc SDC_FILE=$$@ \
 	  $(handoff_openroad) flow/handoff/mode_sdc.tcl > $(call handoff_work,$(1))/$(2)_shift_sdc.log 2>&1 \
 	  || { tail -n 20 $(call handoff_work,$(1))/$(2)_shift_sdc.log; exit 1; }
-handoff_from.$(4)/$(2)_shift.sdc := written by flow/handoff/mode_sdc.tcl from $(call handoff_sdc_$(1),$(2))/shift.sdc on $(3)/$(HANDOFF_DB_$(1))
+handoff_from.$(4)/$(2)_shift.sdc := written by flow/handoff/mode_sdc.tcl from $(call handoff_sdc_$(1),$(2))/shift.sdc on $(3)/$(call handoff_db,$(1),$(2))
 
-$(4)/$(2).pins: $(3)/$(HANDOFF_DB_$(1)) flow/handoff/pin_order.tcl
+$(4)/$(2).pins: $(3)/$(call handoff_db,$(1),$(2)) flow/handoff/pin_order.tcl
 	@mkdir -p $(call handoff_work,$(1))
-	env LEVEL=$(2) PIN_ORDER_DB=$(3)/$(HANDOFF_DB_$(1)) PIN_ORDER_FILE=$$@ \
+	env LEVEL=$(2) PIN_ORDER_DB=$(3)/$(call handoff_db,$(1),$(2)) PIN_ORDER_FILE=$$@ \
 	  $(handoff_openroad) flow/handoff/pin_order.tcl > $(call handoff_work,$(1))/$(2)_pin_order.log 2>&1 \
 	  || { tail -n 20 $(call handoff_work,$(1))/$(2)_pin_order.log; exit 1; }
-handoff_from.$(4)/$(2).pins := written by flow/handoff/pin_order.tcl from $(3)/$(HANDOFF_DB_$(1))
+handoff_from.$(4)/$(2).pins := written by flow/handoff/pin_order.tcl from $(3)/$(call handoff_db,$(1),$(2))
 endef
 
 # The top's abstract is written from its database to show the L. The
 # partitions are rectangles, and their abstracts are the final views' own.
 define handoff_top_abstract_rule
-$(4)/$(2).lef: $(3)/$(HANDOFF_DB_$(1)) flow/handoff/top_abstract.tcl
+$(4)/$(2).lef: $(3)/$(call handoff_db,$(1),$(2)) flow/handoff/top_abstract.tcl
 	@mkdir -p $(call handoff_work,$(1))
-	env LEVEL=$(2) HANDOFF_DB=$(3)/$(HANDOFF_DB_$(1)) ABSTRACT_FILE=$$@ \
+	env LEVEL=$(2) HANDOFF_DB=$(3)/$(call handoff_db,$(1),$(2)) ABSTRACT_FILE=$$@ \
 	  STOCK_ABSTRACT_FILE=$(call handoff_work,$(1))/$(2)_stock.lef \
 	  $(handoff_openroad) flow/handoff/top_abstract.tcl > $(call handoff_work,$(1))/$(2)_abstract.log 2>&1 \
 	  || { tail -n 20 $(call handoff_work,$(1))/$(2)_abstract.log; exit 1; }
-handoff_from.$(4)/$(2).lef := written by flow/handoff/top_abstract.tcl from $(3)/$(HANDOFF_DB_$(1))
+handoff_from.$(4)/$(2).lef := written by flow/handoff/top_abstract.tcl from $(3)/$(call handoff_db,$(1),$(2))
 endef
 
 # A level built in the revision

@@ -21,13 +21,14 @@ lpm_top_cts_INPUTS = $(lpm_top_lefs) $(lpm_top_libs)
 lpm_top_route_INPUTS = $(lpm_top_libs)
 lpm_top_finish_INPUTS = $(lpm_top_libs)
 lpm_top_fix_INPUTS = $(lpm_top_libs)
+lpm_top_trim_INPUTS = $(lpm_top_libs)
 lpm_top_block_lefs = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(lpm_top_lefs)
 lpm_top_block_gds = $(BUILD_ROOT)/lpm_bank/6_final.gds $(BUILD_ROOT)/lpm_result/6_final.gds
-gds-lpm_top: fix-lpm_top FORCE
+gds-lpm_top: trim-lpm_top FORCE
 	@$(MAKE) --no-print-directory gds-lpm_bank gds-lpm_result
 	@LOG=$(BUILD_ROOT)/lpm_top/logs/gds.log $(STAGE) $(BUILD_ROOT)/lpm_top/6_final.gds \
-	  "flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/7_fix.def $(lpm_top_block_gds) $(lpm_top_block_lefs)" \
-	  $${PYTHON_EXE:-python3} flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/7_fix.def \
+	  "flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/8_trim.def $(lpm_top_block_gds) $(lpm_top_block_lefs)" \
+	  $${PYTHON_EXE:-python3} flow/lpm_top/backend_gds.py $(BUILD_ROOT)/lpm_top/8_trim.def \
 	  $(BUILD_ROOT)/lpm_top/6_final.gds lpm_top $(addprefix --merge ,$(lpm_top_block_gds)) $(lpm_top_block_lefs)
 
 # The top's sign-off, scan simulation and checks read the partitions' final
