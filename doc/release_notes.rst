@@ -220,3 +220,18 @@ Weaknesses found so far:
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or
   renamed stops the edit stage, which names it.
+- The mended base revision of the top (SIGNOFF PASS, runs/build_mended.rst)
+  misses two of the project's own checks: the top's SLVT share is 38.6%
+  against the 32% per level (the chip is at 20.6%), nearly all of the
+  excess being the SLVT-only hold buffers of its clock and route stages,
+  and the flat timing check reads hold -1.2 ps at FF on
+  u_result/res_error_index[8] to u_output/last_index_q[8], a path that
+  sign-off, on the partitions' Liberty views, passes.
+- The fix stage judges slew on the finish stage's extraction, before its
+  reroutes; on the mended build its reroute left 41 scan-enable pins over
+  the limit, which the trim stage mends after it. The trim stage's
+  repeaters stand at their loads' centroid, with no check that the old
+  net's remaining wire to the repeater is short.
+- The off-access query (flow/common/off_access.tcl) flags 220 to 260
+  nets on every routed top database here, each then routed afresh, which
+  sets the length of each reroute more than its edits do.

@@ -211,11 +211,130 @@ afresh; on that extraction setup read +12.8 ps and hold -19.1 ps, the
 misses at ingress scan and data inputs, and the stage put 107 hold
 buffers (every endpoint under 3 ps), cloned one scan-enable driver for
 slew margin and moved six scan-input repeaters to LVT. Its second reroute
-(227 nets routed afresh; one clock net, ``clknet_leaf_2_core_clk_root``,
-keeps its wires as the query leaves clock nets alone) was at 70
-violations after round 4 when this record was written, and the session
-stopped it; its closing figures are not part of this record.
+flagged 227 signal nets and one clock net, ``clknet_leaf_2_core_clk_root``,
+whose wire meets a pin away from its access points; the query left clock
+nets' wires alone, and a session's stop ended that start in round 5.
 
-Not run on the mended RTL yet: the end of the top's fix stage, its
-stream, final views, sign-off, scan simulation and the project's checks,
-the ECO revision, the seed revisions and the hand-off sets.
+Commit fdcff22 has the fix stage route such clock nets afresh as well. The
+stage then ran again whole (15:29 to 18:08 on 28 December, 9,633 s at 12
+threads, the second session's closing report included): the branch route
+reached zero violations, the second reroute (227 signal nets and the clock
+net afresh) went from 4,385 violations to 3 by round 21 and to zero in
+round 49, and its hold trim moved 29 cells a step slower in threshold
+voltage:
+
+.. code-block:: text
+
+   router violations after the fix stage: 0
+   fix: closing figures, setup 39.2 ps, hold 2.1 ps, 41 pins over the slew limit
+
+Sign-off of the fix database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-lpm_top`` on the fix stage's database (stream, final views,
+whole run with ``--record``, 6 jobs) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 567 s
+     fail slew/func/SS: 16 pins over; worst load_slew4645/A 0.3295 ns (at most 0.32)
+     fail slew/func/FF: 41 pins over; worst load_slew4645/A 0.3484 ns (at most 0.32)
+
+(and the same in TT, 24 pins, and in the shift mode). The 41 pins are the
+far loads of two scan-enable nets. ``wire4652`` (BUFx16f) at y 240 um
+drives 42 loads down a 57 um wire along x 172 um to the output registers
+at y 183 to 200 um, and its slew rises along that wire from 16 ps at the
+driver to 348 ps at ``load_slew4645/A``. ``wire4626`` (BUFx24) at
+(83.3, 181.2) um drives 62 loads, of which the column of ingress
+registers at x 54 um, y 155 to 170 um, reads 307 to 338 ps. The fix stage
+had judged slew on the finish stage's extraction, before its reroutes.
+A probe that moved both drivers to their SLVT twins (same outline, no
+reroute) left 39 pins over, 345.5 ps worst, so the slew is the wire's.
+
+Trim stage
+~~~~~~~~~~
+
+Commit 40d8bec adds a trim stage after the fix stage
+(flow/lpm_top/trim.tcl, with its closing figures from
+flow/common/trim_report.tcl): an ECO on the routed fix database, timed at
+all three corners on its extraction. Each net with a pin over the limit
+gets a BUFx12f repeater at the centroid of its loads over 272 ps, which
+takes those loads; the new cells are legalized with every other cell held,
+the edited nets and every net whose wire meets a pin away from its access
+points (241 signal nets, one clock net) are routed again (zero violations
+in round 9), and the rows are filled. Its database, 8_trim.odb, is the top's final database from this
+commit on. The stage ran in 2,503 s at 12 threads:
+
+.. code-block:: text
+
+   trim: net4626 (driver wire4626/Y): 28 of 62 loads over 272 ps (worst 338.4 ps) to trim_repeater8191 at (54.7, 162.4) um
+   trim: net4652 (driver wire4652/Y): 33 of 42 loads over 272 ps (worst 348.4 ps) to trim_repeater8192 at (172.4, 190.8) um
+   trim: 0 router violations
+   trim: closing figures, corners slow typical fast: setup 39.0 ps, hold 0.8 ps, 0 pins over the slew limit
+
+Sign-off of the trimmed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-lpm_top`` on commit 40d8bec (stream from 8_trim.def, final
+views of 8_trim.odb one corner a session, whole run with ``--record``, 6
+jobs, 2,189 s) passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 646 s
+   PASS  slack        36 of 36 items passed, 647 s
+   PASS  drc          3 of 3 items passed, 2189 s
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ====================  ====================
+Sign-off figure                 1.0                   mended RTL
+==============================  ====================  ====================
+setup slack (SS)                +56.6 ps              +40.4 ps
+hold slack (FF)                 +2.2 ps               +0.8 ps
+power                           110.5 mW              110.4 mW
+cell area                       1,706.3 um2           1,761.3 um2
+routed wire                     293,362 um            277,157 um
+synthesized cells               6,543                 6,410
+==============================  ====================  ====================
+
+The figures are those of runs/signoff.csv before and after the run. The
+worst paths are in runs/lpm_top_paths_mended.txt (flow/common/path_excerpt.py
+on this run): setup from ``scan_in[17]`` into ``u_bank3`` at SS, hold at FF.
+
+The scan shift simulation (``make scan-lpm_top``) passed through all 35
+chains of the final netlist and failed on the broken copy:
+
+.. code-block:: text
+
+   scan lpm_top: 35 passed, 0 failed
+   scan lpm_top: the check failed on the broken copy, as it must
+
+The project's checks (``make checks``, then ``make checks-fail``) have two
+misses on this build; utilization, clock tree and ECO what-if pass, and
+each of the five checks fails on its broken input:
+
+.. code-block:: text
+
+   FAIL flat_timing: fast hold wns -1.2 ps tns -1.4 ps, worst path from u_result/res_error_index[8]$_SDFF_PN0_/QN to u_output/last_index_q[8]$_SDFFE_PP0P_/D (1 of 6 items failed)
+   FAIL slvt_share: lpm_top      4382 SLVT of  11345 cells, 38.6%, limit 32.0% (build/lpm_top/8_trim.odb) (1 of 4 items failed)
+   CHECK PASS chip        11713 SLVT of  56732 cells, 20.6%, limit 32.0%
+
+The SLVT share of the top is the hold buffers': 2,980 of its 4,382 SLVT
+cells are BUFx2, most of them the SLVT-only hold buffers of the clock and
+route stages (1,721 put at the tree and 842 at the route in this build). The 1.0 top was at
+29.1%. The flat timing check times the result partition flat, where the
+hold path across its boundary reads 1.2 ps short at FF; sign-off times the
+partitions by their Liberty views and passes hold at +0.8 ps. Both are
+open.
+
+Not run on the mended RTL yet: the ECO revision (a start on the fix
+database was stopped when the trim stage changed the final database), the
+seed revisions, the hand-off sets and ``make release``.
+
+That ECO start left, in the checkout's top folder and at the minute its
+global route stage ended, a file named by one control character (0x04)
+that holds a global-route congestion report (horizontal overflow at
+(172.7, 190.4) um on ``u_output/_0303_`` and
+``clknet_0_u_output/exception_clk``); its stage folder holds no congestion
+report. Which call wrote it, and whether that overflow stands in the ECO's
+global route, is not known yet.

@@ -473,13 +473,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - build_mended.rst
    * - mended build, top, second
      - lpm_top
-     - delay line in T0; detailed route clean in round 32; finish stage (off-access nets routed afresh) clean; fix stage stopped by the session in its second reroute
-     - +15.8 (finish, extracted)
+     - delay line in T0; detailed route clean in round 32; finish and fix stages (off-access nets, clock nets too, routed afresh) clean; trim stage (two scan-enable repeaters) clean; whole sign-off with --record: SIGNOFF PASS, 29 checks; scan passes; checks: slvt_share and flat_timing miss
+     - +40.4 (sign-off)
      - 0.0
-     - -2.2 (finish, extracted)
+     - +0.8 (sign-off, FF)
      - 0
-     - 0 (router, finish)
-     - 
+     - 0 (router, trim; sign-off DRC)
+     - 1,761.3
      - build_mended.rst
 
 The clean-build rows are the build of commit cef6830 from an empty build

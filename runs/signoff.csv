@@ -38,19 +38,19 @@ lpm_top,bench_glookups_per_s,1
 lpm_top,bench_latency_cycles,18
 lpm_top,bench_workload_end_ns,18517
 lpm_top,bench_workload_start_ns,14517
-lpm_top,cell_area_um2,1706.31
+lpm_top,cell_area_um2,1761.34
 lpm_top,core_area_um2,151516
 lpm_top,die_area_um2,152000
 lpm_top,excepted_endpoints,876
 lpm_top,exceptions,14
-lpm_top,hold_slack_ns,0.002228
+lpm_top,hold_slack_ns,0.000788
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
-lpm_top,power_mw,110.514
-lpm_top,setup_slack_ns,0.056636
-lpm_top,synth_cells,6543
+lpm_top,power_mw,110.368
+lpm_top,setup_slack_ns,0.040433
+lpm_top,synth_cells,6410
 lpm_top,timed_endpoints,9864
-lpm_top,wire_length_um,293362
+lpm_top,wire_length_um,277157
 lpm_top_eco,bench_cycles,18545
 lpm_top_eco,bench_glookups_per_s,1
 lpm_top_eco,bench_latency_cycles,18

@@ -26,10 +26,11 @@ the mended RTL, on a new machine, from an empty build folder
 | Bench, coverage, four-state run, mutants | pass (11 runs, 12 for 1.1; coverage 100% of lines and branches; mutants 93.3% with the two listed survivors) |
 | lpm_bank | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
 | lpm_result | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
-| lpm_top, base revision | **open**: being laid out again. The first build on the mended RTL placed the ingress delay line in the mouth of the bank-result channel, and its global route sent those nets round the result partition (setup -990.6 ps, hold -280.9 ps at global route); it was stopped in detailed route. The delay line now joins region T0 (commit 418cb1a): the second build's global route reads -93.7 and -9.8 ps (1.0: -99.7 and -32.3), its detailed route ended clean, and its finish stage, which now routes afresh every net whose wire meets a pin away from its access points (commit aeb84bc; the router stopped with DRT-1231 on one), ended clean at setup +15.8 ps and hold -2.2 ps (1.0: +9.7 and -3.2). The fix stage was in its second reroute when the session stopped it; its figures, the stream, sign-off, scan and checks are still to come (runs/build_mended.rst) |
-| lpm_top, ECO revision | **open**: to be made on the new base revision's final database |
+| lpm_top, base revision | **SIGNOFF PASS** on this build with --record (commit 40d8bec; run table in runs/build_mended.rst); scan passes (35 chains); project checks: two misses, below. The delay line joins region T0 (commit 418cb1a), the finish and fix stages route afresh every net whose wire meets a pin away from its access points (commits aeb84bc, fdcff22), and a trim stage after the fix stage puts repeaters on two scan-enable nets whose far loads were over the slew limit (commit 40d8bec; 8_trim.odb is now the top's final database). Closing figures: setup +39.0 ps, hold +0.8 ps, 0 pins over the slew limit at three corners (1.0 fix stage: setup +58.9 ps at SS, hold +2.23 ps at FF) |
+| Project checks on the mended build | **two misses**: slvt_share, the top at 38.6% SLVT (4,382 of 11,345 cells; limit 32% per level; chip 20.6%), since its clock and route stages put about 2,560 SLVT hold buffers (1.0: 29.1%); flat_timing, fast hold -1.2 ps from u_result/res_error_index[8] to u_output/last_index_q[8]/D, the partition timed flat (sign-off, on the partitions' Liberty views, passes hold). Utilization, clock tree and ECO what-if pass; each of the five fails on its broken input |
+| lpm_top, ECO revision | **open**: to be made on the new base revision's final database (8_trim.odb); a start on the fix database was stopped in its detailed route when the trim stage changed the final database |
 | Seed revisions of 1.1 | **open**: to be made on the new base and ECO revisions' final databases |
-| Project checks, hand-off sets, `make signoff` and `make release` whole | **open** on the mended RTL |
+| Hand-off sets, `make signoff` and `make release` whole | **open** on the mended RTL |
 
 The figures in the rest of this README, and the pictures, are those of
 release 1.0 (the 1.0 RTL) unless a row says otherwise.
