@@ -327,6 +327,18 @@ hold path across its boundary reads 1.2 ps short at FF; sign-off times the
 partitions by their Liberty views and passes hold at +0.8 ps. Both are
 open.
 
+A probe on a copy of 8_trim.odb (outside the flow, not committed) moved
+all 2,980 SLVT BUFx2 that drive no clock pin to their LVT twins, which
+keep the outline and pins, and wrote the database; a fresh session on it,
+with the trim stage's extraction and the func SDC at SS and FF, read setup
++38.8 ps, hold +0.8 ps and no pin over the slew limit, the trimmed
+figures, with the top at 1,402 SLVT of 11,346 cells (12.4%). The session
+that made the swaps read setup -1,092.3 ps from the timer's worst slack
+after them while a path search under 0 ps found none, so in-session
+figures after master swaps are not taken here. A swap stage of this kind,
+with sign-off after it, is the planned mend of the SLVT share; it has not
+run in the flow.
+
 Not run on the mended RTL yet: the ECO revision (a start on the fix
 database was stopped when the trim stage changed the final database), the
 seed revisions, the hand-off sets and ``make release``.
