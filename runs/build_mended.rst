@@ -348,5 +348,11 @@ global route stage ended, a file named by one control character (0x04)
 that holds a global-route congestion report (horizontal overflow at
 (172.7, 190.4) um on ``u_output/_0303_`` and
 ``clknet_0_u_output/exception_clk``); its stage folder holds no congestion
-report. Which call wrote it, and whether that overflow stands in the ECO's
-global route, is not known yet.
+report. The ECO's global route stage (``make eco-groute-lpm_top``, 33 s)
+ran again on 8_trim.odb and left the same kind of file: every gcell it
+lists reads a usage of 200 to 203 against capacities of 6 to 34, while
+the stage log's congestion table reads no overflow on any layer. The
+stage's second global route (``-end_incremental`` with a congestion report
+file in the stage's reports folder, which stays absent) is the likely
+writer. Which call wrote it, and whether that overflow stands in the ECO's
+global route, is not known yet; the file was deleted each time.
