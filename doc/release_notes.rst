@@ -116,9 +116,15 @@ Known weaknesses
   is in reset, and by rewriting bank 0 bucket 0 after a ring reset that
   may have done so.
 - **Hierarchical timing.** Sign-off times the top on the partitions'
-  Liberty views. The project's flat timing check times every level's
+  Liberty views. The views are written from the partitions' func SDC with
+  its derates, so every arc carries the partition's late derate (1.05),
+  and the top derates the arcs again (early 0.95): a path from a
+  partition's output reads hold about a tenth of the partition's
+  clock-to-output better at the top than in flat timing, and setup about
+  5% of it worse. The project's flat timing check times every level's
   cells and wires together and is the reference for paths that cross a
-  partition's edge.
+  partition's edge. Writing the views without the derates would change
+  every stage of the top, and has not been done.
 
 Open items
 ----------
@@ -220,13 +226,18 @@ Weaknesses found so far:
 - The cone plan's names for reused old gates rest on the database keeping
   the synthesized netlist's instance names. A gate that the flow removed or
   renamed stops the edit stage, which names it.
-- The mended base revision of the top (SIGNOFF PASS, runs/build_mended.rst)
-  misses two of the project's own checks: the top's SLVT share is 38.6%
-  against the 32% per level (the chip is at 20.6%), nearly all of the
+- The mended base revision's last build (SIGNOFF PASS with --record,
+  runs/build_mended.rst) missed two of the project's own checks: the
+  top's SLVT share was 38.6% against the 32% per level, nearly all of the
   excess being the SLVT-only hold buffers of its clock and route stages,
-  and the flat timing check reads hold -1.2 ps at FF on
+  and the flat timing check read hold -1.2 ps at FF on
   u_result/res_error_index[8] to u_output/last_index_q[8], a path that
-  sign-off, on the partitions' Liberty views, passes.
+  sign-off, on the partitions' views, passes (see Hierarchical timing).
+  The trim stage now swaps those buffers to LVT and puts delay buffers on
+  the partitions' outputs whose hold is short at a corrected derate; a
+  trim stage of that form has run to its end once, on that build, with
+  hold +0.8 ps and one pin over the slew limit, which its wider net
+  selection now takes; in its present form it has not run to its end.
 - The fix stage judges slew on the finish stage's extraction, before its
   reroutes; on the mended build its reroute left 41 scan-enable pins over
   the limit, which the trim stage mends after it. The trim stage's

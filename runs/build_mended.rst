@@ -356,3 +356,22 @@ stage's second global route (``-end_incremental`` with a congestion report
 file in the stage's reports folder, which stays absent) is the likely
 writer. Which call wrote it, and whether that overflow stands in the ECO's
 global route, is not known yet; the file was deleted each time.
+
+A probe on the flow's own gcd design for this platform (placed by
+OpenROAD-flow-scripts in a folder outside the checkout, with a layer
+adjustment of 0.93 so that the global router ends with overflow, and
+-allow_congestion) showed how the router keeps the report's name, though
+not the writer of that file: in one session, a full ``global_route`` with
+``-congestion_report_file first.rpt`` wrote first.rpt, and a later
+``-start_incremental`` / ``-end_incremental`` pair with congestion wrote
+its report to first.rpt again, even after
+``grt::set_congestion_report_file`` had named another file in between.
+So the incremental route does not write to a name given after the
+session's first full route. The ECO's global route stage runs no full
+route in its session, so its incremental reports go to a name that the
+stage did not give; that such a name can be the stray one is likely but
+not shown, since the probe's own incremental route in a fresh session
+(on a database saved after a full route) ended without congestion and
+wrote no report. Pointing the router at a named file after each call was
+tried in the probe and does not redirect the report, so the stage is
+unchanged.
