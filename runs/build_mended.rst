@@ -375,3 +375,94 @@ not shown, since the probe's own incremental route in a fresh session
 wrote no report. Pointing the router at a named file after each call was
 tried in the probe and does not redirect the report, so the stage is
 unchanged.
+
+Third build
+-----------
+
+The machine was replaced again, and its build folder with it. The build
+ran again from an empty build folder on commit fcc2339, whose flow differs
+from 40d8bec's only in the top's trim stage, at the pinned thread counts,
+the partitions side by side and the top once their routed views were
+written (23:00 on 29 December to 02:33 on 30 December for the stages
+through the top's finish).
+
+Both partitions gave the 1.0 figures to the digit again, so
+runs/signoff.csv did not change (``make signoff-LEVEL SIGNOFF_JOBS=3``,
+then ``signoff run signoff/LEVEL.toml -j 3 --release``, then
+``make scan-LEVEL``):
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan lpm_bank: 5 passed, 0 failed
+   scan lpm_bank: the check failed on the broken copy, as it must
+   SIGNOFF PASS lpm_result: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lpm_result: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan lpm_result: 6 passed, 0 failed
+   scan lpm_result: the check failed on the broken copy, as it must
+
+==============================  ============  ============  ============
+Stage (s)                       lpm_bank      lpm_result    lpm_top
+==============================  ============  ============  ============
+synth                           46            37            32
+floorplan, pdn                  46            50            184
+gplace, place                   83            208           548
+cts                             51            67            143
+route                           828           1,832         3,422
+finish                          779           1,186         4,821
+fix                             635           1,497         see below
+sign-off, --record, 3 jobs      737           774
+sign-off, --release, 3 jobs     674           837
+==============================  ============  ============  ============
+
+The top's stages repeated the second build's figures: the detailed route
+gave the same violation counts round for round and reached zero in round
+32; the finish stage routed the same 223 nets afresh, its repair route
+reached zero in round 35, and its SLVT mend read setup -36.6 to +15.8 ps
+and hold -2.2 ps on its extraction, as before. The finish stage ran
+beside the probe below for its last hour, at a lower priority for 50
+minutes of it.
+
+Where the top's time goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' finish stage keeps the route stage's wires: on lpm_bank,
+9,215 of its 9,392 routed nets have the same wires in 6_final.def as in
+the route database (the router reads the database's wires as initial
+routing and routes only the nets without wires in its first three
+rounds). The top's reroutes are long for another reason. Its finish route
+starts with 7,259 violations (the full route: 6,330), from the 223 nets
+routed afresh and the new cells, and its later rounds on a few dozen
+violations take 4 to 7 minutes each with the processor time close to the
+wall time, where the full route's took 10 to 15 seconds:
+
+==============================  ====================  ====================
+Round                           route stage           finish stage
+==============================  ====================  ====================
+0                               6,330 (8:35)          7,259 (10:07)
+1                               1,194 (9:54)          1,325 (8:18)
+5                               74 (1:32)             72 (1:51)
+6, 7 (guides)                   71, 71 (1:20, 0:55)   70, 69 (6:48, 4:55)
+9 (stubborn)                    53 (0:13, guides)     24 (11:32)
+last                            0 in round 32         0 in round 35
+detailed route in all           54:50                 1:16:49
+==============================  ====================  ====================
+
+(violations after the round, and its wall time in minutes; from round 6
+on, the finish route ran beside the probe below, so its wall times there
+are long, but its processor times, 5 to 7 minutes for a guides round
+against half a minute at the route stage, are its own.)
+
+The off-access query itself is cheap: on the top's route database it
+flags 266 nets in 21 s.
+
+A probe (outside the flow, in a build root of its own on the route
+database, 12 threads) ran the finish stage's repair and then routed every
+signal net afresh on its guides (7,877 nets; the 463 clock nets kept
+their wires) in place of the 223, to see whether a full reroute of the
+ECO is faster than the incremental one. It is not: its rounds 0 to 2 gave
+7,636, 1,322 and 1,065 violations in about the incremental route's time,
+it was still at 84 violations after round 10, 50 minutes in, and its
+guides round took 10:52 with 11:30 of processor time. It was stopped
+there; the incremental route with the off-access nets afresh stays.
