@@ -12,41 +12,56 @@ result partition and an L-shaped top.
 
 ## Status
 
-**The tree now.** Commit 6ce8c5d mends three faults of the top's RTL that
-show only across a core or ring reset (the outputs changed while
-`out_valid` was low, COUNTS could hold the staged word, and a command
-could be written to bank 0 bucket 0); the bench's tests of them fail on
-the 1.0 RTL and pass on the mended RTL (runs/reset_mends.rst). The
-partitions' RTL is unchanged. Every top revision is laid out again from
-the mended RTL, on a new machine, from an empty build folder
-(runs/build_mended.rst):
+The top's RTL in the tree (from commit 6ce8c5d) mends three faults that
+show only across a core or ring reset: the outputs could change while
+`out_valid` was low, COUNTS0 and COUNTS1 could hold the staged word after
+a core reset, and a command that waited out a core reset and then met a
+ring reset could be written to bank 0, macro word 0, bucket 0. The
+bench's tests of them fail on the 1.0 RTL and pass on the mended RTL
+(runs/reset_mends.rst). The partitions' RTL is unchanged.
 
-| Item | State on the mended RTL |
-|---|---|
-| Bench, coverage, four-state run, mutants | pass (11 runs, 12 for 1.1; coverage 100% of lines and branches; mutants 93.3% with the two listed survivors) |
-| lpm_bank | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
-| lpm_result | **SIGNOFF PASS** on this build, 28 checks with --record and 29 with --release, the 1.0 figures to the digit; scan passes |
-| lpm_top, base revision | **SIGNOFF PASS** on this build with --record (commit 40d8bec; run table in runs/build_mended.rst); scan passes (35 chains); project checks: two misses, below. The delay line joins region T0 (commit 418cb1a), the finish and fix stages route afresh every net whose wire meets a pin away from its access points (commits aeb84bc, fdcff22), and a trim stage after the fix stage puts repeaters on two scan-enable nets whose far loads were over the slew limit (commit 40d8bec; 8_trim.odb is now the top's final database). Closing figures: setup +39.0 ps, hold +0.8 ps, 0 pins over the slew limit at three corners (1.0 fix stage: setup +58.9 ps at SS, hold +2.23 ps at FF) |
-| Project checks on the mended build | **two misses**: slvt_share, the top at 38.6% SLVT (4,382 of 11,345 cells; limit 32% per level; chip 20.6%), since its clock and route stages put about 2,560 SLVT hold buffers (1.0: 29.1%); flat_timing, fast hold -1.2 ps from u_result/res_error_index[8] to u_output/last_index_q[8]/D, the partition timed flat (sign-off, on the partitions' Liberty views, passes hold). Utilization, clock tree and ECO what-if pass; each of the five fails on its broken input |
-| lpm_top, ECO revision | **open**: to be made on the new base revision's final database (8_trim.odb); a start on the fix database was stopped in its detailed route when the trim stage changed the final database |
-| Seed revisions of 1.1 | **open**: to be made on the new base and ECO revisions' final databases |
-| Hand-off sets, `make signoff` and `make release` whole | **open** on the mended RTL |
+**No layout of the mended top is finished.** The one layout of it that
+passed sign-off (with --record only) missed two of the project's own
+checks and has no release run or hand-off set, and its build folder went
+with its machine. The finished, signed-off layouts of both top revisions
+are those of release 1.0, commit 7fd621e, and they carry the three
+faults. The figures and pictures in the rest of this README are release
+1.0's unless a row says otherwise.
 
-The figures in the rest of this README, and the pictures, are those of
-release 1.0 (the 1.0 RTL) unless a row says otherwise.
+| Revision | Signed-off layout | Layout of the tree's RTL |
+|---|---|---|
+| lpm_bank, lpm_result | release 1.0, commit 7fd621e; their RTL and flow are unchanged since | built again from an empty build folder on commits 6ce8c5d to 9013a5f and again on fcc2339, each time on a machine since replaced: `SIGNOFF PASS` with --record and --release, the 1.0 figures to the digit, scan passes (runs/build_mended.rst) |
+| lpm_top, base revision | release 1.0, commit 7fd621e, **with the three faults** | **open**. The last finished layout of the mended RTL is the second build's 8_trim.odb, made by the trim stage of commit 40d8bec on a machine since replaced: `SIGNOFF PASS` with --record (setup +40.4 ps at SS, hold +0.8 ps at FF) and scan passing, but two project checks missed: slvt_share (38.6% against 32%) and flat_timing (hold -1.2 ps at FF); no --release run and no hand-off set. The trim stage now also takes the SLVT hold buffers to LVT and mends hold on the partitions' outputs (flow/lpm_top/trim.tcl, commit fcc2339); no build has run it to its end. The third build, on commit fcc2339, repeated the route and finish stages' figures and ended in its fix stage with the session |
+| lpm_top, ECO revision | release 1.0, commit 7fd621e, **with the three faults** | **open**: to be made on the mended base revision's final database (8_trim.odb) |
+| Seed revisions of 1.1 | none | **open**: to be made on the mended base and ECO revisions |
+| `make signoff`, `make handoff`, `make release` whole | release 1.0 (run in parts) | **open** |
+| Bench, coverage, four-state run, mutants | pass on the 1.0 RTL | pass (11 runs, 12 for 1.1; coverage 100% of lines and branches; mutants 93.3% with the two listed survivors) |
+
+The build of the tree's RTL, with the causes and fixes of its misses, is
+recorded in runs/build_mended.rst.
+
+The top's flow is longer than one working session, and each session so
+far has started on a new machine with an empty build folder. On the third
+build (commit fcc2339) the partitions took an hour to their routed views,
+and the top's stages through the clock tree 21 minutes, its route 3,422 s
+and its finish 4,821 s at 12 threads; the second build's fix stage took
+9,633 s and the first form of the trim stage 2,503 s, and sign-off of the
+top takes about 2,200 s on 6 jobs. Most of the top's time is its detailed
+reroutes (runs/build_mended.rst, Where the top's time goes).
 
 **Release 1.0** is commit 7fd621e, with its notes in doc/release_notes.rst.
 Every level and both revisions have `SIGNOFF PASS` from one clean build:
 every level was built from an empty build folder by `make`, at the thread
-counts that the Makefile pinned (lpm_bank and lpm_result 4 threads, lpm_top
-8, the ECO revision 4; the top now runs at 12), which are hashed with every stage's inputs, so the
-build repeats exactly. The figures below come from that build
-(runs/clean_signoff.rst, runs/lpm_top_eco.rst). The partitions and the
-top's stages up to finish were built on commit cef6830, the top's fix
+counts that the Makefile pinned then (lpm_bank and lpm_result 4 threads,
+lpm_top 8, the ECO revision 4), which are hashed with every stage's
+inputs, so the build repeats exactly. The figures below come from that
+build (runs/clean_signoff.rst, runs/lpm_top_eco.rst). The partitions and
+the top's stages up to finish were built on commit cef6830, the top's fix
 stage on df51971, its sign-off on 7cd9725, and the ECO revision on
-7cd9725 (global route and route) and 5aef651 (final stage, views, sign-off).
+7cd9725 (global route and route) and 5aef651 (final stage, views,
+sign-off).
 
-| Item | State |
+| Item | State at release 1.0 |
 |---|---|
 | lpm_bank | **SIGNOFF PASS**, 28 checks; release run 29 |
 | lpm_result | **SIGNOFF PASS**, 28 checks; release run 29 |
@@ -62,49 +77,45 @@ stage on df51971, its sign-off on 7cd9725, and the ECO revision on
 | Coverage | 100% of 489 lines and 141 branches after six reasoned exclusions (tests/coverage/exclusions.txt) |
 | Mutants | pass the bars at every level; the listed survivors are in runs/mutants.rst |
 
-Known weaknesses are listed in the release notes. The main ones: the ECO's
-detailed route needs the 1,400 nets with M2-bar pins beside the bus routed
-afresh (the router stopped with DRT-1231 otherwise, for a reason that is
-still a hypothesis), OpenROAD's global router leaves M7 over the banks
-nearly unused (runs/lpm_top_m7.rst), and the top's fix stage finds the port
-clock branch by RTL instance names.
+Known weaknesses are listed in the release notes. The main ones: the 1.0
+layouts carry the three reset faults above; the ECO's detailed route
+needs the 1,400 nets with M2-bar pins beside the bus routed afresh (the
+router stopped with DRT-1231 otherwise); OpenROAD's global router leaves
+M7 over the banks nearly unused (runs/lpm_top_m7.rst); the top's fix
+stage finds the port clock branch by RTL instance names; and the
+partitions' Liberty views carry the partitions' late derate, so that the
+top reads hold on a partition's outputs better than flat timing does (the
+flat timing check is the reference there).
 
-Pictures of the routed top at 1600 px, of the base revision
-(runs/lpm_top_final.png) and of the ECO revision (runs/lpm_top_eco.png, with the moved pins on the notch wall and
-the 56 repeaters marked) show the partitions, the notch and the result bus.
+Pictures of the routed 1.0 top at 1600 px, of the base revision
+(runs/lpm_top_final.png) and of the ECO revision (runs/lpm_top_eco.png,
+with the moved pins on the notch wall and the 56 repeaters marked) show
+the partitions, the notch and the result bus.
 
 ### Release 1.1 (in progress)
 
 Release 1.1 adds a 16-bit member seed, XORed into the flow hash before the
 ECMP member index is formed, as an ECO on both signed-off revisions
-(doc/specification.rst, Member seed), and carries the mended RTL above in
-both revisions. The rows below were made on the 1.0 layouts (their
-databases were on the machine of the 1.1 work, which has been replaced),
-so the seed revisions' builds must be made again on the new base and ECO
-revisions. What stands, and what does not yet:
+(doc/specification.rst, Member seed), and carries the mended RTL in both
+revisions. Its seed revisions are made on the mended base and ECO
+revisions, so none exists yet. The trials below ran on the 1.0 layouts
+(runs/seed_eco.rst, runs/seed_bench.rst).
 
 | Item | State |
 |---|---|
 | Specification, interface, review rows F1 to F5 | written |
-| RTL, model and bench patches (eco/seed), applied to copies by `make seed-sources` | the 12 bench runs pass on the patched RTL; the seed run (`+test=seed`) fails on the 1.0 RTL; coverage 100% of lines and branches; mutants 93.3% and 100%; four-state run passes (runs/seed_bench.rst, commit d79c8b0); CI runs all of these |
-| Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied (runs/seed_eco.rst) |
-| Edit stage | trial on the top's clock-stage database: 86 cells added, 0 moved, 17 removed, every register equal to the patched netlist (z3); sign-off's frozen check passes with the 16 seed flip-flops excepted, and its equiv, structure, rtl and gatesim checks pass; the scan simulation passes through all 35 chains, the seeds in chain 30 (238 flip-flops) (runs/seed_eco.rst) |
-| Route of the edit (eco/seed/route.tcl) | **converged on the ECO seed revision's first build**: the stage now routes afresh, before the router starts, every net whose 1.0 wire meets a pin only in gcells without an access point (flow/common/off_access.tcl: 279 nets on the base seed, 288 on the ECO seed, no clock net and no net of the edit; the base seed's earlier stop, DRT-1231 at u_output/out_adjacency[103] SE, came from such a wire, read from the router's own dump of that window). With it the ECO seed's plain route reached zero violations in 22 rounds (10,663 s at 8 threads), routing 137 touched nets and 695 beyond the edit, all listed; the base seed's passed the round of its earlier stop and was at 8 violations after 11 rounds when it was stopped for the edit changes below (runs/seed_eco.rst). The held route (eco/seed/hold_route.tcl) did not converge on the top and stays a mode of the stage, not its default |
-| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: the first ECO seed build (on the 1.0 layout) reached its final views but failed sign-off: frozen (its setup mend swapped a clock gate to SLVT), electrical (46 to 76 pins over the 320 ps slew limit, the seeds' shared test enable at 453 ps) and slack (hold -37.8 ps FF at a seed's scan input). The edit stage timed the new paths on ideal clocks and checked no slew. It now times them on propagated clocks, gives the seeds a test-enable buffer of their own, buffers the touched nets (60 buffers; no other net and no gate may change) and puts HB4xp67 hold buffers on the new paths, and the final stage leaves clock cells alone. Both edits ran again on the 1.0 layouts (150 cells added each, 201 nets touched); their routes were ended by a session's stop, and the seed revisions are now to be made on the mended base and ECO revisions |
+| RTL, model and bench patches (eco/seed), applied to copies by `make seed-sources` | the 12 bench runs pass on the patched RTL; the seed run (`+test=seed`) fails on the 1.0 RTL; coverage 100% of lines and branches; mutants 93.3% and 100%; four-state run passes; CI runs all of these |
+| Patched netlist and cone plan (`make seed-plan`) | 50 changed and 16 new registers, one rectification point for the ring node's 34, 70 gates copied |
+| Edit stage | on the 1.0 layouts: every register equal to the patched netlist (z3); sign-off's frozen check passes with the 16 seed flip-flops excepted, and its equiv, structure, rtl and gatesim checks pass; the scan simulation passes through all 35 chains. It times the new paths on propagated clocks, gives the seeds a test-enable buffer of their own, buffers the touched nets and puts hold buffers on the new paths; 150 cells added and 201 nets touched on each 1.0 revision |
+| Route of the edit (eco/seed/route.tcl) | routes afresh, before the router starts, every net whose old wire meets a pin only in gcells without an access point (flow/common/off_access.tcl). On the 1.0 ECO seed's first build it reached zero violations in 22 rounds; the held route (eco/seed/hold_route.tcl) did not converge on the top and stays a mode of the stage, not its default |
+| Seed revisions lpm_top_seed and lpm_top_eco_seed | **open**: not made on the mended revisions. The only one built so far (the ECO seed on the 1.0 layout, before the edit stage's present form) failed sign-off on frozen, electrical and slack |
 | Own checks, scan simulation, hand-off and sign-off of the seed revisions | **open**: the make targets are written (eco/seed/checks.mk, flow/handoff/handoff.mk) and checked by dry runs only |
-| `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only; parts start within the cores and within a memory budget (declared peaks, the machine less 3 GB). Two top-level sign-off runs started by hand beside the two seed routes were ended by the kernel's out-of-memory killer (a sign-off process was seen at 11.0 GB, a route at 17 GB), so a sign-off part now declares 14 GB, not 8 |
+| `make signoff` with parts side by side (flow/common/signoff_all.sh) | **open**: written, tested with a stub make only; parts start within the cores and within a memory budget (declared peaks, the machine less 3 GB; a sign-off part declares 14 GB) |
 
 The database mode of flow/common/off_access_test.tcl names a net of the 1.0
 base seed revision's route (`fix_clone_net4432`), so it runs only on that
 layout, as built at commit 0061956. It stays in the tree, outside the
 build and CI, whose tclsh mode of the same test does not need a layout.
-
-On the machine of the 1.1 work, the four 1.0 configurations were rebuilt
-from an empty build folder and gave `SIGNOFF PASS` with the release bars
-and the 1.0 figures to the digit, the partitions on commit 9820b3e and the
-top and ECO revision on f36a12b to df07a6b (runs/build_1_1.rst). That
-machine has been replaced, and with it that build; release 1.1 is built
-again from the mended RTL (runs/build_mended.rst).
 
 ## Results by revision
 
@@ -216,11 +227,7 @@ exactly only at the same count.
 The clean build of 1.0 was run in parts (the partitions side by side, then
 the top, then the ECO revision), and its stage and sign-off times add up to
 about 9.3 hours for the same parts one after another (runs/clean_signoff.rst,
-wall time). The top's route, finish and fix stages are 4.4 hours of it,
-since the router sweeps the whole top four times. `make signoff` now runs
-independent parts side by side, which takes about 50 minutes off the
-partitions and runs the sign-off runs and the seed revisions beside later
-stages, but the top's stages stay on the critical path. It has not been
-run whole. On the machine of the 1.1 work the stages run about 2.4 times
-slower, so one `make signoff` from an empty folder takes longer than a
-working session there.
+wall time); the top's route, finish and fix stages are most of it, since
+the router sweeps the whole top four times. `make signoff` runs
+independent parts side by side, but the top's stages stay on the critical
+path, and it has not been run whole.
