@@ -466,3 +466,14 @@ ECO is faster than the incremental one. It is not: its rounds 0 to 2 gave
 it was still at 84 violations after round 10, 50 minutes in, and its
 guides round took 10:52 with 11:30 of processor time. It was stopped
 there; the incremental route with the off-access nets afresh stays.
+
+The fix stage started at 02:33 and repeated the second build's figures
+again: the branch routed with 255 nets afresh and reached zero violations
+in round 30 (1,869 after round 0; 66 minutes of detailed route), setup
+read +12.8 ps and hold -19.1 ps on the branch's extraction, the stage put
+its hold buffers, the scan-enable clone and the six LVT scan-input
+repeaters, and its second reroute (227 signal nets and
+``clknet_leaf_2_core_clk_root`` afresh) started at 03:45 with 4,385
+violations after round 0, as before. The session ended before that
+reroute did, so this build made no fix or trim database; the trim stage of
+commit fcc2339 has still not run on a database.
